@@ -1,0 +1,141 @@
+.. ============================================================================
+.. design_review.rst: faults found in the plan and their fixes
+.. ============================================================================
+
+============================
+Ampthill-RLP design review
+============================
+
+1 Scope
+=======
+
+The plan of Ampthill-RLP was reviewed before any design work, by reviewers who
+had only the requirements and the plan. They worked concrete cases through it
+step by step, recomputed its budgets, and reported only the faults that they
+could show with a failing case. DR-01 to DR-13 came from that review. DR-14 to
+DR-19 came from a later reading of the corrected plan. Every fix stands in the
+Ampthill-RLP specification and, where it is seen at the ports, in the
+Ampthill-RLP interface description.
+
+A fault is serious when it loses or corrupts data, or misses a target of the
+specification, and minor when it costs margin, fairness or area but no data.
+Test names such as batch_ends are runs of the top-level testbench.
+
+2 Findings
+==========
+
+The following table lists every finding, its fix and the test or run that
+covers it.
+
+.. table:: Table 1. Review findings
+
+   =====  =====================================  ========  ==========================================  ======================
+   ID     Failing case                           Severity  Fix                                         Test or run
+   =====  =====================================  ========  ==========================================  ======================
+   DR-01  At a batch end all 16 writers of a     serious   A closed word stays pending in its          batch_ends, workload
+          slice close a word in the same cycle,            writer's packing buffer until its SRAM's
+          against one write per SRAM a cycle.              write arbiter takes it, one word a cycle.
+          The next batch's pieces overwrite                The writer's registered ready holds the
+          words not yet written.                           input FIFO, and credits hold the aligner.
+   DR-02  Rings drain only by whole pages, one   serious   Rings drain by word. Each SRAM reads the    backpressure
+          page at a time per slice. With two               oldest word of one non-empty ring, in
+          alternating partitions, or page_ready            turn, in every cycle without a write. A
+          held low, a writer closes a ninth                pending word waits for a free ring slot,
+          word with no slot and the word is                and ready holds the FIFO. page_last marks
+          lost.                                            a page's eighth word and a batch's last.
+   DR-03  The east merge takes the trunk and     minor     The east merge serves the trunk twice for   backpressure, share of
+          the two east slices in turn. With all            each east slice once.                       each slice
+          four slices backlogged, a west slice
+          gets one word in six and an east
+          slice one in three.
+   DR-04  The flush marker either takes no       minor     The marker waits for a credit from every    batch_ends, more than
+          credit and overflows a full slice                slice and takes one from each. Each slice   eight batches in a row
+          FIFO, or takes one that never comes              returns a credit when it pops the marker.
+          back, and the spine stops after
+          eight batches.
+   DR-05  A batch that ends in a zero-length     serious   Zero-length runs are dropped without a      errors
+          key run consumes the payload's tlast             piece. Once one stream's tlast run is
+          a cycle early and misplaces the                  exhausted, that stream waits for the
+          flush. One extra payload row shifts              other's. Leftover rows are counted and
+          every later row's partition until                discarded with an error flag, and the
+          reset.                                           flush follows.
+   DR-06  A reset asserted asynchronously        serious   Each reset is sampled by a two-flop         core_reset, reg_reset,
+          reaches synchronously reset flops on             synchronizer and distributed through        four-state simulation
+          different edges. The output FIFO's               registers of equal depth to every flop,     after reset
+          pointer can reset while page_valid               slices included. A pulse lasts at least
+          does not, and a word is sent twice.              four cycles of its clock.
+   DR-07  A core reset just after the bridge's   serious   The bridge's core side is reset by the      bridge_reset
+          core side raises its acknowledge lets            register reset, synchronized into
+          the register side report a good read             clk_core. During a core reset it answers
+          of cleared data. A core reset shorter            every request at once with an error. The
+          than a clk_reg period is missed, and             register side waits for the acknowledge
+          the request is replayed without                  to fall before the next request.
+          error.
+   DR-08  A table read while the aligner is      serious   The lookup never stalls after a read.       table_stall
+          stalled replaces an SRAM output that             Each read is captured into the
+          a waiting key run still needs, and               post-lookup queue on the next edge, and
+          its rows go to a wrong partition                 key runs are admitted only against free
+          with no error counted.                           queue entries.
+   DR-09  With a flop on both sides of every     serious   The division has its own stage. The         latency, sign-off
+          slice edge, the latency table is one             mid-channel spine register is removed,      timing at SS on the
+          register short. The one-cycle                    and the aligner's piece register drives     division, entry select
+          division into the SRAM address was               the slices' piece pins directly. Five       and spine paths
+          estimated to miss by about 55 ps at              cycles are used and two are held in
+          SS, so the count would reach 8                   reserve.
+          against the limit of 7.
+   DR-10  The top's tree allows nothing for a    minor     The top's tree accounts for each slice's    flat timing across the
+          slice's insertion delay (estimated               insertion delay, with the sign of DR-19.    hierarchy at every
+          at 200 to 300 ps), and the stock tree            The lookup SRAMs' clock pins join the       corner, hold-buffer
+          clocks SRAMs early. The top's                    clk_core tree after tree synthesis. The     count in the run
+          boundary registers need heavy hold               root sits where the plain channel           record
+          repair and lose setup.                           crosses the central channel.
+   DR-11  The top's grid is only M7 to M9, so    minor     The top has M1 rails and M5 and M6 straps   sign-off grid, macro
+          the lookup SRAMs' M4 supply pins and             outside the slices, with M5 crossing each   and IR checks at both
+          the top's own cells are unconnected.             lookup SRAM. The IR limit is split 0.5%     levels
+          Bumps fed as points over the lookup              in a slice and 2.5% at the top, and each
+          SRAMs (about 2.8 W/mm2, estimated)               pad is fed as points on the straps under
+          exceed a 2.0% top share.                         it.
+   DR-12  A two-entry output FIFO needs a        minor     The read pointer is replicated, about one   sign-off port budgets
+          263-bit read mux whose select comes              copy for 16 bits, and the page-write pins   of the page-write port
+          from one pointer flop, and it misses             are grouped within about 60 um of the       in func mode
+          the 35% output budget once the pins              central channel.
+          spread along the east edge.
+   DR-13  The middle of the central channel      minor     The blockage covers only the plain          floorplan check script
+          lies inside the plain channel, which             channel between the facing slice edges,     (keep-outs)
+          is wholly under a placement blockage,            and the west merge sits beside the west
+          so the mid-channel logic cannot be               slices' word pins.
+          placed.
+   DR-14  A run of different values to one       serious   The packing buffer has spare run slots      one_partition,
+          partition gets only 0.75 pieces per              that fill while a word is pending, and      workload
+          cycle, because ready is registered               ready is computed from free slots less
+          and a pending word is granted a cycle            pieces in flight, so one piece per cycle
+          or more after it is closed.                      holds.
+   DR-15  A table rewrite can overtake key       serious   STATUS.LOOKUP_IDLE shows that no accepted   table_stall
+          runs that were accepted at                       key run awaits its table read. Software
+          key_tready but not yet looked up, so             stops the key stream and waits for it
+          their rows can go to partitions of               before rewriting entries in use.
+          either table.
+   DR-16  Table writes during a core reset are   serious   The register port gains reg_error, valid    bridge_reset
+          acknowledged but lost, and the host              with reg_ack. An access acknowledged with
+          cannot know.                                     reg_error had no effect and must be
+                                                           repeated.
+   DR-17  A register reset during a table        serious   The bridge's launched request flops         reg_reset
+          write clears the request while the               (address, write enable, data) have no
+          core side is still completing it, so             reset and stay unchanged through a
+          another table word can be                        register reset, so a write still
+          overwritten.                                     completed in the core uses the original
+                                                           request.
+   DR-18  After a core reset in mid-batch the    serious   A core reset abandons the current batch     core_reset
+          two streams can resume out of step,              on both streams, and the stream sources
+          and rows of different batches are                must restart at a batch boundary
+          paired.                                          together with the block.
+   DR-19  The top's boundary registers are       serious   The top's tree reaches each slice's clock   flat timing across the
+          clocked early by the slice's                     pin earlier than the top's boundary         hierarchy at every
+          insertion delay, which loses that                registers by that slice's insertion         corner (a script that
+          delay on every word_* path.                      delay, so the registers on both sides of    comes with the clock
+                                                           a slice edge are clocked together.          trees)
+   =====  =====================================  ========  ==========================================  ======================
+
+Sign-off checks named above are those of the sign-off command at each level.
+The four-state simulation after reset, the floorplan check script and flat
+timing across the hierarchy are scripts of the project.

@@ -1,0 +1,221 @@
+.. ============================================================================
+.. integration.rst: what chip integration needs from rlp_top
+.. ============================================================================
+
+==============================
+Ampthill-RLP integration notes
+==============================
+
+1 Block
+=======
+
+rlp_top is the run-length and dictionary-aware partitioner of the analytics
+accelerator, placed eight times on the chip, once behind each column-scan
+engine. Its behaviour at the ports is given in the Ampthill-RLP interface
+description and its design in the Ampthill-RLP specification. It is a hardened
+block on ASAP7 with four copies of the hardened partition rlp_slice inside, and
+it is signed off at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF.
+
+The outline is planned at about 416 by 202 um, and it is re-derived from the
+first synthesis. The LEF delivered at hand-off gives the final outline and pins.
+The block routes signals on M1 to M7, and M8 and M9 carry only its power grid.
+
+No figure in these notes is measured. The values given are targets of the
+specification or planned sizes, and section 9 lists what is still to be taken
+from the runs (runs/).
+
+2 Hand-off views
+================
+
+The hand-off views are built by make from a clean checkout. ``make handoff``
+writes them to build/handoff/rlp_top/ for the block and to
+build/handoff/rlp_slice/ for the partition, whose views are needed only for
+flat timing. The following table lists the views of rlp_top.
+
+.. table:: Table 1. Hand-off views
+
+   =============  ==========================  ======================================
+   View           File                        Contents
+   =============  ==========================  ======================================
+   GDS            rlp_top.gds                 Full layout, slices and SRAMs merged
+   LEF            rlp_top.lef                 Abstract with pins, supply pins and
+                                              routing blockages on M1 to M7
+   Liberty        rlp_top_ss.lib              Timing model at SS, 0.63 V, 100 C
+                  rlp_top_ff.lib              Timing model at FF, 0.77 V, 0 C
+                  rlp_top_tt.lib              Timing model at TT, 0.70 V, 25 C
+   Netlist        rlp_top.v                   Routed netlist of the top with scan,
+                                              with rlp_slice as a module
+   SPEF           rlp_top.spef                Extracted parasitics of the top level
+   SDC            rlp_top.func.sdc            Functional mode
+                  rlp_top.shift.sdc           Scan shift mode
+   Scan           rlp_top.scan                Order and inversion of every chain
+   =============  ==========================  ======================================
+
+The partition's folder holds the same views of rlp_slice. For flat timing the
+slice's SPEF is read once for each of u_slice0 to u_slice3. ASAP7 has one set of
+extraction rules, so each level has one SPEF, which serves all corners.
+
+Each Liberty view is written in a session with only its own corner loaded, from
+constraints without a driving cell on the clock port. Each view then carries the
+delays of its corner only. The SRAM views of the kit are abstract models with
+one set of figures for all corners, and timing figures through an SRAM are
+therefore estimates.
+
+The tagged flow release goes with the views. It holds the technology set-up
+scripts, the cell lists, the per-layer RC tables, the stage margin table and the
+correlation record.
+
+3 Clocks
+========
+
+The block has two clocks, listed in the following table.
+
+.. table:: Table 2. Clocks
+
+   ========  ========================  ==========  ===============================
+   Clock     Functional                Shift       Pin
+   ========  ========================  ==========  ===============================
+   clk_core  0.909 ns (1.1 GHz)        10 ns       North edge, above the plain
+                                                   channel between the slices
+   clk_reg   4.0 ns (250 MHz)          10 ns       North edge
+   ========  ========================  ==========  ===============================
+
+clk_core and clk_reg are asynchronous to each other, and the block synchronizes
+all crossings itself. Each clock must run during a reset of its own domain, and
+clk_core must also run during a register reset.
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. The chip's tree must therefore reach the clk_core pin
+earlier than the chip's own registers at the block's ports by the block's
+insertion delay, and the same holds for clk_reg. The insertion delays are taken
+from the routed block and are not yet measured.
+
+4 Resets
+========
+
+rst_core_n and rst_reg_n are active low and may be asserted and released
+without regard to the clocks, because each is synchronized inside the block. A
+pulse must last at least four cycles of the clock of its own domain. A reset of
+one domain alone is allowed. Its outcome at the ports is given in the interface
+description, sections 2.1, 2.2 and 6.5.
+
+Two rules bind the chip. A core reset abandons the current batch on both
+streams, so the column decoder must restart both streams at a batch boundary
+together with the block. key_tready, pay_tready and page_valid stay low during
+a core reset and for at least four clk_core cycles after its release.
+
+5 Port budgets
+==============
+
+Each port of the block is timed against a BUFx4_ASAP7_75t_R driver and a load
+of 4 fF. Minimum delays are zero on all ports. An input therefore must not
+change before the mean clock arrival at the block's registers, and the block
+repairs its own hold from there. The following table gives the share of the
+period that the chip may use outside the block.
+
+.. table:: Table 3. Port budgets outside the block
+
+   =====================  ==========  ==========================  =====================
+   Port group             Clock       Input delay, at most        Output delay, at most
+   =====================  ==========  ==========================  =====================
+   key_*, pay_*           clk_core    40%, 364 ps                 40%, 364 ps
+   page_*                 clk_core    65%, 591 ps (page_ready)    65%, 591 ps
+   reg_*                  clk_reg     50%, 2,000 ps               50%, 2,000 ps
+   scan chain ports       both        50% of 10 ns (shift only)   50% of 10 ns (shift
+                                                                  only)
+   =====================  ==========  ==========================  =====================
+
+The page-write port has the largest share outside because the NoC bridge sits
+across the die. Its data and page_valid come straight from flops beside the
+east pins, and page_ready reaches only a few flops inside. The stream and
+page-write ports are AXI4-Stream and valid/ready ports as the interface
+description, sections 3 and 4, gives.
+
+6 Register port
+===============
+
+The register port is a four-phase request and acknowledge port on clk_reg. The
+host raises reg_req with reg_we, reg_addr and reg_wdata and holds them until
+reg_ack rises. It then lowers reg_req, and raises it again only after reg_ack
+has fallen. reg_rdata and reg_error are valid while reg_ack is high. An access
+acknowledged with reg_error had no effect and must be repeated. The handshake,
+its timing and the register map are given in the interface description,
+sections 5 and 6.
+
+reg_error was added to the register port after the first port list
+(Ampthill-RLP design review, DR-16), and the chip's register bus must connect
+it.
+
+7 Scan
+======
+
+Full scan is inserted in both levels. The following table lists the scan ports
+and modes.
+
+.. table:: Table 4. Scan ports
+
+   ==================  ==========================================================
+   Port                Use
+   ==================  ==========================================================
+   scan_en             Shift enable, 1 in shift mode, enables every clock gate
+   scan_mode           Test mode, 1 in shift mode, holds every SRAM disabled
+   scan_top_in[3:0]    Top-level chains, three on clk_core and one on clk_reg
+   scan_top_out[3:0]   Outputs of the top-level chains
+   scan_s0_in[7:0]     Eight chains of u_slice0, and so on to scan_s3_in[7:0]
+   scan_s0_out[7:0]    Outputs of the chains of u_slice0, and so on
+   ==================  ==========================================================
+
+In functional mode scan_en and scan_mode must be held at 0. In shift mode both
+are held at 1 and both clocks run at 10 ns. The 36 chains shift concurrently.
+The chains are built from scan flops with only an inverted output, and a chain
+inverts its data an odd or even number of times. The scan view gives the order,
+length and inversion of each chain and which top chain is on clk_reg. Only the
+functional and shift modes are timed. Capture cycles in test mode are not timed
+as a mode of their own. The chain lengths are not yet measured.
+
+8 Power
+=======
+
+The block has one supply, VDD, and one ground, VSS, with its supply pins on the
+M9 straps of its grid. The static IR limit is 3% per rail of 0.63 V, 18.9 mV,
+measured from the source points of the block's grid. It is split into 0.5%
+(3.15 mV) inside each slice and 2.5% (15.75 mV) at the top. Drop in the
+package, the bumps and the chip's grid above the block is not part of this
+limit, and the chip must budget it on its own.
+
+The analysis assumes a bump array over the block, with each pad given as
+source points on the straps under the pad. The pitch and pad size used in the
+analysis are recorded with the grid run, and the chip's bump plan must give at
+least that density over the block.
+
+The SRAM power in the analysis is 5 mW for each of the eight fakeram7_64x256
+and 4 mW for each of the four fakeram_256x128, 56 mW in all. Both figures are
+estimates from abstract models, and the block's power and IR figures are
+estimates with them. The power of the standard cells is taken from the
+testbench's workload run.
+
+9 Open items
+============
+
+The following table lists what is not yet measured or not yet delivered. The
+figures will come from the runs recorded in runs/, and none of them exists yet.
+
+.. table:: Table 5. Open items
+
+   ====================================  ==========================================
+   Item                                  Status
+   ====================================  ==========================================
+   Outline, pins and supply pins         Planned only, re-derived from the first
+                                         synthesis, final in the delivered LEF
+   WRITERS and instance counts           Planned 16 and 108,000, set by the first
+                                         synthesis
+   Timing at SS and FF, both modes       Not yet measured
+   Insertion delay of clk_core and       Not yet measured
+   clk_reg
+   Flat timing across the hierarchy      Not yet run
+   Total power and static IR drop        Not yet measured, SRAM part an estimate
+   Bump pitch and pad size               Not yet fixed, recorded with the grid run
+   Scan chain lengths                    Not yet measured
+   Correlation and stage-margin records  Not yet measured
+   Sign-off status of both levels        Not yet run
+   ====================================  ==========================================
