@@ -1,0 +1,25 @@
+// ============================================================================
+// rlp_sram_256x128.sv: lookup table bank wrapper
+// ============================================================================
+
+module rlp_sram_256x128 (
+  input  logic         clk,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data,
+  input  logic         scan_mode
+);
+
+  // SRAMs are held disabled in test mode so that shift never writes them
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (chip_enable & ~scan_mode),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// ============================================================================
+// rlp_sram_64x256.sv: staging memory wrapper
+// ============================================================================
+
+module rlp_sram_64x256 (
+  input  logic         clk,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data,
+  input  logic         scan_mode
+);
+
+  // SRAMs are held disabled in test mode so that shift never writes them
+  fakeram7_64x256 u_ram (
+    .clk     (clk),
+    .ce_in   (chip_enable & ~scan_mode),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
