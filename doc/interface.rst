@@ -203,8 +203,9 @@ page word and the piece becomes the held run. So adjacent pieces of equal value
 merge, and a merged run never exceeds 65,535 rows. Closing a run because its
 length would overflow is normal operation and is not counted as an error.
 
-At the end of a batch every writer that holds a run closes it, and the partial
-word is closed with flush set. A writer that received no piece in the batch
+At the end of a batch every writer that holds a run closes it, and the word
+that this run completes is closed with flush set, whether it holds one, two or
+three runs. A writer that received no piece in the batch
 writes no word. The output sequence of words of each partition is therefore a
 function of the input alone.
 
@@ -394,6 +395,11 @@ scan_mode         input      1       Test mode: every SRAM disabled
 scan_in           input      8       Scan chain inputs
 scan_out          output     8       Scan chain outputs
 ================  =========  ======  ================================================
+
+A piece and a word are each transferred on every edge at which their valid
+is high; there is no ready. The value, length and writer fields are ignored on
+a flush marker. The slice registers rst_core_n once more before use, so the top
+gives its own flops one distribution stage more than it gives the slice pin.
 
 The input FIFO holds 8 entries, and the top starts with 8 piece credits for
 each slice. The merger's input buffer holds 4 words for each slice, and each
