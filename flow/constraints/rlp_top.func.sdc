@@ -1,0 +1,25 @@
+# ============================================================================
+# rlp_top.func.sdc: functional mode of the top
+# ============================================================================
+
+set mode         func
+set core_period  909
+set reg_period   4000
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_reg  -period $reg_period  [get_ports clk_reg]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode: scan shift and test mode are off, so every clock gate
+# follows its enable and the SRAMs take their own chip enables.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] rlp_top.common.sdc]

@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_tech_setup.py: the set-up refuses cells the kit lacks
+# ============================================================================
+
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+SCRIPT = HERE / "tech_setup.py"
+
+# Each bad row names a cell that no ASAP7 library holds, or breaks the Vt rule.
+BAD_ROWS = {
+    "unknown clock buffer": "clock_buffer,BUFx99_ASAP7_75t_L,no such drive strength",
+    "unknown don't-use pattern": "dont_use,XYZ*_ASAP7*,matches nothing",
+    "unknown filler": "filler,FILLERx3_ASAP7_75t_R,no such fill cell",
+    "clock buffer in RVT": "clock_buffer,BUFx12_ASAP7_75t_R,clock cells must be LVT",
+}
+
+
+def run(cells, out):
+    return subprocess.run([sys.executable, str(SCRIPT), "--cells", str(cells), "--out", str(out)],
+                          capture_output=True, text=True)
+
+
+def main():
+    passed = 0
+    failed = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        scratch = Path(scratch)
+
+        # the committed roles are accepted
+        result = run(HERE / "cells.csv", scratch / "good")
+        if result.returncode == 0:
+            passed += 1
+        else:
+            failed += 1
+            print(f"FAIL committed cells.csv refused: {result.stderr.strip()}")
+
+        # every bad row is refused with a message
+        for name, row in BAD_ROWS.items():
+            cells = scratch / "cells.csv"
+            cells.write_text((HERE / "cells.csv").read_text() + row + "\n")
+            result = run(cells, scratch / "bad")
+            if result.returncode == 1 and "tech_setup:" in result.stderr:
+                passed += 1
+                print(f"ok   {name}: {result.stderr.strip()}")
+            else:
+                failed += 1
+                print(f"FAIL {name}: exit {result.returncode}")
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,45 @@
+# ============================================================================
+# setup.mk: technology set-up rules and content stamps
+# ============================================================================
+
+BUILD        ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TECH_DIR     := $(BUILD)/tech
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call content_stamp,FILES,SETTINGS) rewrites the target only when the
+# content of FILES or the SETTINGS text changes. The target is remade on
+# every call (FORCE), but make then sees an unchanged date and leaves the
+# stages behind it alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Technology set-up
+# ----------------------------------------------------------------------------
+
+TECH_SOURCES := flow/setup/tech_setup.py flow/setup/cells.csv flow/setup/margins.csv
+TECH_KIT     := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl \
+                $(wildcard $(PLATFORM_DIR)/lef/asap7*.lef) $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*)
+
+$(TECH_DIR)/setup.stamp: FORCE
+	$(call content_stamp,$(TECH_SOURCES) $(TECH_KIT),platform=$(PLATFORM_DIR))
+
+$(TECH_DIR)/tech.tcl: $(TECH_DIR)/setup.stamp
+	python3 flow/setup/tech_setup.py --platform $(PLATFORM_DIR) --out $(TECH_DIR)
+	@touch $@
+
+.PHONY: tech tech-check
+tech: $(TECH_DIR)/tech.tcl
+
+tech-check:
+	python3 flow/setup/check_tech_setup.py
