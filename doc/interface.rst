@@ -138,7 +138,7 @@ listed in the following table. The rows still consume payload rows.
 Case                       Counter               Note
 =========================  ====================  ==============================
 Code of 21,504 or more     ROWS_CODE_ERROR       No table word is read
-p[3:0] >= WRITERS          ROWS_PARTITION_ERROR  WRITERS is 16 in this release
+p[3:0] >= WRITERS          ROWS_PARTITION_ERROR  WRITERS is 12 in this release
 =========================  ====================  ==============================
 
 A key run is looked up after it is accepted. It uses the table contents in
@@ -368,7 +368,7 @@ input FIFO of its slice at edge 5. The requirement allows at most 7.
 =================
 
 rlp_slice is the hardened partition, with four copies in rlp_top (u_slice0 to
-u_slice3). Slice u_sliceN holds partitions 16N to 16N+15. Its ports are listed
+u_slice3). Slice u_sliceN holds partitions 16N to 16N+WRITERS-1. Its ports are listed
 in the following table. Every signal crossing the slice edge, except clock
 and scan, is launched or captured by a flop beside its pin inside the slice.
 The reset is captured by the slice's own distribution stage.

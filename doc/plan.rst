@@ -52,7 +52,7 @@ limits and the documents, and do not change.
    Shift clocks        clk_core and clk_reg, both at 10 ns (100 MHz)
    Modes               func, shift
    Resets              rst_core_n, rst_reg_n, active low
-   Sizing parameter    WRITERS, writers per slice, 12 to 16, planned 16
+   Sizing parameter    WRITERS, writers per slice, 12 to 16, set to 12
    Package             rlp_pkg
    SRAMs               fakeram_256x128 (four in the top), fakeram7_64x256 (two in
                        each slice), twelve in all
@@ -652,6 +652,15 @@ the planned size is corrected in the documents, and the design is neither
 padded nor cut. The counts and the choice are taken from the synthesis record
 in runs/.
 
+The first synthesis gave the opposite case. A writer costs about 1,280 cells,
+and the slice came to 25,383 synthesized cells at WRITERS = 16 and 20,249 at
+WRITERS = 12, which is estimated at about 26,300 placed instances per slice and
+129,000 in all (trial synthesis record, section 3). WRITERS is therefore set to
+12, the count nearest the plan, and the block has 48 partitions. The planned
+size is corrected to about 26,000 placed instances per slice and 24,000 at the
+top, where the plan's 12,000 left out the taps of the narrow west and east
+columns. The design is not cut further to reach the plan's figure.
+
 10 Known risks
 ==============
 
@@ -659,7 +668,7 @@ in runs/.
   from slices up to the die's width away. Both directions fit because the output
   FIFO's flops sit beside the east pins, and page_ready reaches only the valid
   flops and the replicated read pointers.
-- Writer convergence. Sixteen writers converge on two SRAM write ports with six
+- Writer convergence. Up to sixteen writers converge on two SRAM write ports with six
   routing layers. Only half the writers feed each SRAM's write register, and
   they are placed around that SRAM's pin edge.
 - Merge loop. It is a 64-bit equality, a 16-bit add and a select in one cycle.

@@ -5,7 +5,7 @@
 package rlp_pkg;
 
   // sizing
-  localparam int WRITERS        = 16;
+  localparam int WRITERS        = 12;
   localparam int SLICES         = 4;
   localparam int RING_SLOTS     = 8;
   localparam int SLICE_FIFO     = 8;
