@@ -51,8 +51,9 @@ error counters and STATUS) return to their reset values. The contents of the
 lookup table are kept.
 
 While the core is in reset, key_tready, pay_tready and page_valid are low.
-They stay low for at least four cycles after rst_core_n is released, while
-the release travels through the synchronizer and the distribution registers.
+They fall four to five clk_core edges after rst_core_n falls, and stay low
+for at least four cycles after rst_core_n is released, while each edge of the
+reset travels through the synchronizer and the distribution registers.
 
 A core reset abandons the current batch on both streams. The first run
 accepted on each stream after the reset begins a new batch. The stream
@@ -253,8 +254,9 @@ again only after it has seen reg_ack low. reg_rdata is zero after a write.
 reg_ack and reg_rdata are driven from flops in the clk_reg domain.
 Accesses to addresses 0x00 to 0x0F are answered in the register domain within
 two clk_reg cycles. Accesses to 0x10 and above cross to the core domain and
-back through two-flop synchronizers in each direction, and take up to about
-four clk_reg cycles plus five clk_core cycles.
+back through two-flop synchronizers in each direction, and take about four
+clk_reg cycles from an idle port. An access that follows a core-domain access
+at once waits about two cycles more, for the previous acknowledge to fall.
 
 5.3 Refused accesses
 --------------------
@@ -270,8 +272,11 @@ domain accesses never set reg_error.
 6.1 Register map
 ----------------
 
-The following table lists every register. Addresses not listed read as zero,
-ignore writes and are acknowledged without error.
+The following table lists every register. Addresses 0x00 to 0x0F belong to
+the register domain and 0x10 to 0xFF to the core domain. Addresses not listed
+read as zero and ignore writes. They are acknowledged without error, except
+that an unlisted core-domain address is refused like any other while the core
+is in reset.
 
 =======  =====================  ======  ======  ===============  =============================
 Address  Name                   Domain  Access  Reset            Description
@@ -302,6 +307,14 @@ Address  Name                   Domain  Access  Reset            Description
 
 Only the low 10 bits of LUT_INDEX are stored; the others read as zero. The
 counters are 32 bits wide and wrap. Reads of write-only registers return zero.
+A write of CLEAR in the same cycle as a counted event clears the counter, and
+that event is not counted.
+
+Each row is counted once. The rows of a key run with a code or partition error
+that are paired with payload rows count in ROWS_CODE_ERROR or
+ROWS_PARTITION_ERROR, and its rows left over at a batch end count in
+ROWS_LEFTOVER_KEY. BATCH_ERROR is set only when a batch end leaves at least one
+row over; zero-length runs left over set nothing.
 
 6.2 STATUS
 ----------
@@ -324,6 +337,10 @@ word LUT_INDEX. A write with bit 1 set (and bit 0 clear) reads table word
 LUT_INDEX into LUT_RDATA3 to LUT_RDATA0. A write with neither bit set has no
 effect. The access is complete when reg_ack rises, so the next access sees its
 result.
+
+A core reset clears LUT_INDEX and LUT_WDATA. Software that cannot rule out a
+core reset between loading them and writing LUT_CMD must read the word back
+after the write.
 
 Each table access takes one clk_core cycle in which no key run enters the
 lookup. Table accesses and key lookups never lose or corrupt one another.
@@ -363,6 +380,13 @@ for a long sequence of pieces of different values to one partition.
 
 A key run accepted at clock edge 0, with the block otherwise empty, enters the
 input FIFO of its slice at edge 5. The requirement allows at most 7.
+
+The slice input is not visible at the ports, so the latency is measured on a
+one-row batch, whose flush marker follows the piece by one cycle. With
+page_ready high and the block otherwise empty, page_valid rises with the
+batch's word at edge 15 for a partition of u_slice2 or u_slice3, and at edge 16
+for u_slice0 or u_slice1, whose words pass the trunk register. The stages after
+the slice input therefore take 10 and 11 cycles.
 
 8 Partition ports
 =================
