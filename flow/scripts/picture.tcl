@@ -1,0 +1,18 @@
+# ============================================================================
+# picture.tcl: layout picture of a placed level
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+
+read_physical
+read_def $::env(PICTURE_DEF)
+
+# cells, macros and pins without the supply straps
+save_image -width $picture_width \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Instances/StdCells/* true} \
+  -display_option {Misc/Detailed\ view true} \
+  -display_option {Misc/Scale\ bar true} \
+  $::env(PICTURE)
