@@ -27,6 +27,8 @@ module rlp_output_fifo
   localparam int GROUP_BITS = 8;
   localparam int GROUPS     = (ENTRY_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
+  logic [WORD_BITS-1:0]  entry_data [2];
+  logic [6:0]            entry_tag [2];
   logic [ENTRY_BITS-1:0] entry [2];
   logic [1:0]            entry_valid;
   logic [1:0]            entry_valid_next;
@@ -55,11 +57,25 @@ module rlp_output_fifo
   end
 
   // entries
+  // The tags are reset so that page_partition and page_last are known from
+  // reset on, also while page_valid is low. The data bits need no reset.
   always_ff @(posedge clk) begin
     if (write) begin
-      entry[write_pointer] <= {write_last, write_partition, write_data};
+      entry_data[write_pointer] <= write_data;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_tag[0] <= '0;
+      entry_tag[1] <= '0;
+    end else if (write) begin
+      entry_tag[write_pointer] <= {write_last, write_partition};
+    end
+  end
+
+  assign entry[0] = {entry_tag[0], entry_data[0]};
+  assign entry[1] = {entry_tag[1], entry_data[1]};
 
   // One copy of the read pointer selects each group of eight output bits.
   // Each copy then drives its multiplexers without a buffer tree, which the
