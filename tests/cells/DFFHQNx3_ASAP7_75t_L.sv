@@ -1,0 +1,15 @@
+// ============================================================================
+// DFFHQNx3_ASAP7_75t_L.sv: simulation model of the flop
+// ============================================================================
+
+module DFFHQNx3_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic D,
+  output logic QN
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= ~D;
+  end
+
+endmodule

@@ -1,0 +1,17 @@
+// ============================================================================
+// SDFHx2_ASAP7_75t_L.sv: simulation model of the scan flop
+// ============================================================================
+
+module SDFHx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic D,
+  input  logic SE,
+  input  logic SI,
+  output logic QN
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= ~(SE ? SI : D);
+  end
+
+endmodule
