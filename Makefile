@@ -11,6 +11,8 @@ BUILD ?= build
 include flow/setup/setup.mk
 include tools/tools.mk
 include flow/layout.mk
+include tests/checks.mk
+include tools/checks.mk
 
 SIGNOFF ?= signoff
 LEVELS  := rlp_slice rlp_top
