@@ -1,0 +1,1941 @@
+// ============================================================================
+// rlp_tb.sv: self-checking testbench of rlp_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rlp_tb;
+
+  import rlp_pkg::*;
+  import rlp_tb_pkg::*;
+
+  // ==========================================================================
+  // Bench constants
+  // ==========================================================================
+
+  localparam real    REG_PERIOD_NS     = 4.0;
+  localparam real    REG_PHASE_NS      = 1.337;
+  localparam real    DEFAULT_PERIOD_NS = 0.909;
+
+  // Edges from a reset pin falling to the ports being held low. No figure
+  // is given for the register domain, so reg_ack is judged from the eighth.
+  localparam int     CORE_RESET_ACT    = 5;
+  localparam int     REG_RESET_ACT     = 8;
+
+  // Cycles from a one-row batch's piece entering its slice input FIFO to
+  // page_valid rising with the batch's word, with page_ready high and the
+  // block otherwise empty. Words of u_slice0 and u_slice1 also pass the
+  // trunk register.
+  localparam int     WEST_PAGE_CYCLES  = 11;
+  localparam int     EAST_PAGE_CYCLES  = 10;
+
+  localparam int     KEY_LATENCY_LIMIT = 7;
+  localparam real    THROUGHPUT_LIMIT  = 0.99;
+  localparam int     REG_TIMEOUT       = 200;
+  localparam int     MAX_REPORTED      = 20;
+  localparam int     CASE_LINES        = 4096;
+  localparam int     SHARE_SKIP        = 8;
+
+  localparam string  CASE_FILE         = "tests/cases/model_case.hex";
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk_core;
+  logic         clk_reg;
+  logic         rst_core_n;
+  logic         rst_reg_n;
+
+  logic         key_tvalid;
+  logic         key_tready;
+  logic [31:0]  key_tdata;
+  logic         key_tlast;
+  logic         pay_tvalid;
+  logic         pay_tready;
+  logic [95:0]  pay_tdata;
+  logic         pay_tlast;
+
+  logic         page_valid;
+  logic         page_ready;
+  logic [255:0] page_data;
+  logic [5:0]   page_partition;
+  logic         page_last;
+
+  logic         reg_req;
+  logic         reg_we;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         reg_error;
+
+  logic         scan_en;
+  logic         scan_mode;
+  logic [3:0]   scan_top_in;
+  logic [3:0]   scan_top_out;
+  logic [7:0]   scan_s0_in;
+  logic [7:0]   scan_s1_in;
+  logic [7:0]   scan_s2_in;
+  logic [7:0]   scan_s3_in;
+  logic [7:0]   scan_s0_out;
+  logic [7:0]   scan_s1_out;
+  logic [7:0]   scan_s2_out;
+  logic [7:0]   scan_s3_out;
+
+  rlp_top dut (
+    .clk_core       (clk_core),
+    .clk_reg        (clk_reg),
+    .rst_core_n     (rst_core_n),
+    .rst_reg_n      (rst_reg_n),
+    .key_tvalid     (key_tvalid),
+    .key_tready     (key_tready),
+    .key_tdata      (key_tdata),
+    .key_tlast      (key_tlast),
+    .pay_tvalid     (pay_tvalid),
+    .pay_tready     (pay_tready),
+    .pay_tdata      (pay_tdata),
+    .pay_tlast      (pay_tlast),
+    .page_valid     (page_valid),
+    .page_ready     (page_ready),
+    .page_data      (page_data),
+    .page_partition (page_partition),
+    .page_last      (page_last),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .reg_error      (reg_error),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_top_in    (scan_top_in),
+    .scan_top_out   (scan_top_out),
+    .scan_s0_in     (scan_s0_in),
+    .scan_s1_in     (scan_s1_in),
+    .scan_s2_in     (scan_s2_in),
+    .scan_s3_in     (scan_s3_in),
+    .scan_s0_out    (scan_s0_out),
+    .scan_s1_out    (scan_s1_out),
+    .scan_s2_out    (scan_s2_out),
+    .scan_s3_out    (scan_s3_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string        test_name = "";
+  longint       seed = 1;
+  real          core_period_ns = DEFAULT_PERIOD_NS;
+  rlp_random    rng_test;
+  rlp_random    rng_key;
+  rlp_random    rng_payload;
+  rlp_random    rng_ready;
+  rlp_reference reference;
+  rlp_stimulus  stimulus;
+
+  int           error_count = 0;
+  longint       core_cycle = 0;
+  longint       reg_cycle = 0;
+
+  // stream drivers
+  int                key_gap_percent = 0;
+  int                payload_gap_percent = 0;
+  bit                key_abort = 1'b0;
+  bit                payload_abort = 1'b0;
+  longint            key_accepts = 0;
+  longint            payload_accepts = 0;
+  longint            first_accept_cycle = -1;
+  longint            last_accept_cycle = -1;
+  longint            last_key_accept_cycle = -1;
+
+  // page port
+  int                ready_percent = 100;
+  bit                ready_hold_low = 1'b0;
+  bit                monitor_on = 1'b0;
+  bit                stability_on = 1'b1;
+  bit                previous_stalled = 1'b0;
+  logic [255:0]      previous_data = '0;
+  logic [5:0]        previous_partition = '0;
+  logic              previous_last = 1'b0;
+  longint            transfers = 0;
+  longint            slice_transfers [4] = '{0, 0, 0, 0};
+  bit                share_record = 1'b0;
+  int                share_sequence [$];
+  bit                latency_armed = 1'b0;
+  longint            latency_seen_cycle = -1;
+
+  // reset windows in which the ports must be quiet
+  longint            core_quiet_from = 0;
+  longint            core_quiet_until = -1;
+  longint            reg_quiet_from = 0;
+  longint            reg_quiet_until = -1;
+  bit                reg_monitor_on = 1'b0;
+
+  // register accesses, for the bridge run
+  real               access_request_time = 0.0;
+  real               access_ack_time = 0.0;
+
+  // table contents loaded by the bench
+  int                table_offset = 0;
+
+  string             counter_names [COUNTERS] = '{
+    "ROWS_CODE_ERROR", "ROWS_PARTITION_ERROR", "ROWS_LEFTOVER_KEY",
+    "ROWS_LEFTOVER_PAYLOAD", "ZERO_RUNS", "BATCHES"
+  };
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= MAX_REPORTED) begin
+      $display("ERROR: %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
+    end
+  endfunction
+
+  task automatic end_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+
+    // The simulator may finish the time step, so the caller goes no further.
+    wait (1'b0);
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    real high_ns;
+    real low_ns;
+    clk_core = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = DEFAULT_PERIOD_NS;
+    end
+    high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    low_ns = core_period_ns - high_ns;
+    forever begin
+      #(low_ns) clk_core = 1'b1;
+      #(high_ns) clk_core = 1'b0;
+    end
+  end
+
+  // The register clock starts at an odd phase so that its edges walk across
+  // the core clock's.
+  initial begin
+    clk_reg = 1'b0;
+    #(REG_PHASE_NS);
+    forever begin
+      clk_reg = 1'b1;
+      #(REG_PERIOD_NS / 2.0);
+      clk_reg = 1'b0;
+      #(REG_PERIOD_NS / 2.0);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  always @(posedge clk_reg) begin
+    reg_cycle <= reg_cycle + 1;
+  end
+
+  // ==========================================================================
+  // Stream drivers
+  // ==========================================================================
+
+  function automatic void note_accept();
+    if (first_accept_cycle < 0) begin
+      first_accept_cycle = core_cycle;
+    end
+    last_accept_cycle = core_cycle;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (key_tvalid === 1'b1 && key_tready === 1'b1) begin
+      key_accepts++;
+      last_key_accept_cycle = core_cycle;
+      note_accept();
+      void'(stimulus.key_queue.pop_front());
+    end
+    if (key_abort) begin
+      stimulus.key_queue.delete();
+      key_abort = 1'b0;
+      key_tvalid <= 1'b0;
+      key_tlast <= 1'b0;
+      key_tdata <= '0;
+    end else if (!(key_tvalid === 1'b1 && key_tready !== 1'b1)) begin
+      if (stimulus.key_queue.size() > 0 && !rng_key.chance(key_gap_percent)) begin
+        key_tvalid <= 1'b1;
+        key_tlast <= stimulus.key_queue[0][32];
+        key_tdata <= stimulus.key_queue[0][31:0];
+      end else begin
+        key_tvalid <= 1'b0;
+        key_tlast <= 1'b0;
+        key_tdata <= '0;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (pay_tvalid === 1'b1 && pay_tready === 1'b1) begin
+      payload_accepts++;
+      note_accept();
+      void'(stimulus.payload_queue.pop_front());
+    end
+    if (payload_abort) begin
+      stimulus.payload_queue.delete();
+      payload_abort = 1'b0;
+      pay_tvalid <= 1'b0;
+      pay_tlast <= 1'b0;
+      pay_tdata <= '0;
+    end else if (!(pay_tvalid === 1'b1 && pay_tready !== 1'b1)) begin
+      if (stimulus.payload_queue.size() > 0 && !rng_payload.chance(payload_gap_percent)) begin
+        pay_tvalid <= 1'b1;
+        pay_tlast <= stimulus.payload_queue[0][96];
+        pay_tdata <= stimulus.payload_queue[0][95:0];
+      end else begin
+        pay_tvalid <= 1'b0;
+        pay_tlast <= 1'b0;
+        pay_tdata <= '0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Page port
+  // ==========================================================================
+
+  always @(posedge clk_core) begin
+    page_ready <= !ready_hold_low && (ready_percent >= 100 || rng_ready.chance(ready_percent));
+  end
+
+  function automatic void check_word();
+    int partition;
+    page_word_t expected_word;
+    partition = int'(page_partition);
+    transfers++;
+    slice_transfers[partition / 16]++;
+    if (share_record) begin
+      share_sequence.push_back(partition / 16);
+    end
+    if ($isunknown(page_partition) || $isunknown(page_data) || $isunknown(page_last)) begin
+      fail("page word, partition or page_last is unknown");
+      return;
+    end
+    if (page_last !== expected_last(page_data)) begin
+      fail($sformatf("page_last %0d for partition %0d, word %s", page_last, partition, rlp_words::describe(page_data)));
+    end
+    if (reference.expected[partition].size() == 0) begin
+      fail($sformatf("word for partition %0d not expected: %s", partition, rlp_words::describe(page_data)));
+      return;
+    end
+    expected_word = reference.expected[partition].pop_front();
+    if (page_data !== expected_word) begin
+      fail($sformatf("partition %0d word %h, expected %h (got %s; expected %s)", partition, page_data,
+                     expected_word, rlp_words::describe(page_data), rlp_words::describe(expected_word)));
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (monitor_on) begin
+      if (core_cycle >= core_quiet_from && core_cycle <= core_quiet_until) begin
+        if (key_tready !== 1'b0 || pay_tready !== 1'b0) begin
+          fail("key_tready or pay_tready not low while the core is in reset");
+        end
+        if (page_valid !== 1'b0) begin
+          fail("page_valid not low while the core is in reset");
+        end
+      end else if ($isunknown(key_tready) || $isunknown(pay_tready) || $isunknown(page_valid)) begin
+        fail("key_tready, pay_tready or page_valid unknown after reset");
+      end
+      if (stability_on && previous_stalled) begin
+        if (page_valid !== 1'b1) begin
+          fail("page_valid fell while page_ready was low");
+        end else if (page_data !== previous_data || page_partition !== previous_partition
+                     || page_last !== previous_last) begin
+          fail("page word or tags changed while page_ready was low");
+        end
+      end
+      if (page_valid === 1'b1 && latency_armed) begin
+        latency_seen_cycle = core_cycle;
+        latency_armed = 1'b0;
+      end
+      if (page_valid === 1'b1 && page_ready === 1'b1) begin
+        check_word();
+      end
+      previous_stalled = (page_valid === 1'b1) && (page_ready !== 1'b1);
+    end else begin
+      previous_stalled = 1'b0;
+    end
+    previous_data = page_data;
+    previous_partition = page_partition;
+    previous_last = page_last;
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  always @(posedge clk_reg) begin
+    if (reg_monitor_on) begin
+      if (reg_cycle >= reg_quiet_from && reg_cycle <= reg_quiet_until) begin
+        if (reg_ack !== 1'b0) begin
+          fail("reg_ack not low during a register reset");
+        end
+      end else if ($isunknown(reg_ack)) begin
+        fail("reg_ack unknown after reset");
+      end
+    end
+  end
+
+  // One four-phase access at a time, made by the host process below. The
+  // host drops an access when it sees the register reset. With now set, the
+  // caller is at a falling edge of clk_reg and the request rises at once.
+  bit          host_write = 1'b0;
+  logic [7:0]  host_address = '0;
+  logic [31:0] host_data = '0;
+  bit          host_now = 1'b0;
+  logic [31:0] host_rdata = '0;
+  bit          host_error = 1'b0;
+  bit          host_abandoned = 1'b0;
+  int          host_issued = 0;
+  int          host_done = 0;
+  event        host_start;
+  longint      reg_reset_release_cycle = 0;
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit error, output bit abandoned,
+                            input bit now = 1'b0);
+    int ticket;
+    if (host_done != host_issued) begin
+      fail("bench: two register accesses at once");
+    end
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_now = now;
+    host_issued++;
+    ticket = host_issued;
+    -> host_start;
+    wait (host_done == ticket);
+    rdata = host_rdata;
+    error = host_error;
+    abandoned = host_abandoned;
+  endtask
+
+  task automatic host_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                             output logic [31:0] rdata, output bit error, output bit abandoned,
+                             input bit now);
+    int waited;
+    longint started;
+    rdata = '0;
+    error = 1'b0;
+    abandoned = 1'b0;
+    if (!now) begin
+      @(negedge clk_reg);
+    end
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : 32'h0;
+    access_request_time = $realtime;
+    started = reg_cycle;
+
+    // request
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      waited++;
+      if (rst_reg_n !== 1'b1) begin
+        abandoned = 1'b1;
+        break;
+      end
+      if (reg_ack === 1'b1) begin
+        break;
+      end
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("no reg_ack for address %h", address));
+        abandoned = 1'b1;
+        break;
+      end
+    end
+    if (abandoned) begin
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+      return;
+    end
+    access_ack_time = $realtime;
+    rdata = reg_rdata;
+    error = reg_error;
+    if ($isunknown(reg_rdata) || $isunknown(reg_error)) begin
+      fail($sformatf("reg_rdata or reg_error unknown for address %h", address));
+    end
+    if (address < 8'h10 && waited > 3 && started > reg_reset_release_cycle + REG_RESET_ACT) begin
+      fail($sformatf("register-domain access to %h took %0d clk_reg cycles", address, waited));
+    end
+    if (address < 8'h10 && error) begin
+      fail($sformatf("register-domain access to %h reported reg_error", address));
+    end
+    if ((write || error) && rdata !== 32'h0) begin
+      fail($sformatf("reg_rdata %h not zero after a write or a refused access to %h", rdata, address));
+    end
+
+    // release
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      waited++;
+      if (rst_reg_n !== 1'b1) begin
+        break;
+      end
+      if (reg_ack !== 1'b1) begin
+        break;
+      end
+      if (reg_rdata !== rdata || reg_error !== error) begin
+        fail($sformatf("reg_rdata or reg_error changed while reg_ack was high, address %h", address));
+      end
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("reg_ack stuck high for address %h", address));
+        break;
+      end
+    end
+  endtask
+
+  initial begin
+    forever begin
+      if (host_done == host_issued) begin
+        @(host_start);
+      end
+      host_access(host_write, host_address, host_data, host_rdata, host_error, host_abandoned, host_now);
+      host_done++;
+    end
+  end
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit abandoned;
+    reg_access(1'b1, address, data, rdata, error, abandoned);
+    if (error || abandoned) begin
+      fail($sformatf("write of %h to %h refused", data, address));
+    end
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    bit error;
+    bit abandoned;
+    reg_access(1'b0, address, 32'h0, data, error, abandoned);
+    if (error || abandoned) begin
+      fail($sformatf("read of %h refused", address));
+    end
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s (%h) reads %h, expected %h", name, address, data, expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // Lookup table
+  // ==========================================================================
+
+  task automatic write_table_word(int index, logic [127:0] word);
+    reg_write(ADDR_LUT_INDEX, 32'(index));
+    for (int slot = 0; slot < 4; slot++) begin
+      reg_write(ADDR_LUT_WDATA0 + 8'(slot), word[32 * slot +: 32]);
+    end
+    reg_write(ADDR_LUT_CMD, 32'h1);
+    reference.write_table(index, word);
+  endtask
+
+  task automatic read_table_word(int index, output logic [127:0] word);
+    logic [31:0] data;
+    reg_write(ADDR_LUT_INDEX, 32'(index));
+    reg_write(ADDR_LUT_CMD, 32'h2);
+    for (int slot = 0; slot < 4; slot++) begin
+      reg_read(ADDR_LUT_RDATA0 + 8'(slot), data);
+      word[32 * slot +: 32] = data;
+    end
+  endtask
+
+  task automatic check_table_word(int index);
+    logic [127:0] word;
+    read_table_word(index, word);
+    if (word !== reference.table_words[index]) begin
+      fail($sformatf("table word %0d reads %h, expected %h", index, word, reference.table_words[index]));
+    end
+  endtask
+
+  // Words in all four banks, with every partition reached from the first
+  // four words and twice or more from all eight.
+  task automatic load_table(int words);
+    int indices [8] = '{3, 259, 530, 801, 170, 400, 700, 1023};
+    stimulus.loaded_indices.delete();
+    for (int slot = 0; slot < words; slot++) begin
+      write_table_word(indices[slot], rlp_stimulus::table_word_for(slot, table_offset));
+      stimulus.loaded_indices.push_back(indices[slot]);
+    end
+    stimulus.note_codes();
+  endtask
+
+  // ==========================================================================
+  // Waiting and checking
+  // ==========================================================================
+
+  function automatic bit streams_idle();
+    return stimulus.key_queue.size() == 0 && stimulus.payload_queue.size() == 0
+           && key_tvalid !== 1'b1 && pay_tvalid !== 1'b1;
+  endfunction
+
+  task automatic wait_drained(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(streams_idle() && reference.outstanding() == 0)) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d words and %0d+%0d runs still waiting after %0d cycles", what,
+                       reference.outstanding(), stimulus.key_queue.size(), stimulus.payload_queue.size(), limit));
+        reference.report_missing();
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic check_counters(string where);
+    logic [31:0] data;
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    repeat (20) @(negedge clk_core);
+    reg_read(ADDR_STATUS, status);
+    while (status[0] !== 1'b1 && waited < 20) begin
+      reg_read(ADDR_STATUS, status);
+      waited++;
+    end
+    if (status !== {30'h0, reference.batch_error, 1'b1}) begin
+      fail($sformatf("%s: STATUS reads %h, expected %h", where, status, {30'h0, reference.batch_error, 1'b1}));
+    end
+    for (int slot = 0; slot < COUNTERS; slot++) begin
+      reg_read(ADDR_ROWS_CODE_ERROR + 8'(slot), data);
+      if (data !== reference.counters[slot]) begin
+        fail($sformatf("%s: %s reads %0d, expected %0d", where, counter_names[slot], data, reference.counters[slot]));
+      end
+    end
+  endtask
+
+  task automatic finish_test();
+    wait_drained(200000, "end of test");
+    repeat (64) @(negedge clk_core);
+    if (reference.unknown_codes != 0) begin
+      fail("bench: a key run used a table word that the bench never wrote");
+    end
+    foreach (stimulus.problems[position]) begin
+      fail(stimulus.problems[position]);
+    end
+    $display("INFO test %s: %0d page words checked, %0d key runs and %0d payload runs accepted",
+             test_name, transfers, key_accepts, payload_accepts);
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic initial_reset();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_quiet_from = CORE_RESET_ACT;
+    core_quiet_until = 64'h7FFF_FFFF_FFFF;
+    reg_quiet_from = REG_RESET_ACT;
+    reg_quiet_until = 64'h7FFF_FFFF_FFFF;
+    fork
+      begin
+        wait (core_cycle >= CORE_RESET_ACT);
+        monitor_on = 1'b1;
+      end
+      begin
+        wait (reg_cycle >= REG_RESET_ACT);
+        reg_monitor_on = 1'b1;
+      end
+    join
+    @(negedge clk_reg);
+    reg_quiet_until = reg_cycle + 1;
+    reg_reset_release_cycle = reg_cycle;
+    rst_reg_n = 1'b1;
+    repeat (24) @(negedge clk_core);
+    core_quiet_until = core_cycle + 3;
+    rst_core_n = 1'b1;
+    repeat (12) @(negedge clk_core);
+  endtask
+
+  // Pulses rst_core_n. With restart_model set, both streams are dropped at
+  // once and the model starts afresh once the reset holds the block, so the
+  // caller can queue the next batch from then on, even during the reset.
+  longint core_reset_release_cycle = 0;
+  real    core_reset_assert_time = 0.0;
+  real    core_reset_release_time = 0.0;
+
+  task automatic core_reset_pulse(int cycles, bit restart_model);
+    longint asserted;
+    @(negedge clk_core);
+    asserted = core_cycle;
+    core_reset_assert_time = $realtime;
+    rst_core_n = 1'b0;
+    stability_on = 1'b0;
+    if (restart_model) begin
+      key_abort = 1'b1;
+      payload_abort = 1'b1;
+    end
+    core_quiet_from = asserted + CORE_RESET_ACT;
+    core_quiet_until = 64'h7FFF_FFFF_FFFF;
+    while (core_cycle < asserted + cycles || core_cycle < asserted + CORE_RESET_ACT + 6) begin
+      @(negedge clk_core);
+      if (restart_model && core_cycle == asserted + CORE_RESET_ACT) begin
+        reference.core_reset();
+      end
+      if (core_cycle == asserted + cycles) begin
+        core_quiet_until = core_cycle + 3;
+        core_reset_release_cycle = core_cycle;
+        core_reset_release_time = $realtime;
+        rst_core_n = 1'b1;
+      end
+    end
+    stability_on = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Register map at reset
+  // ==========================================================================
+
+  task automatic check_reset_values();
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_SCRATCH, 32'h0, "SCRATCH");
+    reg_expect(ADDR_STATUS, STATUS_RESET, "STATUS");
+    reg_expect(ADDR_CLEAR, 32'h0, "CLEAR");
+    reg_expect(ADDR_LUT_INDEX, 32'h0, "LUT_INDEX");
+    reg_expect(ADDR_LUT_CMD, 32'h0, "LUT_CMD");
+    for (int slot = 0; slot < 4; slot++) begin
+      reg_expect(ADDR_LUT_WDATA0 + 8'(slot), 32'h0, "LUT_WDATA");
+      reg_expect(ADDR_LUT_RDATA0 + 8'(slot), 32'h0, "LUT_RDATA");
+    end
+    for (int slot = 0; slot < COUNTERS; slot++) begin
+      reg_expect(ADDR_ROWS_CODE_ERROR + 8'(slot), 32'h0, counter_names[slot]);
+    end
+  endtask
+
+  task automatic check_core_registers_cleared();
+    reg_expect(ADDR_LUT_INDEX, 32'h0, "LUT_INDEX after core reset");
+    for (int slot = 0; slot < 4; slot++) begin
+      reg_expect(ADDR_LUT_WDATA0 + 8'(slot), 32'h0, "LUT_WDATA after core reset");
+      reg_expect(ADDR_LUT_RDATA0 + 8'(slot), 32'h0, "LUT_RDATA after core reset");
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint pieces_before;
+    longint pieces;
+    longint cycles;
+    real ratio;
+    load_table(8);
+    ready_percent = 100;
+    key_gap_percent = 0;
+    payload_gap_percent = 0;
+
+    pieces_before = reference.pieces;
+    first_accept_cycle = -1;
+    for (int batch = 0; batch < 12; batch++) begin
+      stimulus.random_batch(rng_test.range(1000, 1200), 12, 12, 6, stimulus.valid_codes);
+    end
+    pieces = reference.pieces - pieces_before;
+    wait_drained(80000, "workload");
+
+    cycles = last_accept_cycle - first_accept_cycle + 1;
+    ratio = real'(pieces) / real'(cycles);
+    $display("INFO workload: %0d pieces over %0d cycles of input", pieces, cycles);
+    $display("FIGURE pieces_per_cycle %0.4f", ratio);
+    if (ratio < THROUGHPUT_LIMIT) begin
+      fail($sformatf("workload throughput %0.4f pieces per cycle is below %0.2f", ratio, THROUGHPUT_LIMIT));
+    end
+    check_counters("workload");
+  endtask
+
+  // ==========================================================================
+  // Test: latency
+  // ==========================================================================
+
+  task automatic test_latency();
+    int highest;
+    int total;
+    int latency;
+    int code;
+    int partition;
+    load_table(4);
+    ready_percent = 100;
+    highest = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      // every bank and every slice, in two orders
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        code = stimulus.loaded_indices[trial % 4] * ENTRIES + rng_test.range(0, ENTRIES - 1);
+        partition = reference.entry_of(code);
+        if (reference.target_of(code) >= 0 && (attempt >= 100 || partition / 16 == (trial + trial / 4) % 4)) begin
+          break;
+        end
+      end
+      repeat (40) @(negedge clk_core);
+      latency_armed = 1'b1;
+      latency_seen_cycle = -1;
+      last_key_accept_cycle = -1;
+      stimulus.send_batch('{key_run(code, 1, 1'b1)}, '{payload_run(64'(trial + 1), 1, 1'b1)});
+      wait_drained(2000, "latency");
+      if (latency_seen_cycle < 0 || last_key_accept_cycle < 0) begin
+        fail("latency: no word seen");
+        continue;
+      end
+      total = int'(latency_seen_cycle - 1 - last_key_accept_cycle);
+      latency = total - ((partition / 32 == 0) ? WEST_PAGE_CYCLES : EAST_PAGE_CYCLES);
+      $display("INFO latency: code %0d, partition %0d, page_valid at edge %0d, slice input at edge %0d",
+               code, partition, total, latency);
+      if (latency > highest) begin
+        highest = latency;
+      end
+    end
+    $display("FIGURE key_latency_cycles %0d", highest);
+    if (highest > KEY_LATENCY_LIMIT) begin
+      fail($sformatf("key latency %0d cycles is above %0d", highest, KEY_LATENCY_LIMIT));
+    end
+    check_counters("latency");
+  endtask
+
+  // ==========================================================================
+  // Test: batch ends
+  // ==========================================================================
+
+  task automatic test_batch_ends();
+    int few_codes [$];
+    load_table(8);
+
+    // every writer holds a run at each batch end, back to back
+    ready_percent = 100;
+    for (int batch = 0; batch < 12; batch++) begin
+      stimulus.every_writer_batch(3);
+    end
+    wait_drained(20000, "batch ends, every writer");
+
+    // short batches with slices kept full by a slow page port
+    few_codes = '{stimulus.code_for(3), stimulus.code_for(7), stimulus.code_for(21),
+                  stimulus.code_for(stimulus.top_writer(2, 0))};
+    ready_percent = 15;
+    for (int batch = 0; batch < 40; batch++) begin
+      stimulus.random_batch(rng_test.range(1, 4), 3, 3, 4, few_codes);
+    end
+    repeat (3000) @(negedge clk_core);
+    ready_percent = 100;
+    wait_drained(20000, "batch ends, short batches");
+
+    // every writer again, against a slow port
+    ready_percent = 30;
+    for (int batch = 0; batch < 10; batch++) begin
+      stimulus.every_writer_batch(2);
+    end
+    wait_drained(40000, "batch ends, slow port");
+    ready_percent = 100;
+    check_counters("batch ends");
+  endtask
+
+  // ==========================================================================
+  // Test: backpressure
+  // ==========================================================================
+
+  // page_ready low for long stretches until every word has left.
+  task automatic drain_in_bursts(int low_cycles, int high_cycles, string what);
+    int rounds;
+    rounds = 0;
+    while (!(streams_idle() && reference.outstanding() == 0)) begin
+      ready_hold_low = 1'b1;
+      repeat (low_cycles) @(negedge clk_core);
+      ready_hold_low = 1'b0;
+      repeat (high_cycles) @(negedge clk_core);
+      rounds++;
+      if (rounds > 400) begin
+        fail($sformatf("%s: words still waiting after %0d rounds", what, rounds));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_stalled(int quiet_cycles, int limit);
+    longint accepts;
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    accepts = key_accepts + payload_accepts;
+    while (quiet < quiet_cycles) begin
+      @(negedge clk_core);
+      waited++;
+      if (key_accepts + payload_accepts != accepts) begin
+        accepts = key_accepts + payload_accepts;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (waited > limit) begin
+        fail("backpressure: the block kept taking runs with page_ready low");
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_backpressure();
+    int counts [4];
+    int worst_low;
+    int worst_high;
+    bit fair;
+    load_table(8);
+    ready_percent = 100;
+
+    // one partition
+    ready_hold_low = 1'b1;
+    stimulus.distinct_rows_batch('{37}, 3, 500);
+    wait_stalled(100, 4000);
+    drain_in_bursts(500, 40, "backpressure, one partition");
+
+    // two partitions in different slices, then two sharing one macro
+    stimulus.distinct_rows_batch('{2, 50}, 2, 700);
+    drain_in_bursts(400, 60, "backpressure, two slices");
+    stimulus.distinct_rows_batch('{19, 21}, 1, 1200);
+    drain_in_bursts(300, 30, "backpressure, one macro");
+
+    // every slice backlogged, then the port's share of each
+    ready_hold_low = 1'b1;
+    stimulus.distinct_rows_batch(stimulus.valid_partitions, 1, 64 * stimulus.valid_partitions.size());
+    wait_stalled(100, 8000);
+    share_sequence.delete();
+    share_record = 1'b1;
+    ready_hold_low = 1'b0;
+    while (share_sequence.size() < SHARE_SKIP + 256) begin
+      @(negedge clk_core);
+    end
+    share_record = 1'b0;
+
+    // The first words at the port passed the merge before every slice had a
+    // backlog, so the windows start after them.
+    fair = 1'b1;
+    worst_low = 64;
+    worst_high = 0;
+    for (int start = SHARE_SKIP; start + 64 <= SHARE_SKIP + 256; start++) begin
+      counts = '{0, 0, 0, 0};
+      for (int position = start; position < start + 64; position++) begin
+        counts[share_sequence[position]]++;
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        if (counts[slice] < worst_low) worst_low = counts[slice];
+        if (counts[slice] > worst_high) worst_high = counts[slice];
+        if (counts[slice] < 15 || counts[slice] > 17) begin
+          fair = 1'b0;
+        end
+      end
+    end
+    counts = '{0, 0, 0, 0};
+    for (int position = SHARE_SKIP; position < SHARE_SKIP + 256; position++) begin
+      counts[share_sequence[position]]++;
+    end
+    $display("INFO backpressure: 256 transfers by slice %0d %0d %0d %0d, 64-transfer windows %0d to %0d",
+             counts[0], counts[1], counts[2], counts[3], worst_low, worst_high);
+    if (!fair) begin
+      string order;
+      order = "";
+      foreach (share_sequence[position]) begin
+        order = {order, $sformatf("%0d", share_sequence[position])};
+      end
+      fail($sformatf("backpressure: a slice's share of 64 transfers ranged %0d to %0d, outside 15 to 17",
+                     worst_low, worst_high));
+      $display("  slices of the transfers: %s", order);
+    end
+    wait_drained(40000, "backpressure, four slices");
+    check_counters("backpressure");
+  endtask
+
+  // ==========================================================================
+  // Test: errors
+  // ==========================================================================
+
+  task automatic correct_batch_after(string what);
+    stimulus.random_batch(rng_test.range(8, 20), 6, 6, 4, stimulus.active_codes);
+    wait_drained(20000, what);
+    check_counters(what);
+  endtask
+
+  task automatic test_errors();
+    int code_a;
+    int code_b;
+    int code_c;
+    int partition;
+    logic [63:0] value;
+    load_table(8);
+    key_gap_percent = 30;
+    payload_gap_percent = 30;
+    ready_percent = 70;
+
+    // two codes of one partition, and a code of another
+    partition = 0;
+    while (stimulus.codes_of_partition[partition].size() < 2 || partition % 16 >= WRITERS) begin
+      partition++;
+    end
+    code_a = stimulus.codes_of_partition[partition][0];
+    code_b = stimulus.codes_of_partition[partition][1];
+    code_c = stimulus.code_for(stimulus.top_writer((partition / 16 + 1) % 4, 0));
+    value = 64'hFEED_0000_0000_0001;
+
+    // zero-length key run as TLAST, no rows over
+    stimulus.send_batch('{key_run(code_a, 5), key_run(code_c, 3), key_run(code_b, 0, 1'b1)},
+                        '{payload_run(value, 8, 1'b1)});
+    correct_batch_after("zero-length key TLAST");
+
+    // zero-length payload run as TLAST
+    stimulus.send_batch('{key_run(code_c, 6, 1'b1)},
+                        '{payload_run(value, 2), payload_run(value + 1, 4), payload_run(value, 0, 1'b1)});
+    correct_batch_after("zero-length payload TLAST");
+
+    // zero-length runs inside a batch, without TLAST
+    stimulus.send_batch('{key_run(code_a, 4), key_run(code_b, 0), key_run(code_c, 2, 1'b1)},
+                        '{payload_run(value, 0), payload_run(value, 3), payload_run(value, 0),
+                          payload_run(value + 2, 3, 1'b1)});
+    correct_batch_after("zero-length runs inside");
+
+    // a batch of nothing
+    stimulus.send_batch('{key_run(code_a, 0, 1'b1)}, '{payload_run(value, 0, 1'b1)});
+    correct_batch_after("empty batch");
+
+    // key ends on a zero-length TLAST run with payload rows left over
+    stimulus.send_batch('{key_run(code_a, 4), key_run(code_a, 0, 1'b1)},
+                        '{payload_run(value, 6, 1'b1)});
+    correct_batch_after("payload rows after a zero-length key TLAST");
+
+    // more key rows than payload rows
+    stimulus.send_batch('{key_run(code_a, 3), key_run(code_c, 3), key_run(code_b, 5, 1'b1)},
+                        '{payload_run(value, 4, 1'b1)});
+    correct_batch_after("key rows left over");
+
+    // more payload rows than key rows
+    stimulus.send_batch('{key_run(code_c, 5, 1'b1)},
+                        '{payload_run(value, 2), payload_run(value + 3, 9), payload_run(value + 4, 4, 1'b1)});
+    correct_batch_after("payload rows left over");
+
+    // a code past the table with rows over: paired rows are code errors,
+    // the rest left over, each row counted once
+    stimulus.send_batch('{key_run(code_a, 2), key_run(CODE_LIMIT + 7, 10, 1'b1)},
+                        '{payload_run(value, 5), payload_run(value + 6, 3, 1'b1)});
+    correct_batch_after("code error with rows over");
+    stimulus.send_batch('{key_run(code_a, 4), key_run(CODE_LIMIT + 8, 6), key_run(code_b, 0, 1'b1)},
+                        '{payload_run(value, 4, 1'b1)});
+    correct_batch_after("code error left over whole");
+
+    // codes at and past the end of the table
+    stimulus.send_batch('{key_run(code_a, 2), key_run(CODE_LIMIT, 3), key_run(16'hFFFF, 2), key_run(code_b, 2),
+                          key_run(CODE_LIMIT + 21 * 3, 1, 1'b1)},
+                        '{payload_run(value, 6), payload_run(value + 5, 4, 1'b1)});
+    correct_batch_after("codes past the table");
+
+    // entries past the writer count
+    test_partition_errors();
+
+    // counts into the counters' upper bits
+    begin
+      key_transfer_t keys [$];
+      payload_transfer_t payloads [$];
+      for (int run = 0; run < 40; run++) begin
+        keys.push_back(key_run(CODE_LIMIT + run, MAX_LENGTH));
+        payloads.push_back(payload_run(value + 64'(run), MAX_LENGTH));
+      end
+      keys.push_back(key_run(code_a, 1, 1'b1));
+      payloads.push_back(payload_run(value, 1, 1'b1));
+      stimulus.send_batch(keys, payloads);
+      keys.delete();
+      payloads.delete();
+      keys.push_back(key_run(code_a, 1));
+      for (int run = 0; run < 40; run++) begin
+        keys.push_back(key_run(code_c, MAX_LENGTH, run == 39));
+      end
+      payloads.push_back(payload_run(value, 1, 1'b1));
+      stimulus.send_batch(keys, payloads);
+      keys.delete();
+      payloads.delete();
+      keys.push_back(key_run(code_c, 1, 1'b1));
+      payloads.push_back(payload_run(value, 1));
+      for (int run = 0; run < 40; run++) begin
+        payloads.push_back(payload_run(value, MAX_LENGTH, run == 39));
+      end
+      stimulus.send_batch(keys, payloads);
+      keys.delete();
+      payloads.delete();
+      for (int run = 0; run < 300; run++) begin
+        keys.push_back(key_run(code_b, run % 2));
+        payloads.push_back(payload_run(value, 0));
+      end
+      keys.push_back(key_run(code_b, 1, 1'b1));
+      payloads.push_back(payload_run(value, 151, 1'b1));
+      stimulus.send_batch(keys, payloads);
+    end
+    correct_batch_after("large counts");
+
+    // merged length at and past 65,535
+    stimulus.send_batch('{key_run(code_a, 40000), key_run(code_b, 25535), key_run(code_a, 1, 1'b1)},
+                        '{payload_run(value, 65535), payload_run(value, 1, 1'b1)});
+    stimulus.send_batch('{key_run(code_a, 40000), key_run(code_b, 30000, 1'b1)},
+                        '{payload_run(value, 40000), payload_run(value, 30000, 1'b1)});
+    stimulus.send_batch('{key_run(code_a, 65535), key_run(code_b, 2, 1'b1)},
+                        '{payload_run(value, 30000), payload_run(value, 35535), payload_run(value, 1),
+                          payload_run(value, 1, 1'b1)});
+    correct_batch_after("merged lengths");
+
+    // clear, then count again from zero
+    reg_write(ADDR_CLEAR, 32'h0000_0001);
+    reference.clear_counters();
+    check_counters("after CLEAR");
+    stimulus.send_batch('{key_run(code_a, 2), key_run(CODE_LIMIT + 1, 1), key_run(code_b, 0), key_run(code_c, 7, 1'b1)},
+                        '{payload_run(value, 3), payload_run(value, 4, 1'b1)});
+    correct_batch_after("errors after CLEAR");
+  endtask
+
+  // Entries for writers 15 down to 10 of every slice. Those at WRITERS and
+  // above are partition errors, and the others work normally.
+  task automatic test_partition_errors();
+    logic [127:0] word;
+    int index;
+    index = 912;
+    word = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      word[6 * entry +: 6] = 6'(((entry % 4) * 16) + 15 - (entry / 4));
+    end
+    write_table_word(index, word);
+    stimulus.loaded_indices.push_back(index);
+    stimulus.note_codes();
+    if (WRITERS >= 16) begin
+      $display("INFO errors: with WRITERS = %0d no table entry can count as a partition error", WRITERS);
+    end else begin
+      $display("INFO errors: with WRITERS = %0d, entries for writers %0d to 15 are partition errors", WRITERS, WRITERS);
+    end
+    begin
+      key_transfer_t keys [$];
+      payload_transfer_t payloads [$];
+      int rows;
+      rows = 0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        keys.push_back(key_run(index * ENTRIES + entry, entry + 1));
+        rows += entry + 1;
+      end
+      keys[keys.size() - 1][32] = 1'b1;
+      stimulus.fill_payload(rows, 5, 3, payloads);
+      stimulus.send_batch(keys, payloads);
+    end
+    correct_batch_after("entries at the top writers");
+
+    if (WRITERS < 16) begin
+      key_transfer_t keys [$];
+      payload_transfer_t payloads [$];
+      for (int run = 0; run < 20; run++) begin
+        keys.push_back(key_run(index * ENTRIES, MAX_LENGTH, run == 19));
+        payloads.push_back(payload_run(64'(run), MAX_LENGTH, run == 19));
+      end
+      stimulus.send_batch(keys, payloads);
+      correct_batch_after("many rows past the writer count");
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: core reset
+  // ==========================================================================
+
+  task automatic first_access_after_core_reset(output logic [31:0] data, output bit error);
+    bit abandoned;
+    @(posedge rst_core_n);
+    @(negedge clk_reg);
+    reg_access(1'b0, ADDR_LUT_INDEX, 32'h0, data, error, abandoned, 1'b1);
+  endtask
+
+  task automatic test_core_reset();
+    int pulses [3] = '{4, 12, 30};
+    logic [31:0] data;
+    bit error;
+    load_table(8);
+    key_gap_percent = 20;
+    payload_gap_percent = 20;
+    ready_percent = 80;
+
+    // counters, STATUS and the table registers away from their reset values
+    stimulus.send_batch('{key_run(stimulus.code_for(1), 2), key_run(CODE_LIMIT, 3), key_run(stimulus.code_for(2), 0),
+                          key_run(stimulus.code_for(9), 4, 1'b1)},
+                        '{payload_run(64'h11, 5), payload_run(64'h12, 5, 1'b1)});
+    stimulus.random_batch(20, 6, 6, 4, stimulus.active_codes);
+    wait_drained(20000, "core reset, set-up");
+    check_counters("core reset, before");
+
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      // mid-traffic, and at the last with words held by the port
+      for (int batch = 0; batch < 30; batch++) begin
+        stimulus.random_batch(rng_test.range(20, 60), 8, 8, 4, stimulus.active_codes);
+      end
+      reg_write(ADDR_LUT_INDEX, 32'(stimulus.loaded_indices[pulse]));
+      reg_write(ADDR_LUT_CMD, 32'h2);
+      for (int slot = 0; slot < 4; slot++) begin
+        reg_write(ADDR_LUT_WDATA0 + 8'(slot), 32'hA5A5_0000 + 32'(16 * pulse + slot));
+      end
+      reg_write(ADDR_LUT_INDEX, 32'h155 + 32'(pulse));
+      repeat (rng_test.range(100, 800)) @(negedge clk_core);
+      if (pulse == 2) begin
+        ready_hold_low = 1'b1;
+        repeat (200) @(negedge clk_core);
+      end
+      fork
+        core_reset_pulse(pulses[pulse], 1'b1);
+        begin
+          // the next batch waits at the inputs while the ports are held
+          wait (rst_core_n === 1'b0);
+          repeat (CORE_RESET_ACT + 1) @(negedge clk_core);
+          stimulus.random_batch(rng_test.range(10, 30), 6, 6, 4, stimulus.active_codes);
+        end
+        first_access_after_core_reset(data, error);
+      join
+      ready_hold_low = 1'b0;
+      if (error || data !== 32'h0) begin
+        fail($sformatf("core reset: first access after it gave %h, reg_error %0d", data, error));
+      end
+      $display("INFO core reset %0d released at cycle %0d", pulse, core_reset_release_cycle);
+      for (int batch = 0; batch < 5; batch++) begin
+        stimulus.random_batch(rng_test.range(10, 30), 6, 6, 4, stimulus.active_codes);
+      end
+      check_core_registers_cleared();
+    end
+
+    wait_drained(60000, "core reset");
+    for (int slot = 0; slot < stimulus.loaded_indices.size(); slot += 3) begin
+      check_table_word(stimulus.loaded_indices[slot]);
+    end
+    check_counters("core reset, after");
+  endtask
+
+  // ==========================================================================
+  // Test: register reset
+  // ==========================================================================
+
+  task automatic check_register_map();
+    logic [31:0] data;
+    logic [7:0]  unlisted [7] = '{8'h02, 8'h0F, 8'h1C, 8'h1F, 8'h26, 8'h80, 8'hFF};
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h5555_AAAA, 32'hAAAA_5555, 32'h0000_0000};
+    check_reset_values();
+
+    // read-only and unlisted registers
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, STATUS_RESET, "STATUS after a write");
+    reg_write(ADDR_BATCHES, 32'h1234);
+    reg_expect(ADDR_BATCHES, 32'h0, "BATCHES after a write");
+    reg_write(ADDR_LUT_RDATA0, 32'h1234);
+    reg_expect(ADDR_LUT_RDATA0, 32'h0, "LUT_RDATA0 after a write");
+    foreach (unlisted[position]) begin
+      reg_write(unlisted[position], 32'hFFFF_FFFF);
+      reg_expect(unlisted[position], 32'h0, "unlisted address");
+    end
+
+    // read-write registers, every bit both ways
+    foreach (patterns[position]) begin
+      reg_write(ADDR_SCRATCH, patterns[position]);
+      reg_expect(ADDR_SCRATCH, patterns[position], "SCRATCH");
+      reg_write(ADDR_LUT_INDEX, patterns[position]);
+      reg_expect(ADDR_LUT_INDEX, patterns[position] & 32'h3FF, "LUT_INDEX");
+      for (int slot = 0; slot < 4; slot++) begin
+        logic [31:0] pattern;
+        pattern = patterns[position] ^ (32'h0101_0101 << slot);
+        if (slot == 3) begin
+          pattern[31:30] = 2'b00;
+        end
+        reg_write(ADDR_LUT_WDATA0 + 8'(slot), pattern);
+        reg_expect(ADDR_LUT_WDATA0 + 8'(slot), pattern, "LUT_WDATA");
+      end
+    end
+
+    // a table word through both commands, every bit both ways, and a
+    // command with both bits set
+    write_table_word(600, {2'b00, ~126'h2AAA_5555_0F0F_F0F0_3333_CCCC_0123_4567});
+    check_table_word(600);
+    write_table_word(600, {2'b00, 126'h2AAA_5555_0F0F_F0F0_3333_CCCC_0123_4567});
+    check_table_word(600);
+    reg_write(ADDR_LUT_WDATA0, 32'h0BAD_CAFE);
+    reg_write(ADDR_LUT_CMD, 32'h3);
+    reference.table_words[600][31:0] = 32'h0BAD_CAFE;
+    reg_read(ADDR_LUT_RDATA0, data);
+    if (data !== 32'h0123_4567) begin
+      fail($sformatf("LUT_CMD with both bits set changed LUT_RDATA0 to %h", data));
+    end
+    reg_write(ADDR_LUT_CMD, 32'h0);
+    reg_write(ADDR_LUT_CMD, 32'hFFFF_FFFC);
+    check_table_word(600);
+    reg_expect(ADDR_LUT_CMD, 32'h0, "LUT_CMD");
+    reg_expect(ADDR_CLEAR, 32'h0, "CLEAR");
+  endtask
+
+  task automatic core_state_expect(logic [31:0] index, logic [31:0] wdata [4], logic [31:0] rdata [4], string where);
+    reg_expect(ADDR_LUT_INDEX, index, {where, ": LUT_INDEX"});
+    for (int slot = 0; slot < 4; slot++) begin
+      reg_expect(ADDR_LUT_WDATA0 + 8'(slot), wdata[slot], {where, ": LUT_WDATA"});
+      reg_expect(ADDR_LUT_RDATA0 + 8'(slot), rdata[slot], {where, ": LUT_RDATA"});
+    end
+  endtask
+
+  task automatic reg_reset_pulse(int cycles, output longint released);
+    longint asserted;
+    asserted = reg_cycle;
+    rst_reg_n = 1'b0;
+    reg_quiet_from = asserted + REG_RESET_ACT;
+    reg_quiet_until = 64'h7FFF_FFFF_FFFF;
+    repeat (cycles) @(negedge clk_reg);
+    reg_quiet_until = reg_cycle + 1;
+    released = reg_cycle;
+    reg_reset_release_cycle = reg_cycle;
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] wdata [4];
+    logic [31:0] rdata [4];
+    logic [31:0] data;
+    logic [31:0] index;
+    logic [127:0] word;
+    longint released;
+    bit error;
+    bit abandoned;
+    check_register_map();
+    load_table(8);
+    key_gap_percent = 10;
+    payload_gap_percent = 10;
+    ready_percent = 85;
+
+    // traffic runs through every reset of this test
+    for (int batch = 0; batch < 60; batch++) begin
+      stimulus.random_batch(rng_test.range(30, 80), 8, 8, 4, stimulus.active_codes);
+    end
+
+    // core registers away from their reset values
+    index = 32'(stimulus.loaded_indices[5]);
+    reg_write(ADDR_LUT_INDEX, index);
+    reg_write(ADDR_LUT_CMD, 32'h2);
+    word = reference.table_words[stimulus.loaded_indices[5]];
+    for (int slot = 0; slot < 4; slot++) begin
+      wdata[slot] = 32'hC0DE_0000 | 32'(slot * 17);
+      rdata[slot] = word[32 * slot +: 32];
+      reg_write(ADDR_LUT_WDATA0 + 8'(slot), wdata[slot]);
+    end
+    reg_write(ADDR_SCRATCH, 32'h600D_F00D);
+
+    // reset with no access in progress
+    @(negedge clk_reg);
+    reg_reset_pulse(6, released);
+    rst_reg_n = 1'b1;
+    reg_access(1'b0, ADDR_SCRATCH, 32'h0, data, error, abandoned, 1'b1);
+    if (data !== 32'h0 || error || abandoned) begin
+      fail($sformatf("register reset: first access read SCRATCH %h, reg_error %0d", data, error));
+    end
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a register reset");
+    core_state_expect(index, wdata, rdata, "register reset");
+
+    // reset in mid-access, at every phase of the handshake
+    for (int offset = 0; offset < 10; offset++) begin
+      logic [31:0] new_index;
+      logic [7:0] address;
+      bit write;
+      bit first_abandoned;
+      new_index = 32'(stimulus.loaded_indices[offset % 8]);
+      case (offset % 4)
+        0: begin write = 1'b1; address = ADDR_LUT_INDEX; end
+        1: begin write = 1'b0; address = ADDR_LUT_RDATA0 + 8'(offset % 4); end
+        2: begin write = 1'b1; address = ADDR_SCRATCH; end
+        default: begin write = 1'b0; address = ADDR_ID; end
+      endcase
+      fork
+        reg_access(write, address, new_index, data, error, first_abandoned);
+        begin
+          @(negedge clk_reg);
+          repeat (offset) @(negedge clk_reg);
+          reg_reset_pulse(4 + offset % 3, released);
+        end
+      join
+      // the first access starts with the release
+      rst_reg_n = 1'b1;
+      if (offset % 2 == 0) begin
+        reg_access(1'b0, ADDR_LUT_INDEX, 32'h0, data, error, abandoned, 1'b1);
+        if (write && address == ADDR_LUT_INDEX && !first_abandoned) begin
+          if (data !== new_index) begin
+            fail($sformatf("register reset: LUT_INDEX %h after a completed write of %h", data, new_index));
+          end
+          index = data;
+        end else if (write && address == ADDR_LUT_INDEX) begin
+          if (data !== index && data !== new_index) begin
+            fail($sformatf("register reset: LUT_INDEX %h after an abandoned write of %h over %h", data, new_index,
+                           index));
+          end
+          index = data;
+        end else if (data !== index) begin
+          fail($sformatf("register reset: LUT_INDEX %h, expected %h", data, index));
+        end
+      end else begin
+        reg_access(1'b0, ADDR_SCRATCH, 32'h0, data, error, abandoned, 1'b1);
+        if (data !== 32'h0) begin
+          fail($sformatf("register reset: SCRATCH %h after the reset", data));
+        end
+      end
+      if (error || abandoned) begin
+        fail("register reset: the first access after the reset failed");
+      end
+      reg_write(ADDR_SCRATCH, 32'h1234_0000 + 32'(offset));
+      reg_expect(ADDR_SCRATCH, 32'h1234_0000 + 32'(offset), "SCRATCH after a register reset");
+      core_state_expect(index, wdata, rdata, "register reset in an access");
+    end
+
+    wait_drained(100000, "register reset");
+    for (int slot = 0; slot < stimulus.loaded_indices.size(); slot += 2) begin
+      check_table_word(stimulus.loaded_indices[slot]);
+    end
+    check_counters("register reset");
+  endtask
+
+  // ==========================================================================
+  // Test: bridge against core resets
+  // ==========================================================================
+
+  typedef struct {
+    bit          write;
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit          error;
+    real         request_time;
+    real         ack_time;
+  } access_t;
+
+  int bridge_indices [3] = '{0, 77, 845};
+
+  task automatic establish(rlp_bridge_state state);
+    for (int slot = 0; slot < 3; slot++) begin
+      write_table_word(state.word_index[slot], state.words[slot]);
+    end
+    reg_write(ADDR_LUT_CMD, 32'h2);
+    for (int slot = 0; slot < 4; slot++) begin
+      reg_write(ADDR_LUT_WDATA0 + 8'(slot), state.wdata[slot]);
+    end
+    reg_write(ADDR_LUT_INDEX, state.index);
+  endtask
+
+  task automatic read_state(rlp_bridge_state state);
+    reg_read(ADDR_LUT_INDEX, state.index);
+    for (int slot = 0; slot < 4; slot++) begin
+      reg_read(ADDR_LUT_WDATA0 + 8'(slot), state.wdata[slot]);
+      reg_read(ADDR_LUT_RDATA0 + 8'(slot), state.rdata[slot]);
+    end
+    for (int slot = 0; slot < 3; slot++) begin
+      read_table_word(state.word_index[slot], state.words[slot]);
+    end
+  endtask
+
+  function automatic void check_access_outcome(access_t access, real assert_time, real release_time,
+                                               real core_period, int trial, int position);
+    if (access.error && access.rdata !== 32'h0) begin
+      fail($sformatf("bridge trial %0d: refused access %0d returned data %h", trial, position, access.rdata));
+    end
+    if (access.error && access.address < 8'h10) begin
+      fail($sformatf("bridge trial %0d: register-domain access %0d refused", trial, position));
+    end
+    if (access.address >= 8'h10 && !access.error
+        && access.request_time > assert_time + CORE_RESET_ACT * core_period && access.ack_time < release_time) begin
+      fail($sformatf("bridge trial %0d: access %0d to %h succeeded inside the core reset", trial, position,
+                     access.address));
+    end
+  endfunction
+
+  // A sequence of table accesses with a core reset at the given offset.
+  // The reset clears the core registers at one point between two accesses,
+  // or refuses the accesses that reach the core during it, and some such
+  // point must explain every result and the state afterwards.
+  task automatic bridge_trial(int trial, real offset_ns, int pulse);
+    rlp_bridge_state start_state;
+    rlp_bridge_state final_state;
+    rlp_bridge_state state;
+    access_t accesses [$];
+    access_t plan [$];
+    logic [127:0] new_word;
+    real assert_time;
+    real release_time;
+    int refused_first;
+    int refused_last;
+    bit matched;
+    bit abandoned;
+
+    // known state before the accesses
+    start_state = new();
+    start_state.index = 32'(bridge_indices[1]);
+    for (int slot = 0; slot < 3; slot++) begin
+      start_state.word_index[slot] = bridge_indices[slot];
+      start_state.words[slot] = stimulus.random_table_word();
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      start_state.wdata[slot] = 32'hBEEF_0000 + 32'(trial * 16 + slot);
+      start_state.rdata[slot] = start_state.words[2][32 * slot +: 32];
+    end
+    establish(start_state);
+    new_word = stimulus.random_table_word();
+
+    // table write, table read and reads back
+    plan.push_back('{1'b1, ADDR_LUT_INDEX, 32'(bridge_indices[1]), 32'h0, 1'b0, 0.0, 0.0});
+    for (int slot = 0; slot < 4; slot++) begin
+      plan.push_back('{1'b1, ADDR_LUT_WDATA0 + 8'(slot), new_word[32 * slot +: 32], 32'h0, 1'b0, 0.0, 0.0});
+    end
+    plan.push_back('{1'b1, ADDR_LUT_CMD, 32'h1, 32'h0, 1'b0, 0.0, 0.0});
+    plan.push_back('{1'b0, ADDR_ID, 32'h0, 32'h0, 1'b0, 0.0, 0.0});
+    plan.push_back('{1'b1, ADDR_LUT_CMD, 32'h2, 32'h0, 1'b0, 0.0, 0.0});
+    for (int slot = 0; slot < 4; slot++) begin
+      plan.push_back('{1'b0, ADDR_LUT_RDATA0 + 8'(slot), 32'h0, 32'h0, 1'b0, 0.0, 0.0});
+    end
+    plan.push_back('{1'b1, ADDR_LUT_INDEX, 32'(bridge_indices[2]), 32'h0, 1'b0, 0.0, 0.0});
+    plan.push_back('{1'b1, ADDR_LUT_CMD, 32'h2, 32'h0, 1'b0, 0.0, 0.0});
+    plan.push_back('{1'b0, ADDR_LUT_RDATA0, 32'h0, 32'h0, 1'b0, 0.0, 0.0});
+    plan.push_back('{1'b0, ADDR_LUT_INDEX, 32'h0, 32'h0, 1'b0, 0.0, 0.0});
+    plan.push_back('{1'b0, ADDR_LUT_WDATA0 + 8'd3, 32'h0, 32'h0, 1'b0, 0.0, 0.0});
+
+    assert_time = 0.0;
+    release_time = 0.0;
+    fork
+      begin
+        foreach (plan[position]) begin
+          access_t access;
+          access = plan[position];
+          reg_access(access.write, access.address, access.data, access.rdata, access.error, abandoned);
+          access.request_time = access_request_time;
+          access.ack_time = access_ack_time;
+          accesses.push_back(access);
+        end
+      end
+      begin
+        #(offset_ns);
+        core_reset_pulse(pulse, 1'b0);
+        assert_time = core_reset_assert_time;
+        release_time = core_reset_release_time;
+      end
+    join
+
+    // state after, read with the core out of reset
+    repeat (2 * CORE_RESET_ACT) @(negedge clk_core);
+    final_state = start_state.copy();
+    read_state(final_state);
+
+    // refused accesses: zero data, one unbroken stretch, none while surely out of reset
+    refused_first = -1;
+    refused_last = -1;
+    foreach (accesses[position]) begin
+      check_access_outcome(accesses[position], assert_time, release_time, core_period_ns, trial, position);
+      if (accesses[position].error) begin
+        if (refused_first < 0) refused_first = position;
+        if (refused_last >= 0 && refused_last != position - 1) begin
+          fail($sformatf("bridge trial %0d: refused accesses are not one stretch", trial));
+        end
+        refused_last = position;
+      end
+    end
+
+    // some point of the reset must explain every result
+    matched = 1'b0;
+    for (int split = 0; split <= accesses.size() && !matched; split++) begin
+      bit possible;
+      bit consistent;
+      possible = 1'b1;
+      if (refused_first >= 0 && split != refused_first) possible = 1'b0;
+      foreach (accesses[position]) begin
+        if (!accesses[position].error && accesses[position].address >= 8'h10) begin
+          if (position < split && accesses[position].request_time > assert_time + CORE_RESET_ACT * core_period_ns) begin
+            possible = 1'b0;
+          end
+          if (position >= split && accesses[position].ack_time < release_time) begin
+            possible = 1'b0;
+          end
+        end
+      end
+      if (!possible) continue;
+      state = start_state.copy();
+      consistent = 1'b1;
+      foreach (accesses[position]) begin
+        if (position == split) state.core_reset();
+        if (!accesses[position].error) begin
+          if (!state.apply(accesses[position].write, accesses[position].address, accesses[position].data,
+                           accesses[position].rdata)) begin
+            consistent = 1'b0;
+          end
+        end
+      end
+      if (split == accesses.size()) state.core_reset();
+      if (consistent && state.same(final_state)) begin
+        matched = 1'b1;
+      end
+    end
+    if (!matched) begin
+      fail($sformatf("bridge trial %0d: no point of the core reset explains the results", trial));
+      foreach (accesses[position]) begin
+        $display("  access %0d: %s %h data %h read %h error %0d, %0.3f to %0.3f ns", position,
+                 accesses[position].write ? "write" : "read", accesses[position].address, accesses[position].data,
+                 accesses[position].rdata, accesses[position].error, accesses[position].request_time,
+                 accesses[position].ack_time);
+      end
+      $display("  reset %0.3f to %0.3f ns; after: index %h, words %h %h %h, before: words %h %h %h", assert_time,
+               release_time, final_state.index, final_state.words[0], final_state.words[1], final_state.words[2],
+               start_state.words[0], start_state.words[1], start_state.words[2]);
+    end else begin
+      $display("INFO bridge trial %0d: reset at %0.1f ns for %0d cycles, %0d of %0d accesses refused", trial,
+               offset_ns, pulse, (refused_first < 0) ? 0 : refused_last - refused_first + 1, accesses.size());
+    end
+    for (int slot = 0; slot < 3; slot++) begin
+      reference.write_table(bridge_indices[slot], final_state.words[slot]);
+    end
+  endtask
+
+  task automatic test_bridge_reset();
+    int pulses [6] = '{4, 5, 7, 12, 40, 150};
+    load_table(4);
+    for (int trial = 0; trial < 12; trial++) begin
+      bridge_trial(trial, 13.0 + 47.3 * trial, pulses[trial % 6]);
+    end
+
+    // traffic after all of it comes out exact
+    reference.core_reset();
+    stimulus.random_batch(40, 6, 6, 4, stimulus.active_codes);
+    wait_drained(20000, "bridge reset");
+    check_counters("bridge reset");
+  endtask
+
+  // ==========================================================================
+  // Test: table accesses while the aligner stalls
+  // ==========================================================================
+
+  bit table_traffic_done = 1'b0;
+
+  task automatic table_hammer();
+    logic [127:0] word;
+    int spare [3] = '{11, 522, 990};
+    int round;
+    round = 0;
+    while (!table_traffic_done) begin
+      int index;
+      // a word in use, read back
+      index = stimulus.loaded_indices[round % stimulus.loaded_indices.size()];
+      check_table_word(index);
+      // a word in use, written again unchanged
+      if (round % 3 == 1) begin
+        write_table_word(index, reference.table_words[index]);
+      end
+      // a word out of use, written and read back
+      if (round % 3 == 2) begin
+        word = stimulus.random_table_word();
+        write_table_word(spare[round % 3], word);
+        check_table_word(spare[round % 3]);
+      end
+      round++;
+    end
+    $display("INFO table stall: %0d rounds of table accesses during traffic", round);
+  endtask
+
+  task automatic test_table_stall();
+    logic [31:0] status;
+    int polls;
+    int busy_polls;
+    load_table(8);
+
+    // long key runs, slow payload and a slow port, with the table in use
+    table_traffic_done = 1'b0;
+    fork
+      table_hammer();
+      begin
+        ready_percent = 60;
+        payload_gap_percent = 40;
+        for (int batch = 0; batch < 6; batch++) begin
+          stimulus.random_batch(rng_test.range(20, 40), 200, 3, 6, stimulus.active_codes);
+        end
+        for (int batch = 0; batch < 6; batch++) begin
+          stimulus.random_batch(rng_test.range(60, 120), 3, 40, 6, stimulus.active_codes);
+        end
+        drain_in_bursts(300, 200, "table stall");
+        ready_percent = 100;
+        payload_gap_percent = 0;
+        table_traffic_done = 1'b1;
+      end
+    join
+
+    // stop the key stream, wait for LOOKUP_IDLE, rewrite, go on
+    for (int round = 0; round < 3; round++) begin
+      ready_hold_low = 1'b1;
+      stimulus.random_batch(6, 60, 1, 8, stimulus.active_codes);
+      polls = 0;
+      busy_polls = 0;
+      while (stimulus.key_queue.size() != 0 || key_tvalid === 1'b1) begin
+        @(negedge clk_core);
+        polls++;
+        ready_hold_low = (polls % 1000) < 900;
+      end
+      ready_hold_low = 1'b1;
+      polls = 0;
+      reg_read(ADDR_STATUS, status);
+      while (status[0] !== 1'b1) begin
+        busy_polls++;
+        if (busy_polls == 3) ready_hold_low = 1'b0;
+        reg_read(ADDR_STATUS, status);
+        polls++;
+        if (polls > 500) begin
+          fail("table stall: STATUS.LOOKUP_IDLE never rose");
+          break;
+        end
+      end
+      $display("INFO table stall: LOOKUP_IDLE read 0 %0d times before the rewrite", busy_polls);
+      table_offset = table_offset + 11;
+      load_table(8);
+      ready_hold_low = 1'b0;
+      stimulus.random_batch(30, 8, 8, 6, stimulus.active_codes);
+      wait_drained(30000, "table stall, rewrite");
+    end
+    check_counters("table stall");
+  endtask
+
+  // ==========================================================================
+  // Test: one partition
+  // ==========================================================================
+
+  task automatic test_one_partition();
+    int targets [2];
+    int rows = 3000;
+    longint cycles;
+    real ratio;
+    load_table(4);
+    targets[0] = 5;
+    targets[1] = stimulus.top_writer(3, 0);
+    ready_percent = 100;
+    foreach (targets[position]) begin
+      repeat (20) @(negedge clk_core);
+      first_accept_cycle = -1;
+      stimulus.one_partition_batch(targets[position], rows);
+      wait_drained(20000, "one partition");
+      cycles = last_accept_cycle - first_accept_cycle + 1;
+      ratio = real'(rows) / real'(cycles);
+      $display("INFO one partition %0d: %0d pieces over %0d cycles, %0.4f pieces per cycle",
+               targets[position], rows, cycles, ratio);
+      if (ratio < THROUGHPUT_LIMIT) begin
+        fail($sformatf("one partition %0d: %0.4f pieces per cycle is below %0.2f", targets[position], ratio,
+                       THROUGHPUT_LIMIT));
+      end
+    end
+    check_counters("one partition");
+  endtask
+
+  // ==========================================================================
+  // Test: the reference model's case
+  // ==========================================================================
+
+  logic [271:0] case_records [CASE_LINES];
+
+  task automatic test_model_case();
+    rlp_reference shadow;
+    key_transfer_t keys [$];
+    payload_transfer_t payloads [$];
+    key_transfer_t batch_keys [$];
+    payload_transfer_t batch_payloads [$];
+    page_word_t file_words [PARTITIONS][$];
+    logic [31:0] registers [$];
+    logic [7:0] register_addresses [$];
+    longint file_pieces;
+    int file_writers;
+    int position;
+    int kind;
+    bit ended;
+
+    for (int line = 0; line < CASE_LINES; line++) begin
+      case_records[line] = {8'hEE, 264'h0};
+    end
+    $readmemh(CASE_FILE, case_records);
+    shadow = new(WRITERS);
+    file_pieces = -1;
+    file_writers = -1;
+    ended = 1'b0;
+
+    // records
+    for (int line = 0; line < CASE_LINES && !ended; line++) begin
+      kind = int'(case_records[line][271:264]);
+      case (kind)
+        8'h01: begin
+          write_table_word(int'(case_records[line][137:128]), case_records[line][127:0]);
+          shadow.write_table(int'(case_records[line][137:128]), case_records[line][127:0]);
+        end
+        8'h02: keys.push_back(case_records[line][32:0]);
+        8'h03: payloads.push_back(case_records[line][96:0]);
+        8'h04: file_words[int'(case_records[line][261:256])].push_back(case_records[line][255:0]);
+        8'h05: begin
+          register_addresses.push_back(case_records[line][39:32]);
+          registers.push_back(case_records[line][31:0]);
+        end
+        8'h06: file_pieces = longint'(case_records[line][31:0]);
+        8'h07: file_writers = int'(case_records[line][7:0]);
+        8'hFF: ended = 1'b1;
+        default: begin
+          fail($sformatf("model case: record %0d has type %h", line, kind));
+          ended = 1'b1;
+        end
+      endcase
+    end
+    if (!ended || keys.size() == 0 || payloads.size() == 0 || file_pieces < 0) begin
+      fail($sformatf("model case: %s is missing or incomplete", CASE_FILE));
+      end_run();
+    end
+    if (file_writers != WRITERS) begin
+      fail($sformatf("model case: written for WRITERS = %0d, the design has %0d; write the case again",
+                     file_writers, WRITERS));
+      end_run();
+    end
+
+    // the bench's model must agree with the file, batch by batch
+    position = 0;
+    foreach (keys[key_position]) begin
+      batch_keys.push_back(keys[key_position]);
+      if (keys[key_position][32]) begin
+        while (1) begin
+          batch_payloads.push_back(payloads[position]);
+          position++;
+          if (payloads[position - 1][96]) break;
+        end
+        shadow.run_batch(batch_keys, batch_payloads);
+        batch_keys.delete();
+        batch_payloads.delete();
+      end
+    end
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      bit same;
+      same = shadow.expected[partition].size() == file_words[partition].size();
+      for (int slot = 0; same && slot < file_words[partition].size(); slot++) begin
+        same = shadow.expected[partition][slot] === file_words[partition][slot];
+      end
+      if (!same) begin
+        fail($sformatf("model case: the bench's model and the file disagree on partition %0d", partition));
+      end
+    end
+    if (shadow.pieces != file_pieces) begin
+      fail($sformatf("model case: the bench's model issues %0d pieces, the file %0d", shadow.pieces, file_pieces));
+    end
+
+    // stimulus from the file, results against the file
+    key_gap_percent = 25;
+    payload_gap_percent = 25;
+    ready_percent = 75;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      reference.expected[partition] = file_words[partition];
+    end
+    foreach (keys[key_position]) stimulus.key_queue.push_back(keys[key_position]);
+    foreach (payloads[payload_position]) stimulus.payload_queue.push_back(payloads[payload_position]);
+    wait_drained(60000, "model case");
+    repeat (20) @(negedge clk_core);
+    foreach (registers[slot]) begin
+      reg_expect(register_addresses[slot], registers[slot], "model case register");
+    end
+    $display("INFO model case: %0d key runs, %0d payload runs, %0d pieces", keys.size(), payloads.size(), file_pieces);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    longint watchdog_ns;
+    key_tvalid = 1'b0;
+    key_tdata = '0;
+    key_tlast = 1'b0;
+    pay_tvalid = 1'b0;
+    pay_tdata = '0;
+    pay_tlast = 1'b0;
+    page_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_top_in = '0;
+    scan_s0_in = '0;
+    scan_s1_in = '0;
+    scan_s2_in = '0;
+    scan_s3_in = '0;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    rng_test = new(seed * 4 + 0);
+    rng_key = new(seed * 4 + 1);
+    rng_payload = new(seed * 4 + 2);
+    rng_ready = new(seed * 4 + 3);
+    reference = new(WRITERS);
+    stimulus = new(rng_test, reference);
+    table_offset = rng_test.range(0, 63);
+    $display("INFO test %s, seed %0d, clk_core %0.3f ns, clk_reg %0.3f ns", test_name, seed, core_period_ns,
+             REG_PERIOD_NS);
+
+    case (test_name)
+      "workload":      watchdog_ns = 120000;
+      "bridge_reset":  watchdog_ns = 120000;
+      "reg_reset":     watchdog_ns = 100000;
+      default:         watchdog_ns = 80000;
+    endcase
+    fork
+      begin
+        #(real'(watchdog_ns));
+        fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+        end_run();
+      end
+    join_none
+
+    initial_reset();
+    case (test_name)
+      "workload":      test_workload();
+      "latency":       test_latency();
+      "batch_ends":    test_batch_ends();
+      "backpressure":  test_backpressure();
+      "errors":        test_errors();
+      "core_reset":    test_core_reset();
+      "reg_reset":     test_reg_reset();
+      "bridge_reset":  test_bridge_reset();
+      "table_stall":   test_table_stall();
+      "one_partition": test_one_partition();
+      "model_case":    test_model_case();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        end_run();
+      end
+    endcase
+    finish_test();
+  end
+
+endmodule

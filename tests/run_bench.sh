@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bench.sh: builds the testbench in Verilator and runs every test
+# ============================================================================
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BENCH_BUILD:-$root/build/tb}
+threads=${BENCH_THREADS:-4}
+period_ns=${BENCH_PERIOD_NS:-0.909}
+
+runs=(
+  "+test=workload +seed=1"
+  "+test=latency"
+  "+test=batch_ends +seed=2"
+  "+test=backpressure +seed=3"
+  "+test=errors +seed=4"
+  "+test=core_reset +seed=5"
+  "+test=reg_reset +seed=6"
+  "+test=bridge_reset +seed=7"
+  "+test=table_stall +seed=8"
+  "+test=one_partition"
+  "+test=model_case +seed=9"
+)
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+cd "$root"
+if [[ -n ${BENCH_DESIGN:-} ]]; then
+  read -r -a design <<< "$BENCH_DESIGN"
+else
+  design=(rtl/rlp_pkg.sv)
+  for file in rtl/*.sv; do
+    [[ $file == rtl/rlp_pkg.sv ]] || design+=("$file")
+  done
+fi
+bench=(tb/macros/*.sv tb/cells/*.sv tb/rlp_tb_pkg.sv tb/rlp_tb.sv)
+
+for file in "${design[@]}" "${bench[@]}"; do
+  if [[ ! -f $file ]]; then
+    echo "run_bench: missing source $file" >&2
+    exit 1
+  fi
+done
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+mkdir -p "$build/logs"
+printf '%s\n' "${design[@]}" "${bench[@]}" > "$build/rlp_tb.f"
+
+start=$(date +%s.%N)
+if ! verilator --binary --timing --top-module rlp_tb --timescale 1ns/1ps \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      --x-initial unique --x-assign unique \
+      --build-jobs "$threads" -CFLAGS -O1 \
+      --Mdir "$build/obj" -o rlp_tb \
+      "${design[@]}" "${bench[@]}" > "$build/logs/build.log" 2>&1; then
+  grep -m 5 '%Error' "$build/logs/build.log" >&2 || tail -20 "$build/logs/build.log" >&2
+  echo "run_bench: the bench does not build; see $build/logs/build.log" >&2
+  exit 1
+fi
+printf 'build: %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+failed=0
+passed=0
+total=0
+for arguments in "${runs[@]}"; do
+  name=$(echo "$arguments" | sed 's/+//g; s/ /,/g')
+  log="$build/logs/$name.log"
+  start=$(date +%s.%N)
+  set +e
+  # shellcheck disable=SC2086
+  "$build/obj/rlp_tb" +verilator+seed+1 $arguments "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  set -e
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+
+  # Verilator's own report follows the bench's last line
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | paste -sd ' ' - || true)
+  if [[ $status -eq 0 && $last == "BENCH PASS" ]] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
+    passed=$((passed + 1))
+    printf 'PASS  %-28s %6.1f s  %s\n' "$name" "$seconds" "$figures"
+  else
+    failed=$((failed + 1))
+    reason=$(grep -m 1 'ERROR\|BENCH FAIL\|%Error' "$log" || echo "$last")
+    printf 'FAIL  %-28s %6.1f s  %s\n' "$name" "$seconds" "$reason"
+  fi
+done
+
+printf 'runs: %.1f s in all\n' "$total"
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
