@@ -314,7 +314,8 @@ Each row is counted once. The rows of a key run with a code or partition error
 that are paired with payload rows count in ROWS_CODE_ERROR or
 ROWS_PARTITION_ERROR, and its rows left over at a batch end count in
 ROWS_LEFTOVER_KEY. BATCH_ERROR is set only when a batch end leaves at least one
-row over; zero-length runs left over set nothing.
+row over. Zero-length runs left over set no error flag and are counted in
+ZERO_RUNS like any other zero-length run.
 
 6.2 STATUS
 ----------
@@ -335,7 +336,8 @@ Bit   Name         Description
 A write of LUT_CMD with bit 0 set writes LUT_WDATA3 to LUT_WDATA0 into table
 word LUT_INDEX. A write with bit 1 set (and bit 0 clear) reads table word
 LUT_INDEX into LUT_RDATA3 to LUT_RDATA0. A write with neither bit set has no
-effect. The access is complete when reg_ack rises, so the next access sees its
+effect. Word bits 127 and 126 are stored and read back like the others, and
+the lookup ignores them. The access is complete when reg_ack rises, so the next access sees its
 result.
 
 A core reset clears LUT_INDEX and LUT_WDATA. Software that cannot rule out a
@@ -375,7 +377,9 @@ Access in the first cycle after either reset ends   Carried out normally
 ========================
 
 The block issues one piece per clk_core cycle while page_ready is high and both
-streams have runs ready. This holds for pieces spread over many partitions and
+streams have runs ready. A key run whose rows are discarded as errors takes
+the same aligner cycles as the pieces it would have made, without issuing
+them. This holds for pieces spread over many partitions and
 for a long sequence of pieces of different values to one partition.
 
 A key run accepted at clock edge 0, with the block otherwise empty, enters the
