@@ -43,9 +43,11 @@ CI_OUT := $(BUILD)/ci
 .PHONY: ci ci-function ci-flow ci-early
 ci: model-test tech-check ci-function ci-flow ci-early
 
+SIGNOFF_JOBS ?= 8
+
 ci-function:
-	$(SIGNOFF) run signoff/rlp_slice.toml --only lock,design,bench --out $(CI_OUT)/rlp_slice_function
-	$(SIGNOFF) run signoff/rlp_top.toml --only lock,design,bench --out $(CI_OUT)/rlp_top_function
+	$(SIGNOFF) run signoff/rlp_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rlp_slice_function
+	$(SIGNOFF) run signoff/rlp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rlp_top_function
 
 ci-flow: ci-place-rlp_slice check-layout-selftest check-stages-selftest
 	$(MAKE) equiv-rlp_slice NETLIST=$(BUILD)/rlp_slice/3_2_stitch.v

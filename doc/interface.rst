@@ -217,6 +217,8 @@ Within one partition, words leave in the order in which they were closed.
 Words of different partitions interleave at the port in an order that is free.
 While all four slices have words waiting, each slice gets one quarter of the
 port's transfers, measured over any 64 consecutive transfers to within one.
+The count starts once the words that were already past the merger when the
+backlog formed (at most eight) have left.
 
 page_ready may stay low for any length of time. The block then holds its words
 and stops taking runs once its buffers are full. No word is lost or repeated.
