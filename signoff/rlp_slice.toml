@@ -24,6 +24,11 @@ sdc  = ["flow/constraints/rlp_slice.shift.sdc"]
 name  = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
+# lookup SRAM of the top, which the bench needs around the slice
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
 # scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
