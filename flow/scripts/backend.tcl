@@ -1,0 +1,118 @@
+# ============================================================================
+# backend.tcl: corners, repair and reports of the stages after placement
+# ============================================================================
+
+source [file join [file dirname $::env(FLOW_SCRIPTS)] backend.cfg]
+
+# ----------------------------------------------------------------------------
+# Loading
+# ----------------------------------------------------------------------------
+
+proc load_corners {database corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $::tech(libs_$corner) $::tech(libs_slvt_$corner)] {
+      read_liberty -corner $corner $lib
+    }
+    foreach {name views} $::macro_libs {
+      read_liberty -corner $corner [dict get $views $corner]
+    }
+  }
+  read_physical
+  read_db $database
+}
+
+# The SDC measures its port delays from the mean arrival of the built tree.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  read_parasitics_model
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# SLVT is freed for setup repair alone, and the delay cells of the hold
+# list, which the platform bars, for hold repair alone. The functional
+# constraints cover the shift paths too, since the scan inputs keep their
+# hold checks under the case analysis, and the enables are constant in
+# both modes.
+proc repair_setup {margin} {
+  unset_dont_use [slvt_cells]
+  set_dont_use $::tech(dont_use)
+  repair_timing -setup -setup_margin $margin
+  set_dont_use [slvt_cells]
+}
+
+proc repair_hold {margin} {
+  unset_dont_use $::tech(hold)
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
+  set_dont_use $::tech(dont_use)
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Router markers of a report file, as a count of those on signal nets and
+# a count of those between supply nets alone. The spacing of supply
+# straps is judged by the layout rules deck and not by the router.
+proc count_markers {file} {
+  set signal 0
+  set supply 0
+  set channel [open $file]
+  foreach marker [lrange [split [string map {"violation type:" \x01} [read $channel]] \x01] 1 end] {
+    regexp {srcs:([^\n]*)} $marker - sources
+    set others [lsearch -all -inline -not -regexp $sources "^net:([join $::supply_nets |])$"]
+    if {[llength $sources] > 0 && [llength $others] == 0} {
+      incr supply
+    } else {
+      incr signal
+    }
+  }
+  close $channel
+  return [list $signal $supply]
+}
+
+proc report_stage {stage corners} {
+  set cells 0
+  set slvt  0
+  set delay 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+    if {[string match HB* $master]} {
+      incr delay
+    }
+  }
+
+  report_to $stage.rpt {
+    puts [format "%-6s %10s %12s %10s" corner "setup ps" "setup tns" "hold ps"]
+    foreach corner $corners {
+      puts [format "%-6s %10.1f %12.1f %10.1f" $corner \
+              [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+              [worst_slack -min -corner $corner]]
+    }
+    puts ""
+    puts [format "standard cells     %7d" $cells]
+    puts [format "SLVT cells         %7d (%.1f%%, limit %d%%)" $slvt [expr {100.0 * $slvt / $cells}] $::slvt_share_limit]
+    puts [format "delay cells        %7d" $delay]
+    report_design_area
+    report_clock_latency
+    report_clock_skew
+    report_clock_skew -hold
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded
+    foreach corner $corners {
+      report_checks -path_delay min -corner $corner -group_path_count 3 -sort_by_slack -format full_clock_expanded
+    }
+  }
+}

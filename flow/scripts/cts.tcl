@@ -1,0 +1,198 @@
+# ============================================================================
+# cts.tcl: clock tree, SRAM clocks and repair behind the tree
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/backend.tcl
+
+load_corners $results/3_place.odb $repair_corners
+read_constraints $::env(SDC)
+read_parasitics_model
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $tech(dont_use)
+set_dont_use [slvt_cells]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# An input that meets logic at its pin, and an output that logic drives,
+# gets a buffer of fixed size, so that hold repair puts its delay cells
+# behind it and never turns it into one. Inverters count as buffers, and
+# outputs straight from registers stay as they are. Clocks and the scan
+# controls are constant in each mode and left out.
+set_opt_config -keep_port_buffers 1
+set constant_ports $scan_controls
+foreach clock [all_clocks] {
+  lappend constant_ports {*}[lmap port [get_property $clock sources] {get_full_name $port}]
+}
+
+set port_buffers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in $constant_ports} {
+    continue
+  }
+  set inward [expr {[get_property $port direction] eq "input"}]
+  set net    [[$block findBTerm $name] getNet]
+  foreach iterm [$net getITerms] {
+    set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+    set side [expr {$inward ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {!$side || [get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      continue
+    }
+    if {$inward || ![get_property $cell is_sequential]} {
+      set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+                    -buffer_name port_buffer -net_name port_buffer]
+      set_dont_touch [$buffer getName]
+      lappend port_buffers $name
+    }
+    break
+  }
+}
+puts "port buffers: [llength $port_buffers] ports buffered"
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# Left on the net, the SRAMs would get a macro branch of their own,
+# clocked well ahead of the registers around them.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match $sram_pattern [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm $sram_clock_pin]
+    lappend srams $inst [$pin getNet]
+    $pin disconnect
+  }
+}
+puts "clock tree: [expr {[llength $srams] / 2}] SRAM clock pins taken off the net"
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -buf_list       $tech(clock_buffers) \
+  -root_buf       $clock_root_buffer \
+  -max_sink_slew  $clock_sink_slew \
+  -max_skew       $clock_max_skew
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAMs on the register tree
+# ----------------------------------------------------------------------------
+
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Ungated nets below root, best first for a pin at x y that is to be
+# clocked at target through a buffer of the given delay
+proc tree_nets_for {root target x y delay} {
+  set found {}
+  set nets  [list $root]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $::tech(clock_buffers)} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      set child  [$output getNet]
+      lappend nets $child
+
+      set reach ""
+      foreach pin [$child getITerms] {
+        set box      [$pin getBBox]
+        set distance [dbu_to_um [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]]
+        if {$reach eq "" || $distance < $reach} {
+          set reach $distance
+        }
+      }
+      set miss [expr {[arrival [$inst getName]/[[$output getMTerm] getName]] + $delay - $target}]
+      lappend found [list [expr {abs($miss) + $::sram_wire_weight * $reach}] $child]
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $found] {lindex $entry 1}]
+}
+
+# Each SRAM is driven by a buffer of its own from the ungated tree, a set
+# time ahead of the registers that drive its inputs. That time covers the
+# SRAM's 50 ps hold time on every input, which would otherwise take
+# several delay cells a pin, while the write paths have setup to spare.
+# The SRAM must see every edge, so gated nets are never used.
+foreach {sram root} $srams {
+  set name   [plain_name $sram]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set launch {}
+  foreach clock_pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_full_name [get_cells -of_objects $clock_pin]] ne $name} {
+      lappend launch [get_property $clock_pin arrival_max_rise]
+    }
+  }
+  if {[llength $launch] == 0} {
+    error "no register drives the inputs of SRAM $name"
+  }
+  set registers [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+  set target    [expr {$registers - $sram_clock_advance}]
+
+  set box      [[$sram findITerm $sram_clock_pin] getBBox]
+  set pin_x    [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y    [expr {([$box yMin] + [$box yMax]) / 2}]
+  set sram_pin $name/$sram_clock_pin
+  set nets     [tree_nets_for $root $target $pin_x $pin_y $sram_buffer_delay]
+
+  [$sram findITerm $sram_clock_pin] connect [lindex $nets 0]
+  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $sram_pin] \
+                -buffer_name sram_clock -net_name sram_clock]
+  set input  [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+
+  # the first nets by estimate, each timed
+  set best ""
+  foreach net [lrange $nets 0 [expr {$sram_clock_tries - 1}]] {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set miss [expr {abs([arrival $sram_pin] - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $net]
+    }
+  }
+  set net [lindex $best 1]
+  $input disconnect
+  $input connect $net
+  estimate_parasitics -placement
+  puts [format "clock tree: %-32s from %-24s at %5.1f ps, %5.1f ps ahead of its registers" \
+          $name [$net getName] [arrival $sram_pin] [expr {$registers - [arrival $sram_pin]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------------
+
+read_tree_constraints
+estimate_parasitics -placement
+report_to 4_cts_tree.rpt {
+  report_clock_latency
+  report_clock_skew
+  puts [format "setup before repair %.1f ps, hold %.1f ps at SS and %.1f ps at FF" \
+          [worst_slack -max -corner SS] [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
+}
+
+repair_setup $tech(margin,cts)
+repair_hold $hold_mend_margin
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 4_cts $repair_corners
+write_stage 4_cts
