@@ -11,6 +11,7 @@ BUILD ?= build
 include flow/setup/setup.mk
 include tools/tools.mk
 include flow/layout.mk
+include flow/backend.mk
 include tests/checks.mk
 include tools/checks.mk
 
