@@ -220,6 +220,11 @@ port's transfers, measured over any 64 consecutive transfers to within one.
 The count starts once the words that were already past the merger when the
 backlog formed (at most eight) have left.
 
+Within one slice, the partitions that have words waiting take turns. While
+all of a slice's partitions have words waiting, each of them gets at least one
+of any 2 x WRITERS consecutive words of that slice, counted from the same
+point as the slices' shares.
+
 page_ready may stay low for any length of time. The block then holds its words
 and stops taking runs once its buffers are full. No word is lost or repeated.
 
@@ -379,10 +384,12 @@ Access in the first cycle after either reset ends   Carried out normally
 ========================
 
 The block issues one piece per clk_core cycle while page_ready is high and both
-streams have runs ready. A key run whose rows are discarded as errors takes
-the same aligner cycles as the pieces it would have made, without issuing
-them. This holds for pieces spread over many partitions and
-for a long sequence of pieces of different values to one partition.
+streams have runs ready. This holds for pieces spread over many partitions and
+for a long sequence of pieces of different values to one partition, once a
+batch's first piece has issued; the lookup of a batch's first key run delays
+its first pieces by about two cycles. A key run whose rows are discarded as
+errors takes the same aligner cycles as the pieces it would have made, without
+issuing them.
 
 A key run accepted at clock edge 0, with the block otherwise empty, enters the
 input FIFO of its slice at edge 5. The requirement allows at most 7.
@@ -451,6 +458,12 @@ scan_top_out      output     4       Top chain outputs
 scan_s0_in        input      8       u_slice0 chains, and so on to scan_s3_in
 scan_s0_out       output     8       u_slice0 chain outputs, and so on
 ================  =========  ======  ==========================================
+
+While scan_mode is high, every SRAM ignores its accesses. A table write
+through LUT_CMD then leaves the table unchanged, and each page word closed in
+that time still leaves on the page-write port with its own partition, but its
+page_data does not carry the runs written into it. Functional operation needs
+scan_mode low, and a core reset after scan_mode falls.
 
 The chains use scan flops with an inverting output, so each chain inverts the
 data an odd or even number of times, as the scan description of the layout

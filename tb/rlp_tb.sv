@@ -35,6 +35,10 @@ module rlp_tb;
   localparam int     MAX_REPORTED      = 20;
   localparam int     CASE_LINES        = 4096;
   localparam int     SHARE_SKIP        = 8;
+  localparam int     FULL_RATE_ROWS    = 100;
+  localparam int     RATE_SKIP         = 10;
+  localparam int     SQUEEZE_BATCHES   = 24;
+  localparam int     TURN_WINDOW       = 2 * WRITERS;
 
   localparam string  CASE_FILE         = "tests/cases/model_case.hex";
 
@@ -150,6 +154,8 @@ module rlp_tb;
   longint            first_accept_cycle = -1;
   longint            last_accept_cycle = -1;
   longint            last_key_accept_cycle = -1;
+  longint            rate_mark = -1;
+  longint            rate_mark_cycle = -1;
 
   // page port
   int                ready_percent = 100;
@@ -164,6 +170,8 @@ module rlp_tb;
   longint            slice_transfers [4] = '{0, 0, 0, 0};
   bit                share_record = 1'b0;
   int                share_sequence [$];
+  bit                words_corrupt = 1'b0;
+  int                words_intact = 0;
   bit                latency_armed = 1'b0;
   longint            latency_seen_cycle = -1;
 
@@ -289,6 +297,9 @@ module rlp_tb;
   always @(posedge clk_core) begin
     if (pay_tvalid === 1'b1 && pay_tready === 1'b1) begin
       payload_accepts++;
+      if (payload_accepts == rate_mark) begin
+        rate_mark_cycle = core_cycle;
+      end
       note_accept();
       void'(stimulus.payload_queue.pop_front());
     end
@@ -326,13 +337,13 @@ module rlp_tb;
     transfers++;
     slice_transfers[partition / 16]++;
     if (share_record) begin
-      share_sequence.push_back(partition / 16);
+      share_sequence.push_back(partition);
     end
     if ($isunknown(page_partition) || $isunknown(page_data) || $isunknown(page_last)) begin
       fail("page word, partition or page_last is unknown");
       return;
     end
-    if (page_last !== expected_last(page_data)) begin
+    if (page_last !== expected_last(page_data) && !words_corrupt) begin
       fail($sformatf("page_last %0d for partition %0d, word %s", page_last, partition, rlp_words::describe(page_data)));
     end
     if (reference.expected[partition].size() == 0) begin
@@ -340,6 +351,14 @@ module rlp_tb;
       return;
     end
     expected_word = reference.expected[partition].pop_front();
+    if (words_corrupt) begin
+      if (page_data === expected_word) begin
+        words_intact++;
+        fail($sformatf("partition %0d word left intact with scan_mode high: %s", partition,
+                       rlp_words::describe(page_data)));
+      end
+      return;
+    end
     if (page_data !== expected_word) begin
       fail($sformatf("partition %0d word %h, expected %h (got %s; expected %s)", partition, page_data,
                      expected_word, rlp_words::describe(page_data), rlp_words::describe(expected_word)));
@@ -554,12 +573,16 @@ module rlp_tb;
   // Lookup table
   // ==========================================================================
 
-  task automatic write_table_word(int index, logic [127:0] word);
+  task automatic write_table_registers(int index, logic [127:0] word);
     reg_write(ADDR_LUT_INDEX, 32'(index));
     for (int slot = 0; slot < 4; slot++) begin
       reg_write(ADDR_LUT_WDATA0 + 8'(slot), word[32 * slot +: 32]);
     end
     reg_write(ADDR_LUT_CMD, 32'h1);
+  endtask
+
+  task automatic write_table_word(int index, logic [127:0] word);
+    write_table_registers(index, word);
     reference.write_table(index, word);
   endtask
 
@@ -859,6 +882,20 @@ module rlp_tb;
     end
     wait_drained(40000, "batch ends, slow port");
     ready_percent = 100;
+
+    // A few distinct pieces go to one writer in each batch while the port
+    // holds its words, so that some batch ends find that writer with both
+    // buffers closed. Each batch opens and closes on another slice and
+    // writer number, so its end never follows a piece of the writer at once.
+    for (int writer = 0; writer < WRITERS; writer++) begin
+      for (int batch = 0; batch < SQUEEZE_BATCHES; batch++) begin
+        int slice;
+        slice = batch % 4;
+        stimulus.squeeze_batch(16 * slice + writer, 16 * ((slice + 1) % 4) + (writer + 1) % WRITERS,
+                               rng_test.range(1, 6));
+      end
+    end
+    drain_in_bursts(300, 30, "batch ends, full writers");
     check_counters("batch ends");
   endtask
 
@@ -906,6 +943,45 @@ module rlp_tb;
     end
   endtask
 
+  // Within each slice, the backlogged partitions take turns at the port, and
+  // each appears in every TURN_WINDOW consecutive words of its slice.
+  task automatic check_turns();
+    int worst [4];
+    for (int slice = 0; slice < 4; slice++) begin
+      int writers [$];
+      int last;
+      writers.delete();
+      for (int position = SHARE_SKIP; position < SHARE_SKIP + 256; position++) begin
+        if (share_sequence[position] / 16 == slice) begin
+          writers.push_back(share_sequence[position] % 16);
+        end
+      end
+      worst[slice] = 0;
+      for (int writer = 0; writer < WRITERS; writer++) begin
+        last = -1;
+        foreach (writers[position]) begin
+          if (writers[position] == writer) begin
+            if (position - last - 1 > worst[slice]) worst[slice] = position - last - 1;
+            last = position;
+          end
+        end
+        if (writers.size() - last - 1 > worst[slice]) worst[slice] = writers.size() - last - 1;
+      end
+      if (worst[slice] >= TURN_WINDOW) begin
+        string order;
+        order = "";
+        foreach (writers[position]) begin
+          order = {order, $sformatf(" %0d", writers[position])};
+        end
+        fail($sformatf("backpressure: a partition of slice %0d waited %0d words of its slice, at most %0d allowed",
+                       slice, worst[slice], TURN_WINDOW - 1));
+        $display("  writers of the slice's words:%s", order);
+      end
+    end
+    $display("INFO backpressure: longest wait of a partition for its turn, by slice, %0d %0d %0d %0d words",
+             worst[0], worst[1], worst[2], worst[3]);
+  endtask
+
   task automatic test_backpressure();
     int counts [4];
     int worst_low;
@@ -946,7 +1022,7 @@ module rlp_tb;
     for (int start = SHARE_SKIP; start + 64 <= SHARE_SKIP + 256; start++) begin
       counts = '{0, 0, 0, 0};
       for (int position = start; position < start + 64; position++) begin
-        counts[share_sequence[position]]++;
+        counts[share_sequence[position] / 16]++;
       end
       for (int slice = 0; slice < 4; slice++) begin
         if (counts[slice] < worst_low) worst_low = counts[slice];
@@ -958,7 +1034,7 @@ module rlp_tb;
     end
     counts = '{0, 0, 0, 0};
     for (int position = SHARE_SKIP; position < SHARE_SKIP + 256; position++) begin
-      counts[share_sequence[position]]++;
+      counts[share_sequence[position] / 16]++;
     end
     $display("INFO backpressure: 256 transfers by slice %0d %0d %0d %0d, 64-transfer windows %0d to %0d",
              counts[0], counts[1], counts[2], counts[3], worst_low, worst_high);
@@ -966,12 +1042,13 @@ module rlp_tb;
       string order;
       order = "";
       foreach (share_sequence[position]) begin
-        order = {order, $sformatf("%0d", share_sequence[position])};
+        order = {order, $sformatf("%0d", share_sequence[position] / 16)};
       end
       fail($sformatf("backpressure: a slice's share of 64 transfers ranged %0d to %0d, outside 15 to 17",
                      worst_low, worst_high));
       $display("  slices of the transfers: %s", order);
     end
+    check_turns();
     wait_drained(40000, "backpressure, four slices");
     check_counters("backpressure");
   endtask
@@ -1174,6 +1251,91 @@ module rlp_tb;
     reg_access(1'b0, ADDR_LUT_INDEX, 32'h0, data, error, abandoned, 1'b1);
   endtask
 
+  // scan_mode holds every SRAM disabled, so a table write then leaves the
+  // table unchanged, and each word staged then leaves with its partition
+  // but without its runs.
+  task automatic scan_mode_check();
+    int spare [4] = '{100, 356, 612, 868};
+    key_transfer_t keys [$];
+    payload_transfer_t payloads [$];
+    payload_transfer_t held_back;
+    logic [31:0] status;
+    int polls;
+
+    // a table word in each bank, and a write of each with scan_mode high
+    foreach (spare[slot]) begin
+      write_table_word(spare[slot], stimulus.random_table_word());
+    end
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    foreach (spare[slot]) begin
+      write_table_registers(spare[slot], stimulus.random_table_word());
+    end
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    foreach (spare[slot]) begin
+      check_table_word(spare[slot]);
+    end
+
+    // every writer's last read word is an older one
+    stimulus.distinct_rows_batch(stimulus.valid_partitions, 1, stimulus.valid_partitions.size());
+    wait_drained(20000, "scan mode, before");
+
+    // One run for every writer, all looked up before scan_mode rises. The
+    // last payload run, and with it the batch end, follows in scan mode.
+    foreach (stimulus.valid_partitions[slot]) begin
+      keys.push_back(key_run(stimulus.code_for(stimulus.valid_partitions[slot]), 1));
+      stimulus.distinct_value++;
+      payloads.push_back(payload_run(stimulus.distinct_value, 1));
+    end
+    keys[keys.size() - 1][32] = 1'b1;
+    payloads[payloads.size() - 1][96] = 1'b1;
+    reference.run_batch(keys, payloads);
+    held_back = payloads.pop_back();
+    foreach (keys[slot]) stimulus.key_queue.push_back(keys[slot]);
+    foreach (payloads[slot]) stimulus.payload_queue.push_back(payloads[slot]);
+    polls = 0;
+    while (!streams_idle()) begin
+      @(negedge clk_core);
+      polls++;
+      if (polls > 2000) begin
+        fail("scan mode: the runs before the last were not taken");
+        end_run();
+      end
+    end
+    polls = 0;
+    reg_read(ADDR_STATUS, status);
+    while (status[0] !== 1'b1) begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+      if (polls > 50) begin
+        fail("scan mode: STATUS.LOOKUP_IDLE never rose");
+        end_run();
+      end
+    end
+    repeat (20) @(negedge clk_core);
+    scan_mode = 1'b1;
+    words_corrupt = 1'b1;
+    stimulus.payload_queue.push_back(held_back);
+    wait_drained(2000, "scan mode");
+    repeat (20) @(negedge clk_core);
+    scan_mode = 1'b0;
+    words_corrupt = 1'b0;
+    $display("INFO scan mode: %0d words staged with scan_mode high, %0d intact", keys.size(), words_intact);
+
+    // a core reset, then normal work on the table that was kept
+    core_reset_pulse(8, 1'b1);
+    repeat (10) @(negedge clk_core);
+    for (int batch = 0; batch < 4; batch++) begin
+      stimulus.random_batch(rng_test.range(40, 80), 6, 6, 4, stimulus.active_codes);
+    end
+    wait_drained(20000, "scan mode, after");
+    foreach (spare[slot]) begin
+      check_table_word(spare[slot]);
+    end
+    check_counters("scan mode");
+  endtask
+
   task automatic test_core_reset();
     int pulses [3] = '{4, 12, 30};
     logic [31:0] data;
@@ -1182,6 +1344,7 @@ module rlp_tb;
     key_gap_percent = 20;
     payload_gap_percent = 20;
     ready_percent = 80;
+    scan_mode_check();
 
     // counters, STATUS and the table registers away from their reset values
     stimulus.send_batch('{key_run(stimulus.code_for(1), 2), key_run(CODE_LIMIT, 3), key_run(stimulus.code_for(2), 0),
@@ -1724,29 +1887,55 @@ module rlp_tb;
   // Test: one partition
   // ==========================================================================
 
+  // One batch of distinct one-row pieces to one partition, alone in the
+  // block. The rate is taken once the lookup of its key run has let the
+  // first pieces through.
+  task automatic full_rate_batch(int partition, int rows, output real ratio);
+    longint cycles;
+    repeat (20) @(negedge clk_core);
+    rate_mark = payload_accepts + RATE_SKIP;
+    rate_mark_cycle = -1;
+    stimulus.one_partition_batch(partition, rows);
+    wait_drained(20000, "one partition");
+    cycles = last_accept_cycle - rate_mark_cycle;
+    ratio = real'(rows - RATE_SKIP) / real'(cycles);
+    if (ratio < THROUGHPUT_LIMIT) begin
+      fail($sformatf("one partition %0d: %0d pieces over %0d cycles, %0.4f pieces per cycle is below %0.2f",
+                     partition, rows, cycles, ratio, THROUGHPUT_LIMIT));
+    end
+  endtask
+
   task automatic test_one_partition();
     int targets [2];
-    int rows = 3000;
-    longint cycles;
     real ratio;
+    real lowest;
     load_table(4);
     targets[0] = 5;
     targets[1] = stimulus.top_writer(3, 0);
     ready_percent = 100;
+
+    // long batches
     foreach (targets[position]) begin
-      repeat (20) @(negedge clk_core);
-      first_accept_cycle = -1;
-      stimulus.one_partition_batch(targets[position], rows);
-      wait_drained(20000, "one partition");
-      cycles = last_accept_cycle - first_accept_cycle + 1;
-      ratio = real'(rows) / real'(cycles);
-      $display("INFO one partition %0d: %0d pieces over %0d cycles, %0.4f pieces per cycle",
-               targets[position], rows, cycles, ratio);
-      if (ratio < THROUGHPUT_LIMIT) begin
-        fail($sformatf("one partition %0d: %0.4f pieces per cycle is below %0.2f", targets[position], ratio,
-                       THROUGHPUT_LIMIT));
+      full_rate_batch(targets[position], 3000, ratio);
+      $display("INFO one partition %0d: 3000 pieces, %0.4f pieces per cycle", targets[position], ratio);
+    end
+
+    // every writer of every slice in turn
+    lowest = 1.0;
+    foreach (stimulus.valid_partitions[slot]) begin
+      full_rate_batch(stimulus.valid_partitions[slot], FULL_RATE_ROWS, ratio);
+      if (ratio < lowest) begin
+        lowest = ratio;
       end
     end
+    $display("INFO one partition: %0d partitions, %0d pieces each, lowest %0.4f pieces per cycle",
+             stimulus.valid_partitions.size(), FULL_RATE_ROWS, lowest);
+
+    // every length and value bit in every run field, and merges that reach
+    // and pass the longest run
+    stimulus.walking_batch(stimulus.valid_partitions);
+    stimulus.overflow_batch(stimulus.valid_partitions);
+    wait_drained(20000, "one partition, walking bits");
     check_counters("one partition");
   endtask
 

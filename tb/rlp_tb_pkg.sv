@@ -597,6 +597,66 @@ package rlp_tb_pkg;
       end
       send_batch(keys, payloads);
     endfunction
+
+    // Sixteen words of three runs for each partition. The set bit of each
+    // run's length and of each 16-bit lane of its value walks through all
+    // 16 positions in every run field.
+    function void walking_batch(int partitions [$]);
+      key_transfer_t keys [$];
+      payload_transfer_t payloads [$];
+      int code;
+      int shift;
+      int length;
+      logic [63:0] value;
+      foreach (partitions[slot]) begin
+        code = code_for(partitions[slot]);
+        for (int run = 0; run < 48; run++) begin
+          shift = (run / 3 + 5 * (run % 3)) % 16;
+          length = 1 << shift;
+          value = {4{16'h0001 << shift}};
+          keys.push_back(key_run(code, length));
+          payloads.push_back(payload_run(value, length));
+        end
+      end
+      keys[keys.size() - 1][32] = 1'b1;
+      payloads[payloads.size() - 1][96] = 1'b1;
+      send_batch(keys, payloads);
+    endfunction
+
+    // Pieces of one value whose lengths sum to exactly 65,535 and then
+    // past it, for each partition.
+    function void overflow_batch(int partitions [$]);
+      key_transfer_t keys [$];
+      payload_transfer_t payloads [$];
+      int lengths [4] = '{30000, 35535, 1, MAX_LENGTH};
+      int code;
+      foreach (partitions[slot]) begin
+        code = code_for(partitions[slot]);
+        distinct_value++;
+        foreach (lengths[position]) begin
+          keys.push_back(key_run(code, lengths[position]));
+          payloads.push_back(payload_run(distinct_value, lengths[position]));
+        end
+      end
+      keys[keys.size() - 1][32] = 1'b1;
+      payloads[payloads.size() - 1][96] = 1'b1;
+      send_batch(keys, payloads);
+    endfunction
+
+    // A few one-row pieces of distinct values to one partition, between
+    // one-row pieces to another partition that open and close the batch.
+    function void squeeze_batch(int partition, int other, int rows);
+      key_transfer_t keys [$];
+      payload_transfer_t payloads [$];
+      keys.push_back(key_run(code_for(other), 1));
+      keys.push_back(key_run(code_for(partition), rows));
+      keys.push_back(key_run(code_for(other), 1, 1'b1));
+      for (int row = 0; row < rows + 2; row++) begin
+        distinct_value++;
+        payloads.push_back(payload_run(distinct_value, 1, row == rows + 1));
+      end
+      send_batch(keys, payloads);
+    endfunction
   endclass
 
   // --------------------------------------------------------------------------

@@ -20,8 +20,8 @@ runs=(
   "+test=reg_reset +seed=6"
   "+test=bridge_reset +seed=7"
   "+test=table_stall +seed=8"
-  "+test=one_partition"
-  "+test=model_case +seed=9"
+  "+test=one_partition +seed=9"
+  "+test=model_case"
 )
 
 # ----------------------------------------------------------------------------
