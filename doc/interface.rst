@@ -173,20 +173,20 @@ page_last            output     1       Last word of a page or of a batch
 A page word carries up to three runs of one partition and a 16-bit header, as
 in the following table. Unused run fields and reserved bits are zero.
 
-===========  ======  ===========================================================
-Bits         Field   Description
-===========  ======  ===========================================================
-[63:0]       value0  Value of run 0
-[79:64]      length0 Length of run 0, 1 to 65,535
-[143:80]     value1  Value of run 1
-[159:144]    length1 Length of run 1, or 0 when absent
-[223:160]    value2  Value of run 2
-[239:224]    length2 Length of run 2, or 0 when absent
-[241:240]    runs    Number of runs, 1 to 3
-[242]        flush   Word was closed by the end of a batch
-[245:243]    index   Position of the word within its page, 0 to 7
-[255:246]    --      Reserved, zero
-===========  ======  ===========================================================
+===========  =======  ===========================================================
+Bits         Field    Description
+===========  =======  ===========================================================
+[63:0]       value0   Value of run 0
+[79:64]      length0  Length of run 0, 1 to 65,535
+[143:80]     value1   Value of run 1
+[159:144]    length1  Length of run 1, or 0 when absent
+[223:160]    value2   Value of run 2
+[239:224]    length2  Length of run 2, or 0 when absent
+[241:240]    runs     Number of runs, 1 to 3
+[242]        flush    Word was closed by the end of a batch
+[245:243]    index    Position of the word within its page, 0 to 7
+[255:246]    --       Reserved, zero
+===========  =======  ===========================================================
 
 Runs fill a word in order, run 0 first. A word is closed when it holds three
 runs, or at the end of a batch with the runs it holds. A page is eight
