@@ -1,0 +1,192 @@
+# ============================================================================
+# checks.mk: checks on the routed levels beside sign-off
+# ============================================================================
+
+ROUTED_OUT        ?= $(BUILD)/checks
+ROUTED_LEVELS     := rlp_slice rlp_top
+FLAT_CORNERS      := SS TT FF
+CORRELATION_PATHS := 500
+
+FLAT_OUT        := $(ROUTED_OUT)/flat_timing
+TABLES_OUT      := $(ROUTED_OUT)/stage_timing
+CORRELATION_OUT := $(ROUTED_OUT)/correlation
+MARGINS_OUT     := $(ROUTED_OUT)/stage_margins
+TARGETS_OUT     := $(ROUTED_OUT)/targets
+
+# These checks read the routed databases as they stand and build nothing.
+# A missing database fails the check that needs it.
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# $(call flat_run,CORNER,REPORT,EXTRA_SDC) times the top flat, with each
+# slice's routed netlist and parasitics in place of its abstract.
+flat_run = $(call layout_env,rlp_top,$(BUILD)/rlp_top) \
+  CORNER=$(1) REPORT=$(2) EXTRA_SDC=$(3) TOP_DIR=$(BUILD)/rlp_top \
+  MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
+  $(PNR) -exit -no_splash flow/check/flat_timing.tcl
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CORNERS)) flat-timing-selftest
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
+
+$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
+	@mkdir -p $(FLAT_OUT) && rm -f $(FLAT_OUT)/$*.rpt
+	@$(call flat_run,$*,$(FLAT_OUT)/$*.rpt,) > $(FLAT_OUT)/$*.log 2>&1 \
+	  || { grep -h "^Error" $(FLAT_OUT)/$*.log || tail -n 20 $(FLAT_OUT)/$*.log; exit 1; }
+	@grep -h "^ok   flat timing" $(FLAT_OUT)/$*.log
+
+# 300 ps of uncertainty each way is more than any slice edge has, so the
+# bad input must fail on both setup and hold.
+FLAT_BAD_CASE := tests/cases/flat_timing_skew.sdc
+
+flat-timing-selftest:
+	@mkdir -p $(FLAT_OUT)/selftest
+	@if $(call flat_run,SS,$(FLAT_OUT)/selftest/SS.rpt,$(FLAT_BAD_CASE)) > $(FLAT_OUT)/selftest/SS.log 2>&1; then \
+	  echo "flat timing: $(FLAT_BAD_CASE) passed"; exit 1; \
+	fi; \
+	grep -h "FAIL flat timing SS: setup WNS -.*hold WNS -" $(FLAT_OUT)/selftest/SS.log \
+	  || { tail -n 20 $(FLAT_OUT)/selftest/SS.log; echo "flat timing: $(FLAT_BAD_CASE) failed for another reason"; exit 1; }; \
+	echo "flat timing: the bad input fails as expected"
+
+# ----------------------------------------------------------------------------
+# Stage timing tables
+# ----------------------------------------------------------------------------
+
+# $(call stage_table,LEVEL,STAGE,OUT,ENVIRONMENT) times one stage's database
+# at SS and writes its endpoint slack, and its path delays when asked.
+stage_table = $(call layout_env,$(1),$(BUILD)/$(1)) STAGE=$(2) OUT=$(3) $(4) \
+  $(PNR) -exit -no_splash flow/check/stage_timing.tcl > $(3)/$(2).log 2>&1
+
+stage_databases = $(foreach stage,4_cts 5_1_grt 5_2_route 6_final,$(BUILD)/$(1)/$(stage).odb) $(BUILD)/$(1)/6_final.spef
+
+# The final stage names the worst paths, which global routing then times.
+# A level whose tables cannot be made, or whose databases change while
+# they are made, is left without them, and the records below report it as
+# not measured and fail.
+.PHONY: $(addprefix stage-tables-,$(ROUTED_LEVELS))
+
+$(addprefix stage-tables-,$(ROUTED_LEVELS)): stage-tables-%:
+	@rm -rf $(TABLES_OUT)/$* && mkdir -p $(TABLES_OUT)/$*/work
+	@cp $(BUILD)/$*/6_final.stamp $(TABLES_OUT)/$*/work/ 2>/dev/null || true
+	@work=$(TABLES_OUT)/$*/work; \
+	before=$$(stat -c '%n %Y %s' $(call stage_databases,$*) 2>&1 || true); \
+	if $(call stage_table,$*,final,$$work,PATHS=$(CORRELATION_PATHS)) \
+	   && $(call stage_table,$*,grt,$$work,PATHS=$$work/paths.tsv) \
+	   && $(call stage_table,$*,cts,$$work,) \
+	   && $(call stage_table,$*,route,$$work,) \
+	   && [ "$$before" = "$$(stat -c '%n %Y %s' $(call stage_databases,$*) 2>&1)" ]; then \
+	  mv $$work/* $(TABLES_OUT)/$*/ && rmdir $$work; \
+	  grep -h "endpoints, setup WNS" $(TABLES_OUT)/$*/*.log; \
+	else \
+	  grep -h "^Error" $$work/*.log || true; \
+	  echo "stage timing: the tables of $* could not be made, or its databases changed meanwhile, see $$work"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Correlation and stage-margin records
+# ----------------------------------------------------------------------------
+
+level_tables = $(foreach level,$(ROUTED_LEVELS),--level $(level):$(TABLES_OUT)/$(level))
+
+.PHONY: correlation stage-margins correlation-selftest stage-margins-selftest
+
+correlation: $(addprefix stage-tables-,$(ROUTED_LEVELS))
+	python3 flow/check/correlation.py --paths $(CORRELATION_PATHS) $(level_tables) \
+	  --csv $(CORRELATION_OUT) --record runs/correlation.rst
+
+stage-margins: $(addprefix stage-tables-,$(ROUTED_LEVELS))
+	python3 flow/check/stage_margins.py --margins flow/setup/margins.csv $(level_tables) \
+	  --record runs/stage_margins.rst
+
+# The bad RC table gives three times the set-up's capacitance, and the
+# estimates must then miss the mean limit as well as the worst.
+CORRELATION_BAD_CASE := tests/cases/correlation_high_capacitance.tcl
+
+correlation-selftest: stage-tables-rlp_slice
+	@test -f $(TABLES_OUT)/rlp_slice/paths.tsv || { echo "correlation: no paths of rlp_slice to time"; exit 1; }
+	@rm -rf $(CORRELATION_OUT)/selftest && mkdir -p $(CORRELATION_OUT)/selftest
+	@cp $(TABLES_OUT)/rlp_slice/paths.tsv $(TABLES_OUT)/rlp_slice/6_final.stamp $(CORRELATION_OUT)/selftest/
+	@$(call stage_table,rlp_slice,grt,$(CORRELATION_OUT)/selftest,\
+	  PATHS=$(CORRELATION_OUT)/selftest/paths.tsv EXTRA_RC=$(CORRELATION_BAD_CASE)) \
+	  || { tail -n 20 $(CORRELATION_OUT)/selftest/grt.log; exit 1; }
+	@if python3 flow/check/correlation.py --paths $(CORRELATION_PATHS) \
+	     --level rlp_slice:$(CORRELATION_OUT)/selftest --csv $(CORRELATION_OUT)/selftest \
+	     --record $(CORRELATION_OUT)/selftest/correlation.rst > $(CORRELATION_OUT)/selftest/check.log 2>&1; then \
+	  cat $(CORRELATION_OUT)/selftest/check.log; echo "correlation: $(CORRELATION_BAD_CASE) passed"; exit 1; \
+	fi; \
+	grep -h "^FAIL correlation/rlp_slice: .*, mean and worst missed" $(CORRELATION_OUT)/selftest/check.log \
+	  || { cat $(CORRELATION_OUT)/selftest/check.log; echo "correlation: $(CORRELATION_BAD_CASE) failed for another reason"; exit 1; }; \
+	echo "correlation: the bad input fails as expected"
+
+# The bad input times sign-off with 100 ps more setup uncertainty, so that
+# endpoints which met the stages' targets with their margins fail there.
+MARGINS_BAD_CASE := tests/cases/margins_harsh_signoff.sdc
+
+stage-margins-selftest: stage-tables-rlp_slice
+	@test -f $(TABLES_OUT)/rlp_slice/cts.endpoints.tsv || { echo "stage margins: no tables of rlp_slice"; exit 1; }
+	@rm -rf $(MARGINS_OUT)/selftest && mkdir -p $(MARGINS_OUT)/selftest
+	@cp $(TABLES_OUT)/rlp_slice/*.endpoints.tsv $(TABLES_OUT)/rlp_slice/6_final.stamp $(MARGINS_OUT)/selftest/
+	@$(call stage_table,rlp_slice,final,$(MARGINS_OUT)/selftest,EXTRA_SDC=$(MARGINS_BAD_CASE)) \
+	  || { tail -n 20 $(MARGINS_OUT)/selftest/final.log; exit 1; }
+	@if python3 flow/check/stage_margins.py --margins flow/setup/margins.csv \
+	     --level rlp_slice:$(MARGINS_OUT)/selftest --record $(MARGINS_OUT)/selftest/stage_margins.rst \
+	     > $(MARGINS_OUT)/selftest/check.log 2>&1; then \
+	  cat $(MARGINS_OUT)/selftest/check.log; echo "stage margins: $(MARGINS_BAD_CASE) passed"; exit 1; \
+	fi; \
+	grep -h "^FAIL stage_margins/rlp_slice/cts: .* [1-9][0-9]* of them fail" $(MARGINS_OUT)/selftest/check.log \
+	  || { cat $(MARGINS_OUT)/selftest/check.log; echo "stage margins: $(MARGINS_BAD_CASE) failed for another reason"; exit 1; }; \
+	echo "stage margins: the bad input fails as expected"
+
+# ----------------------------------------------------------------------------
+# Targets on the finished levels
+# ----------------------------------------------------------------------------
+
+# The layout check runs on the final stage, from a copy of its DEF without
+# routes, and the outline and routing layers are checked beside it.
+.PHONY: final-targets $(addprefix final-targets-,$(ROUTED_LEVELS)) final-targets-selftest
+
+final-targets: $(addprefix final-targets-,$(ROUTED_LEVELS))
+
+$(addprefix final-targets-,$(ROUTED_LEVELS)): final-targets-%:
+	@rm -rf $(TARGETS_OUT)/$* && mkdir -p $(TARGETS_OUT)/$*
+	@status=0; \
+	python3 flow/check/final_targets.py --level $* --def $(BUILD)/$*/6_final.def \
+	  --unrouted $(TARGETS_OUT)/$*/6_final.def || status=1; \
+	for file in 2_floorplan.def scan_chains.json; do \
+	  ln -s $(abspath $(BUILD)/$*/$$file) $(TARGETS_OUT)/$*/$$file; \
+	done; \
+	if [ -f $(TARGETS_OUT)/$*/6_final.def ]; then \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SLICE_DIR=$(BUILD)/rlp_slice python3 flow/check/check_layout.py \
+	    --level $* --settings flow/$*.cfg --tech $(TECH_DIR) --results $(TARGETS_OUT)/$* --placed 6_final \
+	    > $(TARGETS_OUT)/$*/layout.log 2>&1 || status=1; \
+	  grep -h "^FAIL\|passed,\|Error\|Traceback" $(TARGETS_OUT)/$*/layout.log || tail -n 5 $(TARGETS_OUT)/$*/layout.log; \
+	else \
+	  status=1; \
+	fi; \
+	exit $$status
+
+# A square top routed up to M8 must fail both the outline and the layers.
+TARGETS_BAD_CASE := tests/cases/targets_square_top.def
+
+final-targets-selftest:
+	@mkdir -p $(TARGETS_OUT)/selftest
+	@if python3 flow/check/final_targets.py --level rlp_top --def $(TARGETS_BAD_CASE) > $(TARGETS_OUT)/selftest/check.log 2>&1; then \
+	  cat $(TARGETS_OUT)/selftest/check.log; echo "final targets: $(TARGETS_BAD_CASE) passed"; exit 1; \
+	fi; \
+	for name in outline/aspect routing/layers; do \
+	  grep -h "^FAIL $$name:" $(TARGETS_OUT)/selftest/check.log \
+	    || { cat $(TARGETS_OUT)/selftest/check.log; echo "final targets: $$name passed on a bad input"; exit 1; }; \
+	done; \
+	echo "final targets: the bad input fails every expected target"
+
+# ----------------------------------------------------------------------------
+# All
+# ----------------------------------------------------------------------------
+
+.PHONY: routed-checks routed-checks-selftest
+
+routed-checks: flat-timing correlation stage-margins final-targets
+
+routed-checks-selftest: flat-timing-selftest correlation-selftest stage-margins-selftest final-targets-selftest
