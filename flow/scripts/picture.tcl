@@ -1,11 +1,15 @@
 # ============================================================================
-# picture.tcl: layout picture of a placed level
+# picture.tcl: layout picture of a placed or routed level
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 read_physical
 read_def $::env(PICTURE_DEF)
+
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set picture_width $::env(PICTURE_WIDTH)
+}
 
 # cells, macros and pins without the supply straps
 save_image -width $picture_width \
