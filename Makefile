@@ -73,3 +73,60 @@ doc/images/%.png: $(BUILD)/%/6_final.odb $(LAYOUT_SCRIPTS)/picture.tcl
 
 .PHONY: pictures
 pictures: doc/images/rlp_top.png doc/images/rlp_slice.png
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+# the top's own LEF and timing views, one corner a session
+$(foreach corner,SS TT FF,$(eval \
+  $(BUILD)/rlp_top/rlp_top_$(corner).lib: $(BUILD)/rlp_top/6_final.odb ; \
+    $$(call layout_run,rlp_top,$(LAYOUT_SCRIPTS)/views.tcl,views_$(corner),CORNER=$(corner))))
+$(BUILD)/rlp_top/rlp_top.lef: $(BUILD)/rlp_top/rlp_top_SS.lib ;
+
+handoff_files = $(foreach kind,gds def v spef,$(BUILD)/$(1)/6_final.$(kind)) \
+  $(BUILD)/$(1)/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib) \
+  flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc flow/constraints/$(1).common.sdc \
+  $(BUILD)/$(1)/scan_chains.json
+
+.PHONY: handoff
+handoff: gds-rlp_top
+	$(MAKE) --no-print-directory SLICE_VIEW_SOURCE=final $(call handoff_files,rlp_top) $(call handoff_files,rlp_slice)
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  for file in $(foreach level,$(LEVELS),$(call handoff_files,$(level))); do \
+	    case $$file in */$$level*|*/$$level/*) cp $$file $(HANDOFF)/$$level/ ;; esac; \
+	  done; \
+	done
+	@ls -l $(HANDOFF)/*
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from the RTL to GDS, the sign-off command on each, and the
+# project's own checks. Each step runs even when an earlier one failed, and
+# the target fails if any did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) gds-rlp_slice views-rlp_slice || status=1; \
+	$(SIGNOFF) run signoff/rlp_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rlp_slice || status=1; \
+	$(MAKE) gds-rlp_top || status=1; \
+	$(SIGNOFF) run signoff/rlp_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rlp_top || status=1; \
+	$(MAKE) -k reset-x scan-shift-rlp_slice scan-shift-rlp_top routed-checks || status=1; \
+	$(MAKE) -k checks-selftest routed-checks-selftest check-layout-selftest || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+
+# The top's sign-off feeds its grid at the bumps, which sit on its M9
+# stripes; regenerate the points after a change of the top's grid.
+.PHONY: bumps
+bumps: $(BUILD)/rlp_top/6_final.odb
+	python3 flow/scripts/bumps.py --def $(BUILD)/rlp_top/6_final.def --out signoff/rlp_top.bumps.toml
+	@git diff --quiet -- signoff/rlp_top.bumps.toml || echo "bumps: signoff/rlp_top.bumps.toml changed, commit it"

@@ -2,7 +2,7 @@
 # rlp_top.toml: sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/rlp_top.limits.toml"
+include = ["signoff/rlp_top.limits.toml", "signoff/rlp_top.bumps.toml"]
 design  = "design.json"
 
 [files]
