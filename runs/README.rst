@@ -1,0 +1,30 @@
+.. ============================================================================
+.. README.rst: table of runs
+.. ============================================================================
+
+============
+Run register
+============
+
+Every run that decided something is listed in the following table, with the
+commit its scripts and RTL came from. Slack figures are at SS with 5% derate
+and 27 ps setup uncertainty unless the stage column says otherwise; hold is
+the worst over the corners. A record of the run, where one exists, is named
+in the last column.
+
+.. csv-table:: Table 1. Runs
+   :header: "Run", "Commit", "Level", "Stage reached", "WNS (ps)", "TNS", "Hold (ps)", "Overflow", "DRC", "Area (um2)", "Record"
+
+   "R0", "11ea7b2", "rlp_slice", "synthesis", "+90", "0", "--", "--", "--", "6,873", "synthesis.rst"
+   "R0", "11ea7b2", "rlp_top", "synthesis", "+85", "0", "--", "--", "--", "38,997", "synthesis.rst"
+   "R1", "329c2fa", "rlp_slice", "placement", "+94.6", "0", "--", "0", "--", "7,817", "placement.rst"
+   "R1", "329c2fa", "rlp_top", "placement", "+98.7", "0", "--", "0", "--", "68,058", "placement.rst"
+   "R2", "a692c96", "rlp_slice", "GDS", "+37.4", "0", "+4.7", "0", "0", "8,308", "slice_first_pass.rst"
+   "R3", "a692c96", "rlp_top", "GDS", "+29.8", "0", "+2.1", "0", "31", "68,793", "top_first_pass.rst"
+   "R4", "a692c96", "rlp_slice", "sign-off", "+39.4", "0", "+4.2", "--", "0", "--", "slice_first_pass.rst"
+   "R5", "f55f217", "both", "own checks, flat at SS", "+10.3", "0", "+2.1", "--", "--", "--", "correlation.rst, stage_margins.rst"
+
+The DRC column counts the router's checker at the end of routing; R3's 31
+are spacing markers between supply wires on M8 and M9, which the router
+leaves to the sign-off DRC deck. The area is the standard-cell area of the
+level (the top's includes its four slice macros).
