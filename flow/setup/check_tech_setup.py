@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_tech_setup.py: the set-up refuses cells the kit lacks
+# check_tech_setup.py: the set-up refuses bad cell and context rows
 # ============================================================================
 
 import subprocess
@@ -19,10 +19,27 @@ BAD_ROWS = {
     "clock buffer in RVT": "clock_buffer,BUFx12_ASAP7_75t_R,clock cells must be LVT",
 }
 
+# Each bad context replaces one committed row, or drops it when the new row
+# is empty: a pattern that the rules lack, and spacing shares short of one.
+BAD_CONTEXT = {
+    "unknown wire pattern": ("M4,pattern,OVER 3 UNDER 5,", "M4,pattern,OVER 3 UNDER 12,"),
+    "spacing shares short": ("M4,spacing,open,", ""),
+}
 
-def run(cells, out):
-    return subprocess.run([sys.executable, str(SCRIPT), "--cells", str(cells), "--out", str(out)],
-                          capture_output=True, text=True)
+
+def run(cells, out, context=HERE / "wire_context.csv"):
+    return subprocess.run([sys.executable, str(SCRIPT), "--cells", str(cells), "--context", str(context),
+                           "--out", str(out)], capture_output=True, text=True)
+
+
+def replace_row(text, start, new):
+    lines = text.splitlines(keepends=True)
+    found = [index for index, line in enumerate(lines) if line.startswith(start)]
+    if len(found) != 1:
+        raise SystemExit(f"check_tech_setup: no single row starts with '{start}'")
+    line = lines[found[0]]
+    lines[found[0]] = new + line[len(start):] if new else ""
+    return "".join(lines)
 
 
 def main():
@@ -44,6 +61,18 @@ def main():
             cells = scratch / "cells.csv"
             cells.write_text((HERE / "cells.csv").read_text() + row + "\n")
             result = run(cells, scratch / "bad")
+            if result.returncode == 1 and "tech_setup:" in result.stderr:
+                passed += 1
+                print(f"ok   {name}: {result.stderr.strip()}")
+            else:
+                failed += 1
+                print(f"FAIL {name}: exit {result.returncode}")
+
+        # every bad context is refused with a message
+        for name, (start, new) in BAD_CONTEXT.items():
+            context = scratch / "wire_context.csv"
+            context.write_text(replace_row((HERE / "wire_context.csv").read_text(), start, new))
+            result = run(HERE / "cells.csv", scratch / "bad", context)
             if result.returncode == 1 and "tech_setup:" in result.stderr:
                 passed += 1
                 print(f"ok   {name}: {result.stderr.strip()}")

@@ -27,7 +27,7 @@ FORCE:
 # Technology set-up
 # ----------------------------------------------------------------------------
 
-TECH_SOURCES := flow/setup/tech_setup.py flow/setup/cells.csv flow/setup/margins.csv
+TECH_SOURCES := flow/setup/tech_setup.py flow/setup/cells.csv flow/setup/margins.csv flow/setup/wire_context.csv
 TECH_KIT     := $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl \
                 $(wildcard $(PLATFORM_DIR)/lef/asap7*.lef) $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*)
 
@@ -43,3 +43,14 @@ tech: $(TECH_DIR)/tech.tcl
 
 tech-check:
 	python3 flow/setup/check_tech_setup.py
+
+# ----------------------------------------------------------------------------
+# Wire context
+# ----------------------------------------------------------------------------
+
+# Measures both routed levels into the build, to compare with the committed
+# wire_context.csv before it is replaced.
+.PHONY: wire-context
+wire-context:
+	python3 flow/setup/wire_context.py --platform $(PLATFORM_DIR) \
+	  --def $(BUILD)/rlp_slice/6_final.def --def $(BUILD)/rlp_top/6_final.def --out $(TECH_DIR)/wire_context.csv

@@ -119,12 +119,23 @@ def check_vt(role, cells, suffix):
 # ----------------------------------------------------------------------------
 
 # OpenRCX rule tables hold, for each pattern and neighbour distance in um, a
-# row of coupling and fringe capacitance in pF/um and resistance in kohm/um.
-# The estimate takes a minimum-width wire with one neighbour at minimum
-# spacing, nothing close on the other side, and the layers just below and
-# above present: coupling(min) + fringe(min) + fringe(farthest distance) from
-# the "OVER n-1 UNDER n+1" table. Resistance is the RESOVER entry. Via
-# resistances are not in the rules and come from the platform's setRC.tcl.
+# row of coupling and fringe capacitance in pF/um for one side of a wire, and
+# resistance in kohm/um. A pattern names the nearest layers below and above
+# (OVER 3 UNDER 5, or OVER 0 with neither).
+#
+# Each layer's capacitance is the rules' mean over routed wires, from the
+# shares in wire_context.csv that wire_context.py measures on routed levels:
+# the share of length in each pattern, and the share of wire edges at each
+# spacing to the nearest neighbour. Each edge counts coupling and fringe at
+# its spacing, or the farthest fringe when open. Pattern and spacing are
+# taken as independent, which moves no layer by more than 1%. The model
+# before, one neighbour at minimum spacing under full planes, came out about
+# 30% above this mean on M3 to M5, because most routed wires have their
+# nearest neighbour a track or more away and sparse layers above and below.
+#
+# A layer that no routed level uses keeps that model. Resistance is the
+# RESOVER entry, since signal wires have minimum width. Via resistances are
+# not in the rules and come from the platform's setRC.tcl.
 
 def rule_tables(path):
     lines = read_text(path).splitlines()
@@ -173,21 +184,69 @@ def interpolate(rows, distance):
     return rows[-1]
 
 
-def layer_rc(platform):
+def read_context(path):
+    context = {}
+    with open(path, newline="") as handle:
+        for line, row in enumerate(csv.DictReader(handle), start=2):
+            layer = row["layer"].strip()
+            kind = row["kind"].strip()
+            value = row["value"].strip()
+            share = float(row["share"])
+            if kind not in ("pattern", "spacing") or share <= 0.0:
+                raise SetupError(f"{path}:{line}: bad kind '{kind}' or share {share}")
+            if kind == "spacing" and value != "open":
+                value = float(value)
+            context.setdefault(layer, {"pattern": [], "spacing": []})[kind].append((value, share))
+    for layer, kinds in context.items():
+        for kind, entries in kinds.items():
+            total = sum(share for _, share in entries)
+            if abs(total - 1.0) > 0.01:
+                raise SetupError(f"{path}: {layer} {kind} shares add up to {total:.3f}")
+    return context
+
+
+def pattern_key(level, name):
+    match = re.fullmatch(r"(OVER|UNDER) (\d+)(?: UNDER (\d+))?", name)
+    if not match:
+        raise SetupError(f"bad pattern '{name}'")
+    return (level, match.group(1), match.group(2), match.group(3))
+
+
+def side_capacitance(rows, spacing):
+    if spacing == "open":
+        return rows[-1][2]
+    near = interpolate(rows, spacing)
+    return near[1] + near[2]
+
+
+def layer_rc(platform, context):
     tables = rule_tables(platform / "rcx_patterns.rules")
     spacing = layer_geometry(platform / "lef" / "asap7_tech_1x_201209.lef")
+    unknown = sorted(set(context) - set(spacing))
+    if unknown:
+        raise SetupError(f"wire context names layers the kit lacks: {' '.join(unknown)}")
     result = {}
     for layer in sorted(spacing, key=lambda name: int(name[1:])):
         level = str(int(layer[1:]))
         below = str(int(level) - 1)
         above = str(int(level) + 1)
         resistance = tables.get((level, "RESOVER", "0", None))
-        rows = tables.get((level, "OVER", below, above)) or tables.get((level, "UNDER", above, None))
-        if not resistance or not rows:
-            raise SetupError(f"rcx_patterns.rules has no tables for {layer}")
-        near = interpolate(rows, spacing[layer])
-        capacitance = (near[1] + near[2] + rows[-1][2]) * 1000.0
-        result[layer] = (resistance[0][3], capacitance)
+        if not resistance:
+            raise SetupError(f"rcx_patterns.rules has no resistance for {layer}")
+        if layer in context:
+            capacitance = 0.0
+            for name, pattern_share in context[layer]["pattern"]:
+                rows = tables.get(pattern_key(level, name))
+                if not rows:
+                    raise SetupError(f"rcx_patterns.rules has no pattern '{name}' for {layer}")
+                edge = sum(share * side_capacitance(rows, gap) for gap, share in context[layer]["spacing"])
+                capacitance += pattern_share * 2.0 * edge
+        else:
+            rows = tables.get((level, "OVER", below, above)) or tables.get((level, "UNDER", above, None))
+            if not rows:
+                raise SetupError(f"rcx_patterns.rules has no tables for {layer}")
+            capacitance = side_capacitance(rows, spacing[layer]) + side_capacitance(rows, "open")
+        result[layer] = (resistance[0][3], capacitance * 1000.0)
     return result
 
 
@@ -253,6 +312,7 @@ def main():
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
     parser.add_argument("--cells", type=Path, default=here / "cells.csv")
     parser.add_argument("--margins", type=Path, default=here / "margins.csv")
+    parser.add_argument("--context", type=Path, default=here / "wire_context.csv")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -286,7 +346,7 @@ def main():
     synth_dont_use = picked["dont_use"] + [name for name in picked["synth_dont_use"] if name not in picked["dont_use"]]
 
     # RC and margins
-    rc = layer_rc(args.platform)
+    rc = layer_rc(args.platform, read_context(args.context))
     vias = via_resistance(args.platform)
     signal = mean_rc(rc, SIGNAL_LAYERS)
     clock = mean_rc(rc, CLOCK_LAYERS)
@@ -308,8 +368,8 @@ def main():
     write(out / "slvt_cells.txt", repair_cells)
 
     # per-layer RC
-    lines = ["# Per-layer RC from rcx_patterns.rules: one neighbour at minimum spacing,",
-             "# layers above and below present. kohm/um and fF/um."]
+    lines = ["# Per-layer RC from rcx_patterns.rules at the measured spacing and layer",
+             "# context of routed wires. kohm/um and fF/um."]
     for layer, (resistance, capacitance) in rc.items():
         lines.append(f"set_layer_rc -layer {layer:<3} -resistance {resistance:.5e} -capacitance {capacitance:.5e}")
     for via, resistance in vias:
@@ -324,7 +384,7 @@ def main():
     kit_files = sorted({path for paths in libs.values() for path in paths} | set(lefs))
     kit_files += [args.platform / name for name in ["config.mk", "rcx_patterns.rules", "setRC.tcl"]]
     lines = ["# Technology set-up written from the installed kit"]
-    lines.append(f"set tech(kit_sha256) {digest(kit_files + [args.cells, args.margins])}")
+    lines.append(f"set tech(kit_sha256) {digest(kit_files + [args.cells, args.margins, args.context])}")
     for name, paths in libs.items():
         lines.append(f"set tech(libs_{name}) {tcl_list(paths)}")
     lines.append(f"set tech(lefs) {tcl_list(lefs)}")
