@@ -35,6 +35,40 @@ lef  = "build/rlp_slice/rlp_slice.lef"
 gds  = "build/rlp_slice/6_final.gds"
 lib  = { slow = "build/rlp_slice/rlp_slice_SS.lib", typical = "build/rlp_slice/rlp_slice_TT.lib", fast = "build/rlp_slice/rlp_slice_FF.lib" }
 
+# clock-domain crossings of the register bridge
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge_core.acknowledge", "u_reg_block.bridge_request"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.u_sync.stage1"]
+reason = "asynchronous reset pin, sampled by the core domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_bridge_reset.u_sync.stage1", "u_reg_reset.u_sync.stage1"]
+reason = "asynchronous reset pin, sampled in clk_reg and, for the bridge's core side, in clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge_core.response_rdata", "u_bridge_core.response_error"]
+reason = "response held from the acknowledge until the request falls, captured on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_block.bridge_we", "u_reg_block.bridge_wdata", "u_reg_block.bridge_address"]
+reason = "request fields held from the request until the acknowledge falls, copied on the synchronized request"
+
+# reserved payload bits
+[[allow]]
+what   = "unread_input"
+names  = ["pay_tdata[80]", "pay_tdata[81]", "pay_tdata[82]", "pay_tdata[83]", "pay_tdata[84]", "pay_tdata[85]", "pay_tdata[86]", "pay_tdata[87]", "pay_tdata[88]", "pay_tdata[89]", "pay_tdata[90]", "pay_tdata[91]", "pay_tdata[92]", "pay_tdata[93]", "pay_tdata[94]", "pay_tdata[95]"]
+reason = "bits 95 to 80 of a payload run are reserved and ignored (interface description, section 3)"
+
 # scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
