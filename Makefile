@@ -48,8 +48,8 @@ ci: model-test tech-check ci-function ci-flow ci-early
 SIGNOFF_JOBS ?= 8
 
 ci-function:
-	$(SIGNOFF) run signoff/rlp_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rlp_slice_function
-	$(SIGNOFF) run signoff/rlp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rlp_top_function
+	$(SIGNOFF) run signoff/rlp_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rlp_slice_function
+	$(SIGNOFF) run signoff/rlp_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rlp_top_function
 
 ci-flow: ci-place-rlp_slice check-layout-selftest check-stages-selftest final-targets-selftest
 	$(MAKE) equiv-rlp_slice NETLIST=$(BUILD)/rlp_slice/3_2_stitch.v
@@ -88,18 +88,22 @@ $(BUILD)/rlp_top/rlp_top.lef: $(BUILD)/rlp_top/rlp_top_SS.lib ;
 
 handoff_files = $(foreach kind,gds def v spef,$(BUILD)/$(1)/6_final.$(kind)) \
   $(BUILD)/$(1)/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib) \
-  flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc flow/constraints/$(1).common.sdc \
   $(BUILD)/$(1)/scan_chains.json
+
+# $(call handoff_copy,LEVEL) copies a level's views under the level's name
+define handoff_copy
+	@mkdir -p $(HANDOFF)/$(1)
+	@for kind in gds def v spef; do cp $(BUILD)/$(1)/6_final.$$kind $(HANDOFF)/$(1)/$(1).$$kind; done
+	@cp $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_TT.lib $(BUILD)/$(1)/$(1)_FF.lib $(HANDOFF)/$(1)/
+	@cp flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc flow/constraints/$(1).common.sdc $(HANDOFF)/$(1)/
+	@cp $(BUILD)/$(1)/scan_chains.json $(HANDOFF)/$(1)/$(1).scan.json
+endef
 
 .PHONY: handoff
 handoff: gds-rlp_top
 	$(MAKE) --no-print-directory SLICE_VIEW_SOURCE=final $(call handoff_files,rlp_top) $(call handoff_files,rlp_slice)
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  for file in $(foreach level,$(LEVELS),$(call handoff_files,$(level))); do \
-	    case $$file in */$$level*|*/$$level/*) cp $$file $(HANDOFF)/$$level/ ;; esac; \
-	  done; \
-	done
+	$(call handoff_copy,rlp_slice)
+	$(call handoff_copy,rlp_top)
 	@ls -l $(HANDOFF)/*
 
 # ----------------------------------------------------------------------------
