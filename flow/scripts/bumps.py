@@ -12,6 +12,7 @@ import sys
 # in both directions, and points every 2 um along the stripe under each pad
 BUMP_PITCH_UM = 50.0
 PAD_UM = 16.0
+EDGE_UM = 15.0
 POINT_OFFSETS_UM = tuple(float(offset) for offset in range(-8, 9, 2))
 SUPPLIES = ("VDD", "VSS")
 
@@ -59,25 +60,26 @@ def read_die(path):
 
 
 def bump_points(units, stripes, die_width, die_height):
-    # each bump is snapped onto the nearest M9 stripe of its own net, so
-    # that the pad lands on that stripe
+    # VDD bumps start one edge distance in from the lower-left corner and VSS
+    # bumps half a pitch further, both up to the same distance from the far
+    # edges; each bump is snapped onto the nearest M9 stripe of its own net,
+    # so that the pad lands on that stripe
     points = {net: [] for net in SUPPLIES}
     pitch = BUMP_PITCH_UM * units
+    edge = EDGE_UM * units
     for index, net in enumerate(SUPPLIES):
-        shift = index * pitch / 2
-        columns = int((die_width - shift) // pitch)
-        rows = int((die_height - shift) // pitch)
-        x_margin = (die_width - shift - (columns - 1) * pitch) / 2 + shift / 2
-        y_margin = (die_height - shift - (rows - 1) * pitch) / 2 + shift / 2
-        for row in range(rows):
-            for column in range(columns):
-                x_nominal = x_margin + column * pitch
-                y_centre = y_margin + row * pitch
+        start = edge + index * pitch / 2
+        x_nominal = start
+        while x_nominal <= die_width - edge:
+            y_centre = start
+            while y_centre <= die_height - edge:
                 x, y_low, y_high = min(stripes[net], key=lambda stripe: abs(stripe[0] - x_nominal))
                 for offset in POINT_OFFSETS_UM:
                     y = y_centre + offset * units
                     if y_low <= y <= y_high:
                         points[net].append((x / units, y / units))
+                y_centre += pitch
+            x_nominal += pitch
     return points
 
 
