@@ -8,9 +8,9 @@ import argparse
 import re
 import sys
 
-# bump array: each supply on its own 50 um grid, VSS offset by half a pitch
+# bump array: each supply on its own 35 um grid, VSS offset by half a pitch
 # in both directions, and points every 2 um along the stripe under each pad
-BUMP_PITCH_UM = 50.0
+BUMP_PITCH_UM = 35.0
 PAD_UM = 16.0
 EDGE_UM = 15.0
 POINT_OFFSETS_UM = tuple(float(offset) for offset in range(-8, 9, 2))
