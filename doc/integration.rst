@@ -16,13 +16,13 @@ description and its design in the Ampthill-RLP specification. It is a hardened
 block on ASAP7 with four copies of the hardened partition rlp_slice inside, and
 it is signed off at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF.
 
-The outline is planned at about 416 by 202 um, and it is re-derived from the
-first synthesis. The LEF delivered at hand-off gives the final outline and pins.
-The block routes signals on M1 to M7, and M8 and M9 carry only its power grid.
+The outline is 440.6 by 212.2 um, re-derived from the first synthesis from the
+plan's 416 by 202 um (run R6). The LEF delivered at hand-off gives the final
+outline and pins. The block routes signals on M1 to M7, and M8 and M9 carry
+only its power grid.
 
-No figure in these notes is measured. The values given are targets of the
-specification or planned sizes, and section 9 lists what is still to be taken
-from the runs (runs/).
+Measured figures name their run, which runs/ lists. Section 9 gives the status
+of each item that was open when these notes were first written.
 
 2 Hand-off views
 ================
@@ -171,7 +171,9 @@ The chains are built from scan flops with only an inverted output, and a chain
 inverts its data an odd or even number of times. The scan view gives the order,
 length and inversion of each chain and which top chain is on clk_reg. Only the
 functional and shift modes are timed. Capture cycles in test mode are not timed
-as a mode of their own. The chain lengths are not yet measured.
+as a mode of their own. Each slice has six chains of 1,167 flops and two of
+1,168; the top has clk_core chains of 2,075, 2,076 and 2,076 flops and a
+clk_reg chain of 117 (run R6, scan shift simulation R10).
 
 8 Power
 =======
@@ -184,9 +186,11 @@ package, the bumps and the chip's grid above the block is not part of this
 limit, and the chip must budget it on its own.
 
 The analysis assumes a bump array over the block, with each pad given as
-source points on the straps under the pad. The pitch and pad size used in the
-analysis are recorded with the grid run, and the chip's bump plan must give at
-least that density over the block.
+source points on the M9 stripe under the pad (flow/scripts/bumps.py). Each
+supply has its own grid of 16 um pads at a 35 um pitch, starting 15 um from
+the die's lower-left corner, with the VSS grid offset by half a pitch. With
+each supply's bumps 50 um apart the top's drop was 3.4% to 3.6% (run R9), so
+the chip's bump plan must give at least the 35 um density over the block.
 
 The SRAM power in the analysis is 5 mW for each of the eight fakeram7_64x256
 and 4 mW for each of the four fakeram_256x128, 56 mW in all. Both figures are
@@ -197,25 +201,26 @@ testbench's workload run.
 9 Open items
 ============
 
-The following table lists what is not yet measured or not yet delivered. The
-figures will come from the runs recorded in runs/, and none of them exists yet.
+The following table gives the status of the items that were open when these
+notes were first written.
 
 .. table:: Table 5. Open items
 
    ====================================  ==========================================
    Item                                  Status
    ====================================  ==========================================
-   Outline, pins and supply pins         Planned only, re-derived from the first
-                                         synthesis, final in the delivered LEF
-   WRITERS and instance counts           Planned 16 and 108,000, set by the first
-                                         synthesis
-   Timing at SS and FF, both modes       Not yet measured
-   Insertion delay of clk_core and       Not yet measured
-   clk_reg
-   Flat timing across the hierarchy      Not yet run
-   Total power and static IR drop        Not yet measured, SRAM part an estimate
-   Bump pitch and pad size               Not yet fixed, recorded with the grid run
-   Scan chain lengths                    Not yet measured
-   Correlation and stage-margin records  Not yet measured
-   Sign-off status of both levels        Not yet run
+   Outline, pins and supply pins         Final in the delivered LEF (run R6)
+   WRITERS and instance counts           WRITERS is 12; 138,419 placed instances
+                                         (trial synthesis record, run R6)
+   Timing at SS and FF, both modes       Signed off for rlp_slice (run R8); see
+                                         the README for rlp_top
+   Flat timing across the hierarchy      Met at SS, TT and FF (run R10)
+   Total power and static IR drop        Estimates; slice 19.9 mW and 0.25%
+                                         (run R8), top in the README
+   Bump pitch and pad size               35 um per supply, 16 um pads (section 8)
+   Scan chain lengths                    Section 7
+   Correlation and stage-margin records  Met on both levels (run R10)
+   Slice-edge clocking                   Open: the slice's input flops are clocked
+                                         about 84 ps before the top's aligner
+                                         registers at SS (run R10)
    ====================================  ==========================================

@@ -491,7 +491,10 @@ rails and M5 and M6 straps in the west column, the central channel and the east
 column, with M5 straps crossing each lookup SRAM. M7 straps run over the whole
 die, with M8 and M9 above them. The grid is fed from a bump array, and for
 analysis each pad is given as source points on the straps under it, because a
-single point on the thin M9 overstates the drop around it.
+single point on the thin M9 overstates the drop around it. Each supply has its
+own grid of 16 um pads at a 35 um pitch, with the VSS grid offset by half a
+pitch. A 50 um pitch left the top at 3.4% to 3.6% against its 2.5% share
+(top first-pass record), and drop falls about with the square of the pitch.
 
 The static IR limit of 3% per rail is split between the levels, because a
 slice's drop adds to the top's. Table 8 gives the split at 0.63 V.
