@@ -27,12 +27,15 @@ in the last column.
    "R6", "5222470", "rlp_top", "GDS", "+40.0", "0", "+1.9", "0", "30", "68,694", "rc_setup.rst"
    "R7", "a692c96", "rlp_top", "sign-off on R3, stopped", "+24.9", "0", "+2.6", "--", "--", "--", "top_first_pass.rst"
    "R8", "5222470", "rlp_slice", "sign-off on R6: PASS", "+45.9", "0", "+3.2", "--", "0", "5,088", "excerpts/rlp_slice_R8.txt"
-   "R9", "5222470", "rlp_top", "sign-off on R6: @R9@", "@R9S@", "0", "@R9H@", "--", "@R9D@", "--", "excerpts/rlp_top_R9.txt"
+   "R9", "5222470", "rlp_top", "sign-off on R6, stopped after ir failed", "--", "--", "--", "--", "--", "--", "excerpts/rlp_top_R9.txt"
    "R10", "5222470", "both", "own checks on R6, flat", "+39.6", "0", "+1.9", "--", "--", "--", "correlation.rst, stage_margins.rst"
+   "R11", "c517106", "rlp_top", "sign-off on R6, drc unfinished", "+55.0", "0", "+2.7", "--", "--", "--", "excerpts/rlp_top_R11.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
 between supply wires on M8 and M9, which the router leaves to the sign-off
 DRC deck. Sign-off slack is the command's own, on extracted parasitics; the
-slack of R7 is from the back-end engineer's partial run of the same layout. The area is the standard-cell area of the
+slack of R7 is from the back-end engineer's partial run of the same layout.
+R10 is ``make -k reset-x scan-shift-rlp_slice scan-shift-rlp_top
+routed-checks`` on R6, and its slack is the flat timing's. The area is the standard-cell area of the
 level (the top's includes its four slice macros).
