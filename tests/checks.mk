@@ -5,7 +5,7 @@
 CHECKS_BUILD ?= $(BUILD)/checks
 SCAN_STAGE   ?= 3_2_stitch
 
-CHECK_CELLS    := $(sort $(wildcard tests/cells/*.sv))
+CHECK_CELLS    := $(sort $(wildcard tests/cells/*.sv)) tb/cells/ICGx1_ASAP7_75t_L.sv
 CHECK_MACROS   := $(sort $(wildcard tb/macros/*.sv))
 LIBERTY_MODELS := $(CHECKS_BUILD)/cells/liberty_cells.v
 
@@ -27,7 +27,7 @@ $(LIBERTY_MODELS): tests/liberty_models.py $(TECH_DIR)/tech.tcl $(CHECK_CELLS)
 RESET_X_BENCH    := tests/reset_x_tb.sv
 RESET_X_NETLISTS ?= $(BUILD)/rlp_top/synth.v $(BUILD)/rlp_slice/synth.v
 
-RESET_X_RTL_SOURCES     = $(RTL_FILES) $(CHECK_MACROS) tests/cells/ICGx1_ASAP7_75t_L.sv $(RESET_X_BENCH)
+RESET_X_RTL_SOURCES     = $(RTL_FILES) $(CHECK_MACROS) tb/cells/ICGx1_ASAP7_75t_L.sv $(RESET_X_BENCH)
 RESET_X_NETLIST_SOURCES = $(RESET_X_NETLISTS) $(LIBERTY_MODELS) $(CHECK_CELLS) $(CHECK_MACROS) $(RESET_X_BENCH)
 
 # The bad input leaves page_valid out of the output FIFO's reset. The patch
@@ -37,7 +37,7 @@ RESET_X_EXPECT := page_valid unknown
 RESET_X_MUTANT := $(CHECKS_BUILD)/reset_x_mutant
 
 RESET_X_MUTANT_SOURCES = $(addprefix $(RESET_X_MUTANT)/,$(RTL_FILES)) $(CHECK_MACROS) \
-                         tests/cells/ICGx1_ASAP7_75t_L.sv $(RESET_X_BENCH)
+                         tb/cells/ICGx1_ASAP7_75t_L.sv $(RESET_X_BENCH)
 
 $(RESET_X_MUTANT)/patched.stamp: $(RTL_FILES) $(RESET_X_CASE)
 	rm -rf $(@D) && mkdir -p $(@D)/rtl
