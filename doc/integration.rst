@@ -212,11 +212,11 @@ notes were first written.
    Outline, pins and supply pins         Final in the delivered LEF (run R6)
    WRITERS and instance counts           WRITERS is 12; 138,419 placed instances
                                          (trial synthesis record, run R6)
-   Timing at SS and FF, both modes       Signed off for rlp_slice (run R8); see
-                                         the README for rlp_top
+   Timing at SS and FF, both modes       Signed off, rlp_slice in run R8 and
+                                         rlp_top in run R11
    Flat timing across the hierarchy      Met at SS, TT and FF (run R10)
    Total power and static IR drop        Estimates; slice 19.9 mW and 0.25%
-                                         (run R8), top in the README
+                                         (run R8), top 2.42% (run R11)
    Bump pitch and pad size               35 um per supply, 16 um pads (section 8)
    Scan chain lengths                    Section 7
    Correlation and stage-margin records  Met on both levels (run R10)

@@ -29,7 +29,7 @@ in the last column.
    "R8", "5222470", "rlp_slice", "sign-off on R6: PASS", "+45.9", "0", "+3.2", "--", "0", "5,088", "excerpts/rlp_slice_R8.txt"
    "R9", "5222470", "rlp_top", "sign-off on R6, stopped after ir failed", "--", "--", "--", "--", "--", "--", "excerpts/rlp_top_R9.txt"
    "R10", "5222470", "both", "own checks on R6, flat", "+39.6", "0", "+1.9", "--", "--", "--", "correlation.rst, stage_margins.rst"
-   "R11", "c517106", "rlp_top", "sign-off on R6, drc unfinished", "+55.0", "0", "+2.7", "--", "--", "--", "excerpts/rlp_top_R11.txt"
+   "R11", "c517106", "rlp_top", "sign-off on R6: PASS", "+55.0", "0", "+2.7", "--", "0", "--", "excerpts/rlp_top_R11.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers

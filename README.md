@@ -23,7 +23,7 @@ the run behind it; runs are listed in `runs/README.rst`.
 
 | Target | Specification | rlp_slice | rlp_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | not reached: drc, levels and record unfinished | R8, R11 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R8, R11 |
 | Core clock, setup at SS | 0.909 ns, slack >= 0 | +45.9 ps | +55.0 ps | R8, R11 |
 | Hold, worst corner | slack >= 0 | +3.2 ps | +2.7 ps | R8, R11 |
 | Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R8, R11 |
@@ -51,14 +51,12 @@ abstract models, so the power and IR figures are estimates.
 
 ## What is closed and what is open
 
-The partition, rlp_slice, is signed off: the whole sign-off run R8 on the
-layout of run R6 (commit 5222470) gave SIGNOFF PASS. The top, rlp_top, is not signed off yet. Its whole
-sign-off run R11 on the same layout, with the 35 um bump grid, had passed 30
-checks (among them slack, clocks, electrical, crossings, structure, equiv,
-rtl, gatesim, routing, lvs, power, ir, coverage and mutants) when this README
-was written; drc, levels and record had not finished, and no verdict is
-claimed for them. The previous run R9 failed only on the static drop (3.6%
-with a 50 um bump grid), which R11 meets.
+Both levels are signed off. The partition, rlp_slice: the whole sign-off run R8 on the
+layout of run R6 (commit 5222470) gave SIGNOFF PASS. The top, rlp_top, is signed off too: its whole sign-off run R11 on the same
+layout, with the 35 um bump grid (commit c517106), gave SIGNOFF PASS with the
+partition's passing run beside it. The previous run R9 had failed only on the
+static drop (3.6% with a 50 um bump grid). `make signoff` as one target from a
+clean checkout has not been run end to end; its steps were run one by one.
 
 The RTL is frozen at commit 709ffe6, the last change to rtl/. A later RTL
 change needs a reason from a report, a review or a failing test.
