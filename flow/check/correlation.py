@@ -5,9 +5,10 @@
 
 import argparse
 import csv
-import hashlib
 import sys
 from pathlib import Path
+
+from records import run_name, table
 
 MEAN_LIMIT_PCT = 5.0
 WORST_LIMIT_PCT = 10.0
@@ -21,12 +22,6 @@ def read_table(path):
     if not rows:
         raise SystemExit(f"correlation: {path} holds no path")
     return rows
-
-
-def run_name(stamp):
-    if not stamp.is_file():
-        raise SystemExit(f"correlation: {stamp} is missing")
-    return hashlib.sha256(stamp.read_bytes()).hexdigest()[:10]
 
 
 # ----------------------------------------------------------------------------
@@ -75,7 +70,7 @@ def compare(level, folder, limit, csv_dir):
     worst = max(paths, key=lambda path: path["error_pct"])
     return {
         "level": level,
-        "run": run_name(folder / "6_final.stamp"),
+        "run": run_name(folder / "6_final.stamp", "correlation"),
         "paths": len(paths),
         "through_pins": sum(1 for path in paths if path["match"] == "pins"),
         "mean": sum(errors) / len(errors),
@@ -90,15 +85,6 @@ def compare(level, folder, limit, csv_dir):
 # ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
-
-def table(header, rows):
-    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    lines.append(rule)
-    return ["   " + line for line in lines]
-
 
 def record(results, missing, limit):
     title = "RC correlation record"

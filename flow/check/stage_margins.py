@@ -5,9 +5,10 @@
 
 import argparse
 import csv
-import hashlib
 import sys
 from pathlib import Path
+
+from records import run_name, table
 
 # stages after the clock tree, in flow order
 STAGES = ["cts", "grt", "route"]
@@ -44,12 +45,6 @@ def read_slack(path):
     return slack
 
 
-def run_name(stamp):
-    if not stamp.is_file():
-        raise SystemExit(f"stage margins: {stamp} is missing")
-    return hashlib.sha256(stamp.read_bytes()).hexdigest()[:10]
-
-
 # ----------------------------------------------------------------------------
 # One level
 # ----------------------------------------------------------------------------
@@ -83,15 +78,6 @@ def check_level(level, folder, margins):
 # ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
-
-def table(header, rows):
-    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    lines.append(rule)
-    return ["   " + line for line in lines]
-
 
 def record(results, runs, missing):
     title = "Stage-margin record"
@@ -172,7 +158,7 @@ def main():
         if not (folder / "final.endpoints.tsv").is_file():
             missing.append(level)
             continue
-        runs[level] = run_name(folder / "6_final.stamp")
+        runs[level] = run_name(folder / "6_final.stamp", "stage margins")
         results += check_level(level, folder, margins)
 
     args.record.write_text(record(results, runs, missing))
