@@ -395,7 +395,10 @@ Note the sign of this offset. Clocking the top's boundary registers early by the
 slice's insertion delay, as first planned, loses that delay on all word_*
 paths and adds it to the hold requirement of the piece_* paths (DR-19). Flat
 timing across the hierarchy, with the routed netlists and extracted parasitics
-of both levels, checks each slice edge at all corners.
+of both levels, checks each slice edge at all corners. Both sides count as
+clocked together when, for each slice and each direction, the mean clock
+arrival at the clock pins of the registers on the slice's side differs from
+that on the top's side by at most 40 ps, the skew bound of the top's tree.
 
 The lookup SRAMs' clock pins are taken off clk_core before tree synthesis and
 connected afterwards to leaves of the clk_core tree beside their address

@@ -38,17 +38,25 @@ $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
 	@grep -h "^ok   flat timing" $(FLAT_OUT)/$*.log
 
 # 300 ps of uncertainty each way is more than any slice edge has, so the
-# bad input must fail on both setup and hold.
-FLAT_BAD_CASE := tests/cases/flat_timing_skew.sdc
+# first bad input must fail on both setup and hold. The second slows one
+# slice's own tree, and must fail on the edge clock offset.
+FLAT_BAD_CASE   := tests/cases/flat_timing_skew.sdc
+FLAT_BAD_OFFSET := tests/cases/flat_timing_offset.sdc
 
 flat-timing-selftest:
 	@mkdir -p $(FLAT_OUT)/selftest
 	@if $(call flat_run,SS,$(FLAT_OUT)/selftest/SS.rpt,$(FLAT_BAD_CASE)) > $(FLAT_OUT)/selftest/SS.log 2>&1; then \
 	  echo "flat timing: $(FLAT_BAD_CASE) passed"; exit 1; \
 	fi; \
-	grep -h "FAIL flat timing SS: setup WNS -.*hold WNS -" $(FLAT_OUT)/selftest/SS.log \
+	grep -h "FAIL flat timing SS: setup WNS -.*hold WNS -.*failed: setup, hold" $(FLAT_OUT)/selftest/SS.log \
 	  || { tail -n 20 $(FLAT_OUT)/selftest/SS.log; echo "flat timing: $(FLAT_BAD_CASE) failed for another reason"; exit 1; }; \
-	echo "flat timing: the bad input fails as expected"
+	echo "flat timing: the bad uncertainty fails as expected"
+	@if $(call flat_run,SS,$(FLAT_OUT)/selftest/SS_offset.rpt,$(FLAT_BAD_OFFSET)) > $(FLAT_OUT)/selftest/SS_offset.log 2>&1; then \
+	  echo "flat timing: $(FLAT_BAD_OFFSET) passed"; exit 1; \
+	fi; \
+	grep -h "FAIL flat timing SS: .*failed: .*edge clock offset" $(FLAT_OUT)/selftest/SS_offset.log \
+	  || { tail -n 20 $(FLAT_OUT)/selftest/SS_offset.log; echo "flat timing: $(FLAT_BAD_OFFSET) failed for another reason"; exit 1; }; \
+	echo "flat timing: the bad slice tree fails as expected"
 
 # ----------------------------------------------------------------------------
 # Stage timing tables

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/common.tcl
+source [file join [file dirname $::env(FLOW_SCRIPTS)] backend.cfg]
 
 set corner  $::env(CORNER)
 set report  $::env(REPORT)
@@ -106,6 +107,23 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# The clock arrival at the register that a path starts from. A path's
+# startpoint is the register's output pin, whose arrival would count the
+# clock-to-output in, so the register's clock pin is read instead. A path
+# that starts at a port has no launching register and is left out.
+proc launch_clock_arrival {path_end} {
+  set start [get_property $path_end startpoint]
+  set cell  [get_cells -quiet -of_objects $start]
+  if {$cell eq ""} {
+    return ""
+  }
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+  if {[llength $clock_pin] != 1} {
+    return ""
+  }
+  return [get_property $clock_pin arrival_max_rise]
+}
+
 # For each slice and direction, the worst setup path through every pin
 # gives the registers on both sides of the edge and their clock arrival.
 set edge_rows {}
@@ -125,7 +143,10 @@ foreach slice $slices {
       if {$path_end eq ""} {
         continue
       }
-      set launch  [get_property [get_property $path_end startpoint] arrival_max_rise]
+      set launch  [launch_clock_arrival $path_end]
+      if {$launch eq ""} {
+        continue
+      }
       set capture [get_property [get_property $path_end endpoint_clock_pin] arrival_max_rise]
       if {$direction eq "input"} {
         lappend top_arrival $launch
@@ -170,7 +191,8 @@ puts $channel ""
 
 # Inputs are launched by the top and captured in the slice, outputs the
 # other way round. The offset is the slice's registers' mean clock arrival
-# less the top's, and is near zero when both sides are clocked together.
+# less the top's, at their clock pins, and is near zero when both sides
+# are clocked together.
 puts $channel "Clock arrival at the registers on both sides of each slice edge, in ps"
 puts $channel ""
 puts $channel [format "%-10s %-7s %5s %9s %9s %8s %9s %9s" \
@@ -204,9 +226,29 @@ tee -file $report -append -quiet [list edge_reports $all_inputs $all_outputs]
 # Verdict
 # ----------------------------------------------------------------------------
 
-set summary [format "flat timing %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, slice edges setup %.1f ps hold %.1f ps" \
-               $corner $setup_wns $setup_tns $hold_wns $hold_tns $edge_setup $edge_hold]
-if {$setup_wns < 0 || $hold_wns < 0} {
-  error "FAIL $summary"
+# The specification's rule for the slice edges (section 5.2): the
+# registers on both sides are clocked together, within the skew bound of
+# the top's tree.
+set worst_offset 0.0
+foreach row $edge_rows {
+  set offset [lindex $row 5]
+  if {abs($offset) > abs($worst_offset)} {
+    set worst_offset $offset
+  }
+}
+set summary [format "flat timing %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, slice edges setup %.1f ps hold %.1f ps, edge clock offset %.1f ps (bound %.1f)" \
+               $corner $setup_wns $setup_tns $hold_wns $hold_tns $edge_setup $edge_hold $worst_offset $clock_max_skew]
+set failed {}
+if {$setup_wns < 0} {
+  lappend failed setup
+}
+if {$hold_wns < 0} {
+  lappend failed hold
+}
+if {abs($worst_offset) > $clock_max_skew} {
+  lappend failed "edge clock offset"
+}
+if {[llength $failed] > 0} {
+  error "FAIL $summary; failed: [join $failed {, }]"
 }
 puts "ok   $summary"
