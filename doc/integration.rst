@@ -220,7 +220,7 @@ notes were first written.
    Bump pitch and pad size               35 um per supply, 16 um pads (section 8)
    Scan chain lengths                    Section 7
    Correlation and stage-margin records  Met on both levels (run R10)
-   Slice-edge clocking                   Open: the slice's input flops are clocked
-                                         about 84 ps before the top's aligner
-                                         registers at SS (run R10)
+   Slice-edge clocking                   Met: the registers on the two sides of
+                                         each slice edge are clocked within 11 ps
+                                         of each other at SS, TT and FF (run R12)
    ====================================  ==========================================

@@ -30,12 +30,13 @@ in the last column.
    "R9", "5222470", "rlp_top", "sign-off on R6, stopped after ir failed", "--", "--", "--", "--", "--", "--", "excerpts/rlp_top_R9.txt"
    "R10", "5222470", "both", "own checks on R6, flat", "+39.6", "0", "+1.9", "--", "--", "--", "correlation.rst, stage_margins.rst"
    "R11", "c517106", "rlp_top", "sign-off on R6: PASS", "+55.0", "0", "+2.7", "--", "0", "--", "excerpts/rlp_top_R11.txt"
+   "R12", "e2a25fb", "both", "flat timing on R6, clock offset at the slice edges", "+39.6", "0", "+1.9", "--", "--", "--", "slice_edges.rst"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
 between supply wires on M8 and M9, which the router leaves to the sign-off
 DRC deck. Sign-off slack is the command's own, on extracted parasitics; the
-slack of R7 is from the back-end engineer's partial run of the same layout.
+slack of R7 is from a partial run of the same layout.
 R10 is ``make -k reset-x scan-shift-rlp_slice scan-shift-rlp_top
 routed-checks`` on R6, and its slack is the flat timing's. The area is the standard-cell area of the
 level (the top's includes its four slice macros).

@@ -28,6 +28,7 @@ the run behind it; runs are listed in `runs/README.rst`.
 | Hold, worst corner | slack >= 0 | +3.2 ps | +2.7 ps | R8, R11 |
 | Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R8, R11 |
 | Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +39.6 ps, hold +1.9 ps | R10 |
+| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -10.7 ps worst (SS) | R12 |
 | Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R8 |
 | Key-run latency | <= 7 cycles | -- | 5 | bench latency, R8 |
 | Static IR drop | 0.5% slice, 2.5% top | 0.25% | 2.42% (VSS), 1.97% (VDD) | R8, R11 |
@@ -61,13 +62,14 @@ clean checkout has not been run end to end; its steps were run one by one.
 The RTL is frozen at commit 709ffe6, the last change to rtl/. A later RTL
 change needs a reason from a report, a review or a failing test.
 
-These items are open, and each stands in `signoff/pending` with its figure:
-
-- The specification's clocking rule at the slice edges (design review DR-19)
-  is not met. Flat timing (R10) finds each slice's input flops clocked 83 to
-  85 ps before the top's aligner registers at SS, and its output registers 70
-  to 73 ps after the top's merge buffers. Every slice-edge path still meets
-  setup with 136.7 ps and hold with 19.2 ps to spare.
+No item is open in `signoff/pending`. The one that stood there, the
+clocking rule at the slice edges (design review DR-19), was a fault of the
+project's flat-timing check: it read the launching register's clock arrival
+at the register's output pin, which adds the clock-to-output delay (67 to
+75 ps at SS). Read at the clock pins (run R12, same layouts), the registers on
+the two sides of every slice edge are clocked within 10.7 ps of each other at
+SS, TT and FF, against the specification's 40 ps, and the check now fails an
+edge whose offset is larger.
 
 These points are known and left as they are:
 
