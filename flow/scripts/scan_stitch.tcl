@@ -1,5 +1,6 @@
 # ============================================================================
-# scan_stitch.tcl: scan chains stitched by location after global placement
+# scan_stitch.tcl: scan chains stitched by location and clock gate after
+# global placement
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/common.tcl
@@ -72,6 +73,48 @@ proc band_order {flops away} {
   return [expr {$away ? $ordered : [lreverse $ordered]}]
 }
 
+# The clock gate that a flop's clock comes through, or none. Before the
+# tree is built a gated flop's clock net is driven by its gate's output.
+proc gate_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match $::clock_gate_pattern [[[$iterm getInst] getMaster] getName]]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return ""
+}
+
+# A hop between flops of two clock gates runs between branches of the tree
+# that part near its root, and the derates of both branches count against
+# its hold check: before repair, over half of such hops in the slice missed
+# hold or came within the hold margin, against one in a hundred between
+# flops of one gate (run R13). The flops of each gate therefore follow each
+# other in a chain, in their order along the chain's path, and the gates
+# take their turns in the order of their flops' mean place on that path.
+proc group_by_gate {order} {
+  set members   [dict create]
+  set positions [dict create]
+  set index 0
+  foreach inst $order {
+    set gate [gate_domain $inst]
+    dict lappend members $gate $inst
+    dict lappend positions $gate $index
+    incr index
+  }
+  set ranked {}
+  dict for {gate places} $positions {
+    lappend ranked [list [expr {[tcl::mathop::+ {*}$places] / double([llength $places])}] $gate]
+  }
+  set grouped {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    lappend grouped {*}[dict get $members [lindex $entry 1]]
+  }
+  return $grouped
+}
+
 set chains {}
 foreach clock $clocks {
   set specs [lsort -integer -index 3 [lmap chain $scan_chains {
@@ -92,8 +135,8 @@ foreach clock $clocks {
     lassign [lindex $specs $index] chain_clock scan_in scan_out
     set strip [lrange $flops [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
     set half  [expr {[llength $strip] / 2}]
-    set order [concat [band_order [lrange $strip 0 [expr {$half - 1}]] 1] \
-                      [band_order [lrange $strip $half end] 0]]
+    set order [group_by_gate [concat [band_order [lrange $strip 0 [expr {$half - 1}]] 1] \
+                                     [band_order [lrange $strip $half end] 0]]]
     if {[port_position $scan_in] > [port_position $scan_out]} {
       set order [lreverse $order]
     }
