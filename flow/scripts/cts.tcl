@@ -186,6 +186,9 @@ report_to 4_cts_tree.rpt {
 
 repair_setup $tech(margin,cts)
 repair_hold $hold_mend_margin
+# Hold repair guards setup only down to zero; setup repair once more wins
+# back what its delay cells took (run R13: +6 to +44 ps at SS in the slice).
+repair_setup $tech(margin,cts)
 detailed_placement
 check_placement
 

@@ -37,6 +37,10 @@ repair_design
 hold_scan_controls
 repair_setup $tech(margin,grt)
 repair_hold $hold_margin
+# Hold repair guards setup only down to zero, and its delay cells on the
+# partition's input paths took the slice's setup from +29 to +5 ps at SS
+# (run R13). Setup repair once more wins that back, and leaves hold met.
+repair_setup $tech(margin,grt)
 detailed_placement
 global_route -end_incremental
 
