@@ -108,8 +108,10 @@ def record(results, missing, limit):
         "from the global routes and the per-layer RC of the technology set-up,",
         "through the same pins where that database has them all, else between the",
         "same start and end points. A path's delay is its arrival at the endpoint",
-        "less the arrival at its startpoint, which leaves out the launching clock's",
-        "latency. The error of a path is the absolute difference over the extracted",
+        "less the clock's arrival at the launching register's clock pin, or the",
+        "arrival at the port for a path from a port: the clock's latency is left",
+        "out and the register's clock-to-output delay is kept. The error of a path",
+        "is the absolute difference over the extracted",
         f"delay. The specification allows {MEAN_LIMIT_PCT:.0f}% on the mean and "
         f"{WORST_LIMIT_PCT:.0f}% at worst.",
         "",

@@ -89,11 +89,21 @@ puts [format "%-6s %6d endpoints, setup WNS %.1f ps, TNS %.1f ps" $stage $count 
 # Path delays
 # ----------------------------------------------------------------------------
 
-# data path delay: endpoint arrival less the arrival at the startpoint,
-# which holds the launching clock's latency
+# data path delay: endpoint arrival less the clock arrival at the launching
+# register's clock pin, so that the register's clock-to-output delay, which
+# follows its load, is counted and the clock's latency is not. The path's
+# first point is the register's output pin; a path from a port counts from
+# the port.
 proc data_delay {path_end} {
   set points [get_property $path_end points]
   set first  [get_property [lindex $points 0] arrival]
+  set cell   [get_cells -quiet -of_objects [get_property [lindex $points 0] pin]]
+  if {$cell ne ""} {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $clock_pin] == 1} {
+      set first [get_property $clock_pin arrival_max_rise]
+    }
+  }
   set last   [get_property [lindex $points end] arrival]
   return [expr {$last - $first}]
 }
