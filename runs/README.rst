@@ -31,12 +31,15 @@ in the last column.
    "R10", "5222470", "both", "own checks on R6, flat", "+39.6", "0", "+1.9", "--", "--", "--", "correlation.rst, stage_margins.rst"
    "R11", "c517106", "rlp_top", "sign-off on R6: PASS", "+55.0", "0", "+2.7", "--", "0", "--", "excerpts/rlp_top_R11.txt"
    "R12", "e2a25fb", "both", "flat timing on R6, clock offset at the slice edges", "+39.6", "0", "+1.9", "--", "--", "--", "slice_edges.rst"
+   "R13", "81c2ffd", "rlp_slice", "GDS, scan chains by clock gate", "+40.8", "0", "+5.5", "0", "0", "7,982", "scan_hold.rst"
+   "R13", "81c2ffd", "rlp_top", "GDS, scan chains by clock gate", "+43.2", "0", "+2.0", "0", "30", "68,549", "scan_hold.rst"
+   "R14", "8324c36", "both", "own checks on R13, flat", "+17.6", "0", "+2.0", "--", "--", "--", "scan_hold.rst, correlation.rst, stage_margins.rst"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
 between supply wires on M8 and M9, which the router leaves to the sign-off
 DRC deck. Sign-off slack is the command's own, on extracted parasitics; the
 slack of R7 is from a partial run of the same layout.
-R10 is ``make -k reset-x scan-shift-rlp_slice scan-shift-rlp_top
-routed-checks`` on R6, and its slack is the flat timing's. The area is the standard-cell area of the
+R10 and R14 are ``make -k reset-x scan-shift-rlp_slice scan-shift-rlp_top
+routed-checks`` on R6 and R13, and their slack is the flat timing's. The area is the standard-cell area of the
 level (the top's includes its four slice macros).
