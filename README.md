@@ -103,7 +103,9 @@ checks and an equivalence proof, and the early sign-off of both levels.
 
 `make signoff` rebuilds every level from the RTL to GDS, runs the sign-off
 command on the partition and then on the top, and runs the project's own
-checks. `make handoff` collects the hand-off views (GDS, DEF, LEF, Liberty per
+checks. After a change that moves the main figures, `make signoff
+SIGNOFF_RECORD=--record` writes them to `runs/signoff.csv`, which is then
+committed; a later run fails its record check if they move by more than 2%. `make handoff` collects the hand-off views (GDS, DEF, LEF, Liberty per
 corner, netlist, SPEF, SDC by mode, scan chains) under `build/handoff/`.
 `make bench` runs every testbench run in the simulator.
 
@@ -123,6 +125,6 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `doc/` | specification (`plan.rst`), interface description, review table, integration notes |
 | `flow/` | technology set-up, constraints by mode, layout stages, layout checks |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations, the specification's locked limits, open items |
+| `signoff/` | sign-off configurations and the specification's locked limits |
 | `tests/` | the project's own checks and their test cases |
 | `runs/` | the table of runs and a record of each run that decided something |
