@@ -16,8 +16,8 @@ description and its design in the Ampthill-RLP specification. It is a hardened
 block on ASAP7 with four copies of the hardened partition rlp_slice inside, and
 it is signed off at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF.
 
-The outline is 440.6 by 212.2 um, re-derived from the first synthesis from the
-plan's 416 by 202 um (run R6). The LEF delivered at hand-off gives the final
+The outline is 440.3 by 212.2 um, re-derived from the first synthesis from the
+plan's 416 by 202 um (run R13). The LEF delivered at hand-off gives the final
 outline and pins. The block routes signals on M1 to M7, and M8 and M9 carry
 only its power grid.
 
@@ -173,7 +173,7 @@ length and inversion of each chain and which top chain is on clk_reg. Only the
 functional and shift modes are timed. Capture cycles in test mode are not timed
 as a mode of their own. Each slice has six chains of 1,167 flops and two of
 1,168; the top has clk_core chains of 2,075, 2,076 and 2,076 flops and a
-clk_reg chain of 117 (run R6, scan shift simulation R10).
+clk_reg chain of 117 (run R13, scan shift simulation R14).
 
 8 Power
 =======
@@ -209,18 +209,18 @@ notes were first written.
    ====================================  ==========================================
    Item                                  Status
    ====================================  ==========================================
-   Outline, pins and supply pins         Final in the delivered LEF (run R6)
-   WRITERS and instance counts           WRITERS is 12; 138,419 placed instances
-                                         (trial synthesis record, run R6)
-   Timing at SS and FF, both modes       Signed off, rlp_slice in run R8 and
-                                         rlp_top in run R11
-   Flat timing across the hierarchy      Met at SS, TT and FF (run R10)
-   Total power and static IR drop        Estimates; slice 19.9 mW and 0.25%
-                                         (run R8), top 2.42% (run R11)
+   Outline, pins and supply pins         Final in the delivered LEF (run R13)
+   WRITERS and instance counts           WRITERS is 12; 117,347 placed instances
+                                         (trial synthesis record, run R13)
+   Timing at SS and FF, both modes       Signed off, both levels in run R15
+   Flat timing across the hierarchy      Met at SS, TT and FF (run R14)
+   Total power and static IR drop        Estimates; slice 20.2 mW and 0.25%,
+                                         top 113.7 mW and 2.45% (run R15)
    Bump pitch and pad size               35 um per supply, 16 um pads (section 8)
    Scan chain lengths                    Section 7
-   Correlation and stage-margin records  Met on both levels (run R10)
+   Correlation and stage-margin records  Met on both levels (run R14)
    Slice-edge clocking                   Met: the registers on the two sides of
-                                         each slice edge are clocked within 11 ps
-                                         of each other at SS, TT and FF (run R12)
+                                         each slice edge are clocked within 29 ps
+                                         of each other at SS, TT and FF, against
+                                         40 ps (run R14)
    ====================================  ==========================================

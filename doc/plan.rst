@@ -665,7 +665,10 @@ WRITERS = 12, which is estimated at about 26,300 placed instances per slice and
 12, the count nearest the plan, and the block has 48 partitions. The planned
 size is corrected to about 26,000 placed instances per slice and 24,000 at the
 top, where the plan's 12,000 left out the taps of the narrow west and east
-columns. The design is not cut further to reach the plan's figure.
+columns. The design is not cut further to reach the plan's figure. Once the
+scan chains were stitched clock gate by clock gate, most hold delay cells on
+scan inputs fell away, and the routed layouts came to 22,900 placed instances
+per slice and 25,747 at the top, 117,347 in all (run R13 in runs/).
 
 10 Known risks
 ==============

@@ -34,6 +34,8 @@ in the last column.
    "R13", "81c2ffd", "rlp_slice", "GDS, scan chains by clock gate", "+40.8", "0", "+5.5", "0", "0", "7,982", "scan_hold.rst"
    "R13", "81c2ffd", "rlp_top", "GDS, scan chains by clock gate", "+43.2", "0", "+2.0", "0", "30", "68,549", "scan_hold.rst"
    "R14", "8324c36", "both", "own checks on R13, flat", "+17.6", "0", "+2.0", "--", "--", "--", "scan_hold.rst, correlation.rst, stage_margins.rst"
+   "R15", "6a0f735", "rlp_slice", "make signoff from a clean checkout: PASS", "+33.6", "0", "+7.3", "--", "0", "4,830", "excerpts/rlp_slice_R15.txt"
+   "R15", "6a0f735", "rlp_top", "make signoff from a clean checkout: PASS", "+56.5", "0", "+3.1", "--", "0", "--", "excerpts/rlp_top_R15.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -41,5 +43,10 @@ between supply wires on M8 and M9, which the router leaves to the sign-off
 DRC deck. Sign-off slack is the command's own, on extracted parasitics; the
 slack of R7 is from a partial run of the same layout.
 R10 and R14 are ``make -k reset-x scan-shift-rlp_slice scan-shift-rlp_top
-routed-checks`` on R6 and R13, and their slack is the flat timing's. The area is the standard-cell area of the
+routed-checks`` on R6 and R13, and their slack is the flat timing's. R15 is
+``make signoff SIGNOFF_RECORD=--record`` in a fresh clone with an empty build
+folder: it rebuilt both levels (the same layouts as R13), ran the whole
+sign-off command on each level and then the project's checks and their
+self-tests, all passing, and wrote runs/signoff.csv; runs/correlation.rst and
+runs/stage_margins.rst are its regenerated records. The area is the standard-cell area of the
 level (the top's includes its four slice macros).
