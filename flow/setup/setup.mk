@@ -6,6 +6,11 @@ BUILD        ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TECH_DIR     := $(BUILD)/tech
 
+# The ASAP7 platform of OpenROAD-flow-scripts is found under $FLOW_HOME.
+ifeq ($(wildcard $(PLATFORM_DIR)/config.mk),)
+$(error no ASAP7 platform at '$(PLATFORM_DIR)': set FLOW_HOME to the OpenROAD-flow-scripts flow folder, or PLATFORM_DIR)
+endif
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
