@@ -43,20 +43,23 @@ $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
 FLAT_BAD_CASE   := tests/cases/flat_timing_skew.sdc
 FLAT_BAD_OFFSET := tests/cases/flat_timing_offset.sdc
 
+comma := ,
+
+# $(call flat_bad_run,CASE,NAME,PATTERN,WHAT) times the top with the bad
+# input CASE, which must fail with a verdict that matches PATTERN.
+define flat_bad_run
+	@if $(call flat_run,SS,$(FLAT_OUT)/selftest/$(2).rpt,$(1)) > $(FLAT_OUT)/selftest/$(2).log 2>&1; then \
+	  echo "flat timing: $(1) passed"; exit 1; \
+	fi; \
+	grep -h "$(3)" $(FLAT_OUT)/selftest/$(2).log \
+	  || { tail -n 20 $(FLAT_OUT)/selftest/$(2).log; echo "flat timing: $(1) failed for another reason"; exit 1; }; \
+	echo "flat timing: the bad $(4) fails as expected"
+endef
+
 flat-timing-selftest:
 	@mkdir -p $(FLAT_OUT)/selftest
-	@if $(call flat_run,SS,$(FLAT_OUT)/selftest/SS.rpt,$(FLAT_BAD_CASE)) > $(FLAT_OUT)/selftest/SS.log 2>&1; then \
-	  echo "flat timing: $(FLAT_BAD_CASE) passed"; exit 1; \
-	fi; \
-	grep -h "FAIL flat timing SS: setup WNS -.*hold WNS -.*failed: setup, hold" $(FLAT_OUT)/selftest/SS.log \
-	  || { tail -n 20 $(FLAT_OUT)/selftest/SS.log; echo "flat timing: $(FLAT_BAD_CASE) failed for another reason"; exit 1; }; \
-	echo "flat timing: the bad uncertainty fails as expected"
-	@if $(call flat_run,SS,$(FLAT_OUT)/selftest/SS_offset.rpt,$(FLAT_BAD_OFFSET)) > $(FLAT_OUT)/selftest/SS_offset.log 2>&1; then \
-	  echo "flat timing: $(FLAT_BAD_OFFSET) passed"; exit 1; \
-	fi; \
-	grep -h "FAIL flat timing SS: .*failed: .*edge clock offset" $(FLAT_OUT)/selftest/SS_offset.log \
-	  || { tail -n 20 $(FLAT_OUT)/selftest/SS_offset.log; echo "flat timing: $(FLAT_BAD_OFFSET) failed for another reason"; exit 1; }; \
-	echo "flat timing: the bad slice tree fails as expected"
+	$(call flat_bad_run,$(FLAT_BAD_CASE),SS,FAIL flat timing SS: setup WNS -.*hold WNS -.*failed: setup$(comma) hold,uncertainty)
+	$(call flat_bad_run,$(FLAT_BAD_OFFSET),SS_offset,FAIL flat timing SS: .*failed: .*edge clock offset,slice tree)
 
 # ----------------------------------------------------------------------------
 # Stage timing tables
