@@ -184,11 +184,7 @@ report_to 4_cts_tree.rpt {
           [worst_slack -max -corner SS] [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
 }
 
-repair_setup $tech(margin,cts)
-repair_hold $hold_mend_margin
-# Hold repair guards setup only down to zero; setup repair once more wins
-# back what its delay cells took (run R13: +6 to +44 ps at SS in the slice).
-repair_setup $tech(margin,cts)
+repair_setup_and_hold $tech(margin,cts) $hold_mend_margin
 detailed_placement
 check_placement
 

@@ -35,12 +35,7 @@ global_route -start_incremental
 release_scan_controls
 repair_design
 hold_scan_controls
-repair_setup $tech(margin,grt)
-repair_hold $hold_margin
-# Hold repair guards setup only down to zero, and its delay cells on the
-# partition's input paths took the slice's setup from +29 to +5 ps at SS
-# (run R13). Setup repair once more wins that back, and leaves hold met.
-repair_setup $tech(margin,grt)
+repair_setup_and_hold $tech(margin,grt) $hold_margin
 detailed_placement
 global_route -end_incremental
 
