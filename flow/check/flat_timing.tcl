@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 source [file join [file dirname $::env(FLOW_SCRIPTS)] backend.cfg]
+source [file join [file dirname [info script]] timing.tcl]
 
 set corner  $::env(CORNER)
 set report  $::env(REPORT)
@@ -107,23 +108,6 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# The clock arrival at the register that a path starts from. A path's
-# startpoint is the register's output pin, whose arrival would count the
-# clock-to-output in, so the register's clock pin is read instead. A path
-# that starts at a port has no launching register and is left out.
-proc launch_clock_arrival {path_end} {
-  set start [get_property $path_end startpoint]
-  set cell  [get_cells -quiet -of_objects $start]
-  if {$cell eq ""} {
-    return ""
-  }
-  set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
-  if {[llength $clock_pin] != 1} {
-    return ""
-  }
-  return [get_property $clock_pin arrival_max_rise]
-}
-
 # For each slice and direction, the worst setup path through every pin
 # gives the registers on both sides of the edge and their clock arrival.
 set edge_rows {}
@@ -143,7 +127,8 @@ foreach slice $slices {
       if {$path_end eq ""} {
         continue
       }
-      set launch  [launch_clock_arrival $path_end]
+      # a path that starts at a port has no launching register
+      set launch  [register_clock_arrival [get_property $path_end startpoint]]
       if {$launch eq ""} {
         continue
       }

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/backend.tcl
+source [file join [file dirname [info script]] timing.tcl]
 
 set stage  $::env(STAGE)
 set out    $::env(OUT)
@@ -96,13 +97,9 @@ puts [format "%-6s %6d endpoints, setup WNS %.1f ps, TNS %.1f ps" $stage $count 
 # the port.
 proc data_delay {path_end} {
   set points [get_property $path_end points]
-  set first  [get_property [lindex $points 0] arrival]
-  set cell   [get_cells -quiet -of_objects [get_property [lindex $points 0] pin]]
-  if {$cell ne ""} {
-    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
-    if {[llength $clock_pin] == 1} {
-      set first [get_property $clock_pin arrival_max_rise]
-    }
+  set first  [register_clock_arrival [get_property [lindex $points 0] pin]]
+  if {$first eq ""} {
+    set first [get_property [lindex $points 0] arrival]
   }
   set last   [get_property [lindex $points end] arrival]
   return [expr {$last - $first}]
