@@ -36,6 +36,7 @@ in the last column.
    "R14", "8324c36", "both", "own checks on R13, flat", "+17.6", "0", "+2.0", "--", "--", "--", "scan_hold.rst, correlation.rst, stage_margins.rst"
    "R15", "6a0f735", "rlp_slice", "make signoff from a clean checkout: PASS", "+33.6", "0", "+7.3", "--", "0", "4,830", "excerpts/rlp_slice_R15.txt"
    "R15", "6a0f735", "rlp_top", "make signoff from a clean checkout: PASS", "+56.5", "0", "+3.1", "--", "0", "--", "excerpts/rlp_top_R15.txt"
+   "R16", "c80e7fe", "both", "GDS and own checks after two refactors: same layouts as R13", "+17.6", "0", "+2.0", "0", "--", "--", "--"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -48,5 +49,11 @@ routed-checks`` on R6 and R13, and their slack is the flat timing's. R15 is
 folder: it rebuilt both levels (the same layouts as R13), ran the whole
 sign-off command on each level and then the project's checks and their
 self-tests, all passing, and wrote runs/signoff.csv; runs/correlation.rst and
-runs/stage_margins.rst are its regenerated records. The area is the standard-cell area of the
+runs/stage_margins.rst are its regenerated records. R16 is ``make
+gds-rlp_top`` and the project's checks with their self-tests at commit
+c80e7fe, after the setup-after-hold repair moved into one procedure and the
+two timing checks came to share a helper: both levels' final DEF and netlist
+are the same as R13's byte for byte, and every check gives R14's figures.
+Only the run names in the generated records, which hash the layout stamps,
+would change, so those records stay as R15 wrote them. The area is the standard-cell area of the
 level (the top's includes its four slice macros).

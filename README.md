@@ -63,7 +63,9 @@ project's own checks and their bad-input self-tests, all passing, in 85
 minutes at 4 layout threads and 8 sign-off jobs. It wrote the main figures to
 `runs/signoff.csv` (committed), so a later `make signoff` checks them. Short
 excerpts of both runs are in `runs/excerpts/`. The earlier layouts of run R6
-were signed off too (R8 and R11) and are replaced.
+were signed off too (R8 and R11) and are replaced. Two later refactors of the
+layout and check scripts (run R16, commit c80e7fe) left both levels' DEF and
+netlist the same byte for byte and every own check at the same figures.
 
 The RTL is frozen at commit 709ffe6, the last change to rtl/. A later RTL
 change needs a reason from a report, a review or a failing test.
