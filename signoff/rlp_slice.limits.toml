@@ -30,3 +30,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: synthesized cells with their scan flops and the two
+# SRAMs at 54% starting utilization (14,658 um2), with 1% for the floorplan's rounding
+[[goal]]
+figure = "die_area_um2"
+max = 14800

@@ -74,3 +74,9 @@ min = 0.99
 [[goal]]
 figure = "bench_max_key_latency_cycles"
 max = 7
+
+# outline at RTL freeze: four partitions at 54% starting utilization, the
+# 12 um plain channel and the top's columns (93,432 um2), with 1% for rounding
+[[goal]]
+figure = "die_area_um2"
+max = 94400
