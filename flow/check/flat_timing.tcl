@@ -50,18 +50,23 @@ if {[llength $slices] == 0} {
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
+# ASAP7 has one set of extraction rules, so every corner reads the same
+# parasitics. They are read before the SDC, whose port references are
+# picked on the wires in the session, and again after its port loads.
+proc read_parasitics {} {
+  read_spef $::top_dir/6_final.spef
+  foreach slice $::slices {
+    read_spef -path [get_full_name $slice] $::slice_views/6_final.spef
+  }
+}
+
+read_parasitics
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
   read_constraints $::env(EXTRA_SDC)
 }
-
-# ASAP7 has one set of extraction rules, so every corner reads the same
-# parasitics.
-read_spef $top_dir/6_final.spef
-foreach slice $slices {
-  read_spef -path [get_full_name $slice] $slice_views/6_final.spef
-}
+read_parasitics
 
 proc has_loads {driver} {
   set net [get_nets -quiet -of_objects $driver]

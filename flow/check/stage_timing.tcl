@@ -27,11 +27,8 @@ if {![file readable $results/$database.odb]} {
 }
 
 load_corners $results/$database.odb SS
-read_tree_constraints
-if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
-  read_constraints $::env(EXTRA_SDC)
-}
 set_routing_layers -signal $signal_layers -clock $clock_layers
+read_wire_model
 
 # A wrong RC table stands in for the set-up's own in the check's self-test.
 if {[info exists ::env(EXTRA_RC)] && $::env(EXTRA_RC) ne ""} {
@@ -40,24 +37,29 @@ if {[info exists ::env(EXTRA_RC)] && $::env(EXTRA_RC) ne ""} {
 
 switch $stage {
   cts {
-    estimate_parasitics -placement
+    set parasitics {estimate_parasitics -placement}
   }
   grt {
-    estimate_parasitics -global_routing
+    set parasitics {estimate_parasitics -global_routing}
   }
   route {
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $out/route.spef
-    read_spef $out/route.spef
-    file delete $out/route.spef
+    set parasitics {read_spef $out/route.spef}
   }
   final {
     if {![file readable $results/6_final.spef]} {
       error "$results/6_final.spef is missing"
     }
-    read_spef $results/6_final.spef
+    set parasitics {read_spef $results/6_final.spef}
   }
 }
+read_tree_constraints $parasitics
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  read_constraints $::env(EXTRA_SDC)
+  eval $parasitics
+}
+file delete -force $out/route.spef
 
 # ----------------------------------------------------------------------------
 # Endpoint slack

@@ -22,12 +22,28 @@ proc load_corners {database corners} {
   read_db $database
 }
 
-# The SDC measures its port delays from the mean arrival of the built tree.
-proc read_tree_constraints {} {
-  set ::clock_tree_built 1
-  read_constraints $::env(SDC)
+# Without the extraction rules, the estimates on global routes put the
+# clock nets 1.6 times slower than extraction, and most at the deep gated
+# branches: the top's merge buffers were clocked 17 ps later against the
+# slices' clock pins than after routing, and hold repair padded their
+# inputs with 2,800 cells that the routed layout did not need (run R17).
+proc read_wire_model {} {
   read_parasitics_model
   set_wire_rc -clock -layer $::clock_wire_layer
+  set_extraction_rules_file $::rcx_rules
+}
+
+# The SDC measures its port delays from the register nearest the tree's
+# mean arrival, which it picks when it is read, so the session's wires
+# must be in by then. Read on bare pins, it took another register, and
+# the slice's input paths read 14 ps better than in sign-off, which reads
+# its constraints after the parasitics (run R17). The parasitics are
+# taken again afterwards, since the SDC's port loads come after them.
+proc read_tree_constraints {parasitics} {
+  uplevel 1 $parasitics
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  uplevel 1 $parasitics
 }
 
 # ----------------------------------------------------------------------------
@@ -87,6 +103,19 @@ proc count_markers {file} {
   return [list $signal $supply]
 }
 
+# Worst slack of the paths that start or end at a port, in ps
+proc port_slack {side direction corner} {
+  set ports [expr {$direction eq "from" ? [all_inputs] : [all_outputs]}]
+  set worst ""
+  foreach path [find_timing_paths -$direction $ports -path_delay $side -corner $corner] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "" : [format %.1f $worst]}]
+}
+
 proc report_stage {stage corners} {
   set cells 0
   set slvt  0
@@ -111,6 +140,13 @@ proc report_stage {stage corners} {
       puts [format "%-6s %10.1f %12.1f %10.1f" $corner \
               [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
               [worst_slack -min -corner $corner]]
+    }
+    puts ""
+    puts [format "%-6s %10s %10s %10s %10s" corner "in setup" "in hold" "out setup" "out hold"]
+    foreach corner $corners {
+      puts [format "%-6s %10s %10s %10s %10s" $corner \
+              [port_slack max from $corner] [port_slack min from $corner] \
+              [port_slack max to $corner] [port_slack min to $corner]]
     }
     puts ""
     puts [format "standard cells     %7d" $cells]

@@ -7,8 +7,7 @@ source $::env(FLOW_SCRIPTS)/backend.tcl
 
 load_corners $results/3_place.odb $repair_corners
 read_constraints $::env(SDC)
-read_parasitics_model
-set_wire_rc -clock -layer $clock_wire_layer
+read_wire_model
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $tech(dont_use)
 set_dont_use [slvt_cells]
@@ -175,8 +174,7 @@ foreach {sram root} $srams {
 # Repair behind the tree
 # ----------------------------------------------------------------------------
 
-read_tree_constraints
-estimate_parasitics -placement
+read_tree_constraints {estimate_parasitics -placement}
 report_to 4_cts_tree.rpt {
   report_clock_latency
   report_clock_skew
@@ -184,7 +182,7 @@ report_to 4_cts_tree.rpt {
           [worst_slack -max -corner SS] [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
 }
 
-repair_setup_and_hold $tech(margin,cts) $hold_mend_margin
+repair_setup $tech(margin,cts)
 detailed_placement
 check_placement
 

@@ -6,14 +6,13 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/backend.tcl
 
 load_corners $results/5_1_grt.odb $repair_corners
-read_tree_constraints
-set_extraction_rules_file $rcx_rules
+read_wire_model
+read_tree_constraints {estimate_parasitics -global_routing}
 set_dont_use $tech(dont_use)
 set_dont_use [slvt_cells]
 lassign [split $signal_layers -] bottom_layer top_layer
 
 # Routing starts only near timing closure.
-estimate_parasitics -global_routing
 set start_slack [worst_slack -max -corner SS]
 if {$start_slack < -$route_start_miss} {
   error [format "setup misses by %.1f ps at global routing; detailed routing not started" [expr {-$start_slack}]]
@@ -40,7 +39,7 @@ set_dont_use $tech(dont_use)
 unset_dont_use $tech(hold)
 repair_routed_timing \
   -setup_margin $tech(margin,route) \
-  -hold_margin  $hold_mend_margin \
+  -hold_margin  $hold_margin \
   -extract_args [list -ext_model_file $rcx_rules] \
   -hold_args    [list -max_buffer_percent $hold_buffer_percent] \
   -route_args   $route_args

@@ -6,7 +6,6 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/backend.tcl
 
 load_corners $results/5_2_route.odb $report_corners
-read_tree_constraints
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -74,7 +73,7 @@ write_gds \
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+read_tree_constraints {read_spef $results/6_final.spef}
 
 # ----------------------------------------------------------------------------
 # Reports

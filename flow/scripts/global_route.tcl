@@ -6,7 +6,7 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/backend.tcl
 
 load_corners $results/4_cts.odb $repair_corners
-read_tree_constraints
+read_wire_model
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $tech(dont_use)
 set_dont_use [slvt_cells]
@@ -20,7 +20,7 @@ foreach adjustment $layer_adjustments {
 }
 file delete $results/5_1_grt_congestion.rpt
 global_route -congestion_report_file $results/5_1_grt_congestion.rpt
-estimate_parasitics -global_routing
+read_tree_constraints {estimate_parasitics -global_routing}
 report_to 5_1_grt_before.rpt {
   puts [format "before repair: setup %.1f ps (tns %.1f), hold %.1f ps at SS and %.1f ps at FF" \
           [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
@@ -35,7 +35,7 @@ global_route -start_incremental
 release_scan_controls
 repair_design
 hold_scan_controls
-repair_setup_and_hold $tech(margin,grt) $hold_margin
+repair_setup_and_hold $tech(margin,grt) $hold_mend_margin
 detailed_placement
 global_route -end_incremental
 
