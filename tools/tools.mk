@@ -41,6 +41,9 @@ CLOCKS_rlp_top   := clk_core clk_reg
 # ----------------------------------------------------------------------------
 
 SYNTH_VERSION = $(shell $(SYNTH) --version)
+PNR_VERSION   = $(shell $(PNR) -version)
+SIM_VERSION   = $(shell $(SIM) --version)
+EQUIV_VERSION = $(shell $(EQUIV) --version)
 
 synth_inputs = $(RTL_FILES) tools/synth.tcl $(TECH_DIR)/tech.tcl \
                flow/constraints/$(1).func.sdc flow/constraints/$(1).common.sdc \
