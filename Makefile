@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/layout.mk
 include flow/backend.mk
 include flow/check/checks.mk
+include flow/handoff.mk
 include tests/checks.mk
 include tools/checks.mk
 
@@ -73,38 +74,6 @@ doc/images/%.png: $(BUILD)/%/6_final.odb $(LAYOUT_SCRIPTS)/picture.tcl
 
 .PHONY: pictures
 pictures: doc/images/rlp_top.png doc/images/rlp_slice.png
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-HANDOFF := $(BUILD)/handoff
-
-# the top's own LEF and timing views, one corner a session
-$(foreach corner,SS TT FF,$(eval \
-  $(BUILD)/rlp_top/rlp_top_$(corner).lib: $(BUILD)/rlp_top/6_final.odb ; \
-    $$(call layout_run,rlp_top,$(LAYOUT_SCRIPTS)/views.tcl,views_$(corner),CORNER=$(corner))))
-$(BUILD)/rlp_top/rlp_top.lef: $(BUILD)/rlp_top/rlp_top_SS.lib ;
-
-handoff_files = $(foreach kind,gds def v spef,$(BUILD)/$(1)/6_final.$(kind)) \
-  $(BUILD)/$(1)/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib) \
-  $(BUILD)/$(1)/scan_chains.json
-
-# $(call handoff_copy,LEVEL) copies a level's views under the level's name
-define handoff_copy
-	@mkdir -p $(HANDOFF)/$(1)
-	@for kind in gds def v spef; do cp $(BUILD)/$(1)/6_final.$$kind $(HANDOFF)/$(1)/$(1).$$kind; done
-	@cp $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_TT.lib $(BUILD)/$(1)/$(1)_FF.lib $(HANDOFF)/$(1)/
-	@cp flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc flow/constraints/$(1).common.sdc $(HANDOFF)/$(1)/
-	@cp $(BUILD)/$(1)/scan_chains.json $(HANDOFF)/$(1)/$(1).scan.json
-endef
-
-.PHONY: handoff
-handoff: gds-rlp_top
-	$(MAKE) --no-print-directory SLICE_VIEW_SOURCE=final $(call handoff_files,rlp_top) $(call handoff_files,rlp_slice)
-	$(call handoff_copy,rlp_slice)
-	$(call handoff_copy,rlp_top)
-	@ls -l $(HANDOFF)/*
 
 # ----------------------------------------------------------------------------
 # Sign-off

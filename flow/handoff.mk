@@ -1,0 +1,88 @@
+# ============================================================================
+# handoff.mk: hand-off views of both levels
+# ============================================================================
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_LEVELS  := rlp_slice rlp_top
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS TT FF
+
+# ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+
+# the top's own LEF and timing views, one corner a session, as the slice's
+.PRECIOUS: $(BUILD)/rlp_top/views_%.stamp
+$(BUILD)/rlp_top/views_%.stamp: $(LAYOUT_SCRIPTS)/views.tcl $(BUILD)/rlp_top/6_final.stamp $(call layout_sdc,rlp_top) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),corner=$*)
+
+$(BUILD)/rlp_top/rlp_top_%.lib: $(BUILD)/rlp_top/views_%.stamp | $(BUILD)/rlp_top/6_final.odb
+	$(call layout_run,rlp_top,$(LAYOUT_SCRIPTS)/views.tcl,views_$*,CORNER=$*)
+
+$(BUILD)/rlp_top/rlp_top.lef: $(BUILD)/rlp_top/rlp_top_SS.lib ;
+
+# ----------------------------------------------------------------------------
+# Physical netlists and constraints
+# ----------------------------------------------------------------------------
+
+# The constraints are resolved in one session a mode and corner, because
+# they choose their port references at the corners loaded, and sign-off
+# loads one. Every file under flow/constraints is an input, whichever of
+# them a mode reads.
+HANDOFF_SDC_INPUTS := $(LAYOUT_SCRIPTS)/resolve_sdc.tcl $(sort $(wildcard flow/constraints/*)) $(SIGNOFF_SDC)
+
+handoff_sdc = $(BUILD)/$(1)/sdc/$(1).$(2).$(3).sdc
+
+# $(call handoff_sdc_rule,LEVEL,MODE,CORNER)
+define handoff_sdc_rule
+.PRECIOUS: $(BUILD)/$(1)/sdc/$(2).$(3).stamp
+$(BUILD)/$(1)/sdc/$(2).$(3).stamp: $(HANDOFF_SDC_INPUTS) $(BUILD)/$(1)/6_final.stamp FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^),mode=$(2) corner=$(3))
+
+$(call handoff_sdc,$(1),$(2),$(3)): $(BUILD)/$(1)/sdc/$(2).$(3).stamp | $(BUILD)/$(1)/6_final.odb
+	$$(call layout_run,$(1),$(LAYOUT_SCRIPTS)/resolve_sdc.tcl,sdc/resolve_$(2)_$(3),MODE=$(2) CORNER=$(3) SDC=flow/constraints/$(1).$(2).sdc OUT=$$@ \
+	  LAYOUT_STAMP=$$$$(sha256sum $(BUILD)/$(1)/6_final.stamp | cut -c1-10))
+endef
+
+# $(call handoff_physical_rule,LEVEL)
+define handoff_physical_rule
+.PRECIOUS: $(BUILD)/$(1)/physical.stamp
+$(BUILD)/$(1)/physical.stamp: $(LAYOUT_SCRIPTS)/physical_netlist.tcl $(BUILD)/$(1)/6_final.stamp FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/6_final_physical.v: $(BUILD)/$(1)/physical.stamp | $(BUILD)/$(1)/6_final.odb
+	$$(call layout_run,$(1),$(LAYOUT_SCRIPTS)/physical_netlist.tcl,physical_netlist)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_physical_rule,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(mode),$(corner))))
+
+handoff_files = $(foreach kind,gds def v spef,$(BUILD)/$(1)/6_final.$(kind)) $(BUILD)/$(1)/6_final_physical.v \
+  $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) \
+  $(BUILD)/$(1)/scan_chains.json $(call handoff_sdcs,$(1))
+
+# $(call handoff_copy,LEVEL) copies a level's views under the level's name
+define handoff_copy
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	@for kind in gds def spef; do cp $(BUILD)/$(1)/6_final.$$kind $(HANDOFF)/$(1)/$(1).$$kind; done
+	@cp $(BUILD)/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	@cp $(BUILD)/$(1)/6_final_physical.v $(HANDOFF)/$(1)/$(1).physical.v
+	@cp $(BUILD)/$(1)/scan_chains.json $(HANDOFF)/$(1)/$(1).scan.json
+	@cp $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) \
+	  $(call handoff_sdcs,$(1)) $(HANDOFF)/$(1)/
+	@cd $(HANDOFF)/$(1) && sha256sum $(1).* $(1)_* > SHA256SUMS
+endef
+
+.PHONY: handoff
+handoff: gds-rlp_top
+	$(MAKE) $(FINAL_VIEWS) $(call handoff_files,rlp_top) $(call handoff_files,rlp_slice)
+	$(call handoff_copy,rlp_slice)
+	$(call handoff_copy,rlp_top)
+	@ls -l $(HANDOFF)/*
