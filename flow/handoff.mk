@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk: hand-off views of both levels
+# handoff.mk: hand-off views of both levels and their timing check
 # ============================================================================
 
 HANDOFF         := $(BUILD)/handoff
@@ -86,3 +86,62 @@ handoff: gds-rlp_top
 	$(call handoff_copy,rlp_slice)
 	$(call handoff_copy,rlp_top)
 	@ls -l $(HANDOFF)/*
+
+# ----------------------------------------------------------------------------
+# Hand-off timing
+# ----------------------------------------------------------------------------
+
+# Each level's final database is timed at every mode and corner twice,
+# with the flow's constraints and parasitics and with the hand-off SDC and
+# SPEF, and every endpoint's worst setup and hold slack must agree within
+# the tolerance. The check reads the hand-off folder as it stands and
+# builds nothing, so a view that is missing fails it.
+HANDOFF_CHECK     := $(BUILD)/checks/handoff
+HANDOFF_TOLERANCE := 1.0
+
+# $(call handoff_table,LEVEL,CORNER,CONSTRAINTS,SDC,SPEF,TABLE)
+handoff_table = $(call layout_env,$(1),$(BUILD)/$(1)) CORNER=$(2) CONSTRAINTS=$(3) SDC=$(4) SPEF=$(5) OUT=$(6) \
+  $(PNR) -exit -no_splash $(LAYOUT_SCRIPTS)/handoff_timing.tcl > $(6).log 2>&1 \
+  || { grep -h "^Error" $(6).log || tail -n 20 $(6).log; exit 1; }
+
+# $(call handoff_compare,TABLES,LEVELS,MODES,CORNERS)
+handoff_compare = python3 $(LAYOUT_SCRIPTS)/handoff_compare.py --tables $(1) \
+  --levels $(2) --modes $(3) --corners $(4) --tolerance $(HANDOFF_TOLERANCE)
+
+.PHONY: handoff-timing handoff-timing-selftest
+
+handoff-timing:
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(addprefix $(HANDOFF_CHECK)/,$(HANDOFF_LEVELS))
+	@for level in $(HANDOFF_LEVELS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      table=$(HANDOFF_CHECK)/$$level/$$mode.$$corner; \
+	      $(call handoff_table,$$level,$$corner,flow,flow/constraints/$$level.$$mode.sdc,$(BUILD)/$$level/6_final.spef,$$table.flow.tsv); \
+	      $(call handoff_table,$$level,$$corner,handoff,$(HANDOFF)/$$level/$$level.$$mode.$$corner.sdc,$(HANDOFF)/$$level/$$level.spef,$$table.handoff.tsv); \
+	    done; \
+	  done; \
+	done
+	@$(call handoff_compare,$(HANDOFF_CHECK),$(HANDOFF_LEVELS),$(HANDOFF_MODES),$(HANDOFF_CORNERS)) \
+	  --summary $(HANDOFF_CHECK)/summary.txt
+
+# The bad input is the top's functional SDC at SS with 50 ps more of the
+# period outside the page-write outputs, which carry the top's worst setup
+# paths. The check must fail on the endpoints and on the worst slack.
+HANDOFF_BAD_CASE := tests/cases/handoff_page_budget.sed
+HANDOFF_BAD      := $(BUILD)/checks/handoff_selftest
+HANDOFF_BAD_SDC  := $(HANDOFF_BAD)/rlp_top.func.SS.sdc
+
+handoff-timing-selftest:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/rlp_top
+	@sed -f $(HANDOFF_BAD_CASE) $(HANDOFF)/rlp_top/rlp_top.func.SS.sdc > $(HANDOFF_BAD_SDC)
+	@changed=$$(diff $(HANDOFF)/rlp_top/rlp_top.func.SS.sdc $(HANDOFF_BAD_SDC) | grep -c '^>' || true); \
+	if [ "$$changed" != 1 ]; then echo "handoff timing: $(HANDOFF_BAD_CASE) changes $$changed lines, not one"; exit 1; fi
+	@table=$(HANDOFF_BAD)/rlp_top/func.SS; \
+	$(call handoff_table,rlp_top,SS,flow,flow/constraints/rlp_top.func.sdc,$(BUILD)/rlp_top/6_final.spef,$$table.flow.tsv); \
+	$(call handoff_table,rlp_top,SS,handoff,$(HANDOFF_BAD_SDC),$(HANDOFF)/rlp_top/rlp_top.spef,$$table.handoff.tsv)
+	@if $(call handoff_compare,$(HANDOFF_BAD),rlp_top,func,SS) > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  cat $(HANDOFF_BAD)/check.log; echo "handoff timing: $(HANDOFF_BAD_CASE) passed"; exit 1; \
+	fi; \
+	grep -h "^FAIL handoff timing rlp_top func/SS: worst setup .*; setup slack of [0-9]* endpoints moved" $(HANDOFF_BAD)/check.log \
+	  || { cat $(HANDOFF_BAD)/check.log; echo "handoff timing: $(HANDOFF_BAD_CASE) failed for another reason"; exit 1; }; \
+	echo "handoff timing: the bad input fails as expected"
