@@ -29,48 +29,129 @@ of each item that was open when these notes were first written.
 
 The hand-off views are built by make from a clean checkout. ``make handoff``
 writes them to build/handoff/rlp_top/ for the block and to
-build/handoff/rlp_slice/ for the partition, whose views are needed only for
-flat timing. The following table lists the views of rlp_top.
+build/handoff/rlp_slice/ for the partition. The block's GDS holds the slices,
+so the partition's views are needed only for LVS and flat timing. The
+following table lists the views of rlp_top. The partition's folder holds the
+same views of rlp_slice, and each folder lists the checksums of its views in
+SHA256SUMS.
 
 .. table:: Table 1. Hand-off views
 
-   =============  ==========================  ======================================
-   View           File                        Contents
-   =============  ==========================  ======================================
-   GDS            rlp_top.gds                 Full layout, slices and SRAMs merged
-   LEF            rlp_top.lef                 Abstract with pins, supply pins and
-                                              routing blockages on M1 to M7
-   Liberty        rlp_top_ss.lib              Timing model at SS, 0.63 V, 100 C
-                  rlp_top_ff.lib              Timing model at FF, 0.77 V, 0 C
-                  rlp_top_tt.lib              Timing model at TT, 0.70 V, 25 C
-   Netlist        rlp_top.v                   Routed netlist of the top with scan,
-                                              with rlp_slice as a module
-   SPEF           rlp_top.spef                Extracted parasitics of the top level
-   SDC            rlp_top.func.sdc            Functional mode
-                  rlp_top.shift.sdc           Scan shift mode
-   Scan           rlp_top.scan                Order and inversion of every chain
-   =============  ==========================  ======================================
+   ================  ====================  =================  ==================================
+   View              File                  Corner and mode    Use
+   ================  ====================  =================  ==================================
+   GDS               rlp_top.gds           --                 Full layout with the slices and
+                                                              SRAMs merged, for the chip's GDS,
+                                                              DRC and LVS
+   DEF               rlp_top.def           --                 Placed and routed layout, for
+                                                              extraction and checks at the chip
+   LEF               rlp_top.lef           --                 Abstract with pins, supply pins and
+                                                              routing blockages on M1 to M7, for
+                                                              the chip's floorplan and routing
+   Liberty           rlp_top_SS.lib        SS, 0.63 V, 100 C  Timing model of the block, for the
+                     rlp_top_TT.lib        TT, 0.70 V, 25 C   chip's timing at each corner
+                     rlp_top_FF.lib        FF, 0.77 V, 0 C
+   Netlist           rlp_top.v             --                 Routed netlist with scan and with
+                                                              rlp_slice as a module, without
+                                                              fillers and taps, for flat timing
+                                                              and equivalence
+   Physical netlist  rlp_top.physical.v    --                 The routed netlist with every filler
+                                                              and tap and the supply pins of
+                                                              every instance, for LVS at the chip
+   SPEF              rlp_top.spef          All corners        Extracted parasitics of the top
+                                                              level, for timing with the netlist
+   SDC               rlp_top.func.SS.sdc   Functional, SS     Constraints of the block, for timing
+                     rlp_top.func.TT.sdc   Functional, TT     it alone or flat in the chip
+                     rlp_top.func.FF.sdc   Functional, FF
+                     rlp_top.shift.SS.sdc  Shift, SS
+                     rlp_top.shift.TT.sdc  Shift, TT
+                     rlp_top.shift.FF.sdc  Shift, FF
+   Scan              rlp_top.scan.json     Shift              Clock, length, inversion and flop
+                                                              order of every chain, for the
+                                                              chip's test patterns
+   ================  ====================  =================  ==================================
 
-The partition's folder holds the same views of rlp_slice. For flat timing the
-slice's SPEF is read once for each of u_slice0 to u_slice3. ASAP7 has one set of
-extraction rules, so each level has one SPEF, which serves all corners.
+For flat timing the slice's SPEF is read once for each of u_slice0 to u_slice3.
+ASAP7 has one set of extraction rules, so each level has one SPEF, which serves
+all corners.
 
-Each Liberty view is written in a session with only its own corner loaded, from
-constraints without a driving cell on the clock port. Each view then carries the
-delays of its corner only. The SRAM views of the kit are abstract models with
-one set of figures for all corners, and timing figures through an SRAM are
-therefore estimates.
+The routed netlist leaves out the fillers and taps. The physical netlist keeps
+them, each with its VDD and VSS pins: 626,949 fillers and 5,099 taps in
+rlp_top, and 201,358 fillers and 1,359 taps in rlp_slice. The layouts hold no
+decap cells, because the finishing stage fills the rows with FILLER cells
+only. rlp_slice is a module in both netlists of rlp_top, so LVS of the block's
+GDS also needs the partition's physical netlist.
+
+Each Liberty view is written in a session with only its own corner loaded, and
+carries the delays of that corner only. The views are written from the
+functional constraints without the driving cell that those give every input,
+so they carry no driver: the chip's own cells drive the block's pins, and a
+driver in the view would be counted into every arc. The scan arcs stay in the
+views, and the chip's case analysis on scan_en and scan_mode turns them off in
+functional mode. The SRAM views of the kit are abstract models with one set of
+figures for all corners, and timing figures through an SRAM are therefore
+estimates.
+
+The SDC views are generated from the flow's constraints by ``make handoff`` and
+need no other file. Each holds what the constraints of one mode resolve to
+when they are read as sign-off reads them, in a timing session of one corner on
+the final layout with the clock tree built. The period shares are numbers, and
+the registers whose clock arrival the port budgets count from, at present the
+one nearest the mean arrival of each clock's registers, are named as reference
+pins. That register is another one at each corner on both levels, so each mode
+has one file for each corner, and a chip timing session takes the file of its
+own corner. The comments of the source files, with the written reason of every
+case analysis and exception, are carried over in their sections, and the
+header of each file names the files it was generated from. The driving cell
+and load of section 5 are set in every SDC view. The following table gives the
+mean clock arrival at each level's registers, the clock's insertion delay.
+
+.. table:: Table 2. Mean register arrival of the clocks
+
+   =========  ========  ========  ========  ========
+   Level      Clock     SS (ps)   TT (ps)   FF (ps)
+   =========  ========  ========  ========  ========
+   rlp_top    clk_core  310.2     231.5     187.4
+   rlp_top    clk_reg   113.2     81.1      63.7
+   rlp_slice  clk_core  191.0     142.9     116.9
+   =========  ========  ========  ========  ========
+
+Timed in the layout tool on the final databases, the SDC and SPEF views of each
+mode and corner give every endpoint's setup and hold slack within 1 ps of the
+flow's own constraints on both levels, with no difference in the worst slack
+at 0.1 ps (``make handoff-timing``, run R17-handoff-a).
+
+The partition was signed off with the budgets at its pins that the following
+table gives, against a BUFx4_ASAP7_75t_R driver on every input and a load of
+4 fF on every output. Minimum delays are zero. Its Liberty views carry no
+driver, as the block's do.
+
+.. table:: Table 3. Port budgets of rlp_slice outside its pins
+
+   ==============================  ========  ==================  ==================
+   Ports                           Clock     Functional, 909 ps  Shift, 10 ns
+   ==============================  ========  ==================  ==================
+   piece_valid, piece_flush,       clk_core  70%, 636.3 ps       70%, 7,000 ps
+   piece_writer, piece_length,
+   piece_value, word_credit,
+   rst_core_n (inputs)
+   piece_credit, word_valid,       clk_core  70%, 636.3 ps       70%, 7,000 ps
+   word_last, word_writer,
+   word_data (outputs)
+   scan_in[7:0], scan_out[7:0]     clk_core  10%, 90.9 ps        50%, 5,000 ps
+   scan_en, scan_mode              clk_core  0 ps, held at 0     0 ps, held at 1
+   ==============================  ========  ==================  ==================
 
 The tagged flow release goes with the views. It holds the technology set-up
 scripts, the cell lists, the per-layer RC tables, the stage margin table and the
-correlation record.
+correlation record, and the Ampthill-RLP flow release note describes it.
 
 3 Clocks
 ========
 
 The block has two clocks, listed in the following table.
 
-.. table:: Table 2. Clocks
+.. table:: Table 4. Clocks
 
    ========  ========================  ==========  ===============================
    Clock     Functional                Shift       Pin
@@ -87,8 +168,8 @@ clk_core must also run during a register reset.
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The chip's tree must therefore reach the clk_core pin
 earlier than the chip's own registers at the block's ports by the block's
-insertion delay, and the same holds for clk_reg. The insertion delays are taken
-from the routed block and are not yet measured.
+insertion delay, and the same holds for clk_reg. Table 2 gives the insertion
+delays of the routed block at each corner.
 
 4 Resets
 ========
@@ -113,7 +194,7 @@ change before the mean clock arrival at the block's registers, and the block
 repairs its own hold from there. The following table gives the share of the
 period that the chip may use outside the block.
 
-.. table:: Table 3. Port budgets outside the block
+.. table:: Table 5. Port budgets outside the block
 
    =====================  ==========  ==========================  =====================
    Port group             Clock       Input delay, at most        Output delay, at most
@@ -152,7 +233,7 @@ it.
 Full scan is inserted in both levels. The following table lists the scan ports
 and modes.
 
-.. table:: Table 4. Scan ports
+.. table:: Table 6. Scan ports
 
    ==================  ==========================================================
    Port                Use
@@ -204,7 +285,7 @@ testbench's workload run.
 The following table gives the status of the items that were open when these
 notes were first written.
 
-.. table:: Table 5. Open items
+.. table:: Table 7. Open items
 
    ====================================  ==========================================
    Item                                  Status
