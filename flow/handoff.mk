@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk: hand-off views of both levels and their timing check
+# handoff.mk: hand-off views of both levels and the flow release
 # ============================================================================
 
 HANDOFF         := $(BUILD)/handoff
@@ -145,3 +145,37 @@ handoff-timing-selftest:
 	grep -h "^FAIL handoff timing rlp_top func/SS: worst setup .*; setup slack of [0-9]* endpoints moved" $(HANDOFF_BAD)/check.log \
 	  || { cat $(HANDOFF_BAD)/check.log; echo "handoff timing: $(HANDOFF_BAD_CASE) failed for another reason"; exit 1; }; \
 	echo "handoff timing: the bad input fails as expected"
+
+# ----------------------------------------------------------------------------
+# Flow release
+# ----------------------------------------------------------------------------
+
+# The technology set-up that a later block takes up: its sources, what it
+# writes on this kit, the records that measured it and the tool versions.
+RELEASE         := $(BUILD)/flow-release
+RELEASE_SETUP   := $(TECH_SOURCES) flow/setup/setup.mk flow/setup/check_tech_setup.py flow/setup/wire_context.py
+RELEASE_TECH    := tech.tcl rc.tcl dont_use.txt dont_use_synth.txt tie_cells.txt clock_cells.txt hold_cells.txt \
+                   filler_cells.txt tap_cells.txt slvt_cells.txt margins.txt lefs.txt \
+                   $(foreach corner,SS TT FF,libs_$(corner).txt libs_slvt_$(corner).txt)
+RELEASE_RECORDS := runs/stage_margins.rst runs/correlation.rst runs/rc_setup.rst
+RELEASE_PATHS   := $(RELEASE_SETUP) $(RELEASE_RECORDS) doc/flow_release.rst tools/README.rst
+
+.PHONY: flow-release
+flow-release: $(TECH_DIR)/tech.tcl
+	@rm -rf $(RELEASE) && mkdir -p $(RELEASE)/setup $(RELEASE)/generated $(RELEASE)/records
+	@cp $(RELEASE_SETUP) $(RELEASE)/setup/
+	@cp $(addprefix $(TECH_DIR)/,$(RELEASE_TECH)) $(RELEASE)/generated/
+	@cp $(RELEASE_RECORDS) $(RELEASE)/records/
+	@cp doc/flow_release.rst $(RELEASE)/flow_release.rst
+	@cp tools/README.rst $(RELEASE)/tools.rst
+	@{ echo "commit      $$(git rev-parse --short=7 HEAD)"; \
+	   echo "changed     $$(git status --porcelain -- $(RELEASE_PATHS) | wc -l) of the released files since the commit"; \
+	   echo "platform    $(PLATFORM_DIR)"; \
+	   echo "synthesis   $(SYNTH_VERSION)"; \
+	   echo "layout      $(PNR_VERSION)"; \
+	   echo "simulator   $(SIM_VERSION)"; \
+	   echo "equivalence $(EQUIV_VERSION)"; \
+	} > $(RELEASE)/VERSIONS
+	@cd $(RELEASE) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@cat $(RELEASE)/VERSIONS
+	@echo "flow release: $$(( $$(wc -l < $(RELEASE)/SHA256SUMS) )) files in $(RELEASE)"

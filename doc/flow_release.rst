@@ -1,0 +1,221 @@
+.. ============================================================================
+.. flow_release.rst: the technology set-up that later blocks inherit
+.. ============================================================================
+
+==========================
+Ampthill-RLP flow release
+==========================
+
+1 Release
+=========
+
+The flow release is the technology set-up of Ampthill-RLP on the ASAP7
+platform of OpenROAD-flow-scripts, taken as it stands after both levels were
+signed off. It holds the set-up script, the cell lists by role, the per-layer
+RC that placement, clock tree synthesis and global routing use for their
+estimates, and the stage margin table, together with the records that
+measured them on the routed levels. Every later block on the chip takes its
+technology set-up from the release and not from this repository's working
+tree.
+
+``make flow-release`` collects the release into build/flow-release/ from a
+checkout. Its VERSIONS file gives the commit, the count of released files
+changed since that commit (0 for a release), the platform folder and the
+version line of each tool, and SHA256SUMS gives the checksum of every file.
+The release is tagged at that commit.
+
+2 Contents
+==========
+
+The following table lists the folders of the release.
+
+.. table:: Table 1. Contents of the release
+
+   ==================  =========================================================
+   Folder or file      Contents
+   ==================  =========================================================
+   setup/              The set-up script and its inputs: tech_setup.py,
+                       cells.csv (cell roles with their reasons), margins.csv
+                       (stage margins), wire_context.csv (measured wire
+                       context), setup.mk (make rules and content stamps), and
+                       check_tech_setup.py and wire_context.py, which setup.mk
+                       calls
+   generated/          What the script wrote on this platform: tech.tcl,
+                       rc.tcl (per-layer RC), the cell lists (dont_use,
+                       dont_use_synth, tie, clock, hold, filler, tap and
+                       SLVT cells), margins.txt, and the library and LEF lists
+                       of each corner
+   records/            The stage-margin record, the RC correlation record and
+                       the record of the per-layer RC set-up
+   flow_release.rst    This note
+   tools.rst           The tools description with the versions that made the
+                       figures of section 5
+   VERSIONS            Commit, platform and tool version lines of the release
+   SHA256SUMS          Checksum of every file
+   ==================  =========================================================
+
+The generated files name the platform's libraries and LEFs by their paths
+under $FLOW_HOME, and tech.tcl carries the checksum of the platform files it
+was written from.
+
+3 Taking up the release
+=======================
+
+A new block copies setup/ into its own flow/setup/ unchanged and includes
+setup.mk from its Makefile. ``make tech`` then writes the block's
+build/tech/, which must equal generated/ file for file on the same platform
+(``sha256sum -c`` on the release's checksums, from the block's build/tech/).
+``make tech-check`` must pass: it shows that the set-up refuses a cell or
+pattern that the platform lacks, a clock cell in RVT, and a wire context with
+a pattern that the extraction rules lack or with spacing shares that do not
+add up to one.
+
+The block's layout scripts read tech.tcl for the libraries of each corner, the
+cell roles and the stage margins, and rc.tcl for the wire estimates. The
+synthesis target carries the synthesis margin of the following table on top
+of the sign-off uncertainty, and placement, the clock tree and both routing
+stages repair setup to their own margins.
+
+.. table:: Table 2. Stage margins
+
+   ==========  ===========  ===================================================
+   Stage       Margin (ps)  What the stage's timing still lacks
+   ==========  ===========  ===================================================
+   synth       90           Wires, clock skew and scan multiplexers
+   floorplan   70           Legal placement and clock skew
+   place       50           Clock skew and repair buffering
+   cts         30           Detours and the error of the wire estimate
+   grt         15           Extraction in place of global-route estimates
+   route       5            Several corners at once, and fill
+   ==========  ===========  ===================================================
+
+The following table gives the per-layer RC of the signal and clock layers
+that rc.tcl sets. The capacitance is weighted by the wire context measured on
+the routed levels of Ampthill-RLP, and resistance is that of minimum width.
+
+.. table:: Table 3. Per-layer RC for the estimates
+
+   ===================  ===================  ==================
+   Layer                Resistance (ohm/um)  Capacitance (fF/um)
+   ===================  ===================  ==================
+   M2                   29.7                 0.169
+   M3                   31.3                 0.141
+   M4                   18.0                 0.163
+   M5                   19.0                 0.159
+   M6                   11.9                 0.167
+   M7                   12.5                 0.147
+   Signal, M2 to M5     24.5                 0.158
+   Clock, M4 and M5     18.5                 0.161
+   ===================  ===================  ==================
+
+The wire context, and with it the capacitance, was measured on these two
+levels. A block whose wiring differs (other layers, another density) measures
+its own routed levels with ``make wire-context`` and compares the result with
+wire_context.csv before it relies on the estimates. Every block repeats the
+correlation and stage-margin records on its own first routed layout, against
+the specification's limits of 5% on the mean and 10% at worst, and no
+endpoint that meets a stage's margin may fail at sign-off.
+
+The filler role lists decap cells as well as FILLER cells. The finishing
+stage of Ampthill-RLP places the FILLER cells only, so its layouts hold no
+decap cells, and a block that wants decap must place it itself.
+
+4 Cell roles
+============
+
+The following table gives the roles of cells.csv and what the set-up made of
+them on this platform.
+
+.. table:: Table 4. Cell roles
+
+   ==============  =====  ======================================================
+   Role            Cells  Rule
+   ==============  =====  ======================================================
+   dont_use        201    Fractional and sub-unit drive strengths, and flops
+                          without a scan twin, in every threshold voltage
+   dont_use_synth  255    The same, with the scan flops and clock gates that
+                          only the layout and the clock-gate wrapper place
+   tie             2      TIEHIx1 and TIELOx1, RVT
+   clock           10     LVT buffers from BUFx4 to BUFx24 and inverters
+                          from INVx4 to CKINVDCx20
+   hold            5      HB1xp67 to HB4xp67 and BUFx2, RVT, freed from the
+                          don't-use list for hold repair only
+   filler          7      DECAPx1 to DECAPx10, FILLER and FILLERxp5, RVT
+   tap             1      TAPCELL, RVT
+   SLVT            169    Freed for setup repair only
+   ==============  =====  ======================================================
+
+5 Measured figures
+==================
+
+The set-up was measured on both signed-off levels. The records were written
+by run R15, ``make signoff`` from a clean checkout of commit 6a0f735, on the
+layouts of run R13. Run R14 (commit 8324c36) had given the same figures on the
+same layouts. The following table gives the correlation of path delays between
+the global-route estimate and extraction, over the 500 worst setup paths of
+each level at SS.
+
+.. table:: Table 5. RC correlation
+
+   =========  ==========  ===========  ===================  ======
+   Level      Mean error  Worst error  Limits               Run
+   =========  ==========  ===========  ===================  ======
+   rlp_slice  1.29%       5.74%        5% mean, 10% worst   R15
+   rlp_top    0.85%       4.25%        5% mean, 10% worst   R15
+   =========  ==========  ===========  ===================  ======
+
+The following table gives the stage margins. An endpoint meets its target at a
+stage when its setup slack there is at least the stage's margin, and every
+such endpoint must also meet setup in the final database at SS.
+
+.. table:: Table 6. Stage margins against the final database
+
+   =========  =====  ======  ==============  =======  ===========================
+   Level      Stage  Margin  Meeting         Failing  Lowest final slack (ps)
+   =========  =====  ======  ==============  =======  ===========================
+   rlp_slice  cts    30      19,544 of       0        26.8
+                             19,544
+   rlp_slice  grt    15      19,544 of       0        26.8
+                             19,544
+   rlp_slice  route  5       19,544 of       0        26.8
+                             19,544
+   rlp_top    cts    30      13,982 of       0        43.2
+                             13,984
+   rlp_top    grt    15      13,984 of       0        43.2
+                             13,984
+   rlp_top    route  5       13,984 of       0        43.2
+                             13,984
+   =========  =====  ======  ==============  =======  ===========================
+
+The first per-layer RC, taken at minimum spacing with metal above and below,
+missed the worst-path limit on both levels (14.98% and 11.77%, runs R2 and
+R3). The record of the per-layer RC set-up in records/ gives the cause and the
+fix.
+
+6 SRAM models
+=============
+
+The ASAP7 SRAM views are abstract models with one set of typical figures for
+all corners, which the constraints derate by 10% each way. These figures rest
+on them:
+
+- The stage-margin verdicts at the SRAMs' pins, 528 of the 19,544 endpoints of
+  rlp_slice and 552 of the 13,984 of rlp_top, and at the registers that the
+  SRAMs' read data reaches. The lowest final slack at an SRAM pin is
+  +510.3 ps in rlp_slice and +223.1 ps in rlp_top at SS, far above the
+  stages' margins (stage tables of the layouts of run R16, read in run
+  R17-handoff-a).
+- Any timing through an SRAM in the views and sign-off of the levels, and the
+  power and IR figures of both levels, which are not part of the release.
+
+The correlation figures and the per-layer RC rest on no SRAM model: none of
+the 500 paths of either level starts or ends at an SRAM.
+
+7 Tool versions
+===============
+
+The versions that made the figures of section 5 are those of the tools
+description (Tools, section 1), which the release carries as tools.rst. The
+VERSIONS file gives the version lines of the tools installed when the release
+was collected. Where they differ from that table, the records of section 5
+must be repeated before a block relies on them.
