@@ -40,11 +40,11 @@ The following table lists the folders of the release.
                        context), setup.mk (make rules and content stamps), and
                        check_tech_setup.py and wire_context.py, which setup.mk
                        calls
-   generated/          What the script wrote on this platform: tech.tcl,
-                       rc.tcl (per-layer RC), the cell lists (dont_use,
-                       dont_use_synth, tie, clock, hold, filler, tap and
-                       SLVT cells), margins.txt, and the library and LEF lists
-                       of each corner
+   generated/          What the released script writes on this platform:
+                       tech.tcl, rc.tcl (per-layer RC), the cell lists
+                       (dont_use, dont_use_synth, tie, clock, hold, filler,
+                       tap and SLVT cells), margins.txt, and the library and
+                       LEF lists of each corner
    records/            The stage-margin record, the RC correlation record and
                        the record of the per-layer RC set-up
    flow_release.rst    This note
@@ -63,8 +63,8 @@ was written from.
 
 A new block copies setup/ into its own flow/setup/ unchanged and includes
 setup.mk from its Makefile. ``make tech`` then writes the block's
-build/tech/, which must equal generated/ file for file on the same platform
-(``sha256sum -c`` on the release's checksums, from the block's build/tech/).
+build/tech/, which must equal generated/ file for file on the same platform,
+but for the line of tech.tcl that gives the path of the block's own rc.tcl.
 ``make tech-check`` must pass: it shows that the set-up refuses a cell or
 pattern that the platform lacks, a clock cell in RVT, and a wire context with
 a pattern that the extraction rules lack or with spacing shares that do not

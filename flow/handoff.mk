@@ -150,21 +150,19 @@ handoff-timing-selftest:
 # Flow release
 # ----------------------------------------------------------------------------
 
-# The technology set-up that a later block takes up: its sources, what it
-# writes on this kit, the records that measured it and the tool versions.
+# The technology set-up that a later block takes up: its sources, what the
+# released copy of the script writes on this platform, the records that
+# measured it and the tool versions.
 RELEASE         := $(BUILD)/flow-release
 RELEASE_SETUP   := $(TECH_SOURCES) flow/setup/setup.mk flow/setup/check_tech_setup.py flow/setup/wire_context.py
-RELEASE_TECH    := tech.tcl rc.tcl dont_use.txt dont_use_synth.txt tie_cells.txt clock_cells.txt hold_cells.txt \
-                   filler_cells.txt tap_cells.txt slvt_cells.txt margins.txt lefs.txt \
-                   $(foreach corner,SS TT FF,libs_$(corner).txt libs_slvt_$(corner).txt)
 RELEASE_RECORDS := runs/stage_margins.rst runs/correlation.rst runs/rc_setup.rst
 RELEASE_PATHS   := $(RELEASE_SETUP) $(RELEASE_RECORDS) doc/flow_release.rst tools/README.rst
 
 .PHONY: flow-release
-flow-release: $(TECH_DIR)/tech.tcl
-	@rm -rf $(RELEASE) && mkdir -p $(RELEASE)/setup $(RELEASE)/generated $(RELEASE)/records
+flow-release:
+	@rm -rf $(RELEASE) && mkdir -p $(RELEASE)/setup $(RELEASE)/records
 	@cp $(RELEASE_SETUP) $(RELEASE)/setup/
-	@cp $(addprefix $(TECH_DIR)/,$(RELEASE_TECH)) $(RELEASE)/generated/
+	python3 $(RELEASE)/setup/tech_setup.py --platform $(PLATFORM_DIR) --out $(RELEASE)/generated
 	@cp $(RELEASE_RECORDS) $(RELEASE)/records/
 	@cp doc/flow_release.rst $(RELEASE)/flow_release.rst
 	@cp tools/README.rst $(RELEASE)/tools.rst
