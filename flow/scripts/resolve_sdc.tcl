@@ -95,6 +95,10 @@ proc handoff::comments_to {file line} {
   for {set number [expr {$cursor($file) + 1}]} {$number < $line} {incr number} {
     set content [string trim [lindex $text($file) $number-1]]
     if {[string match #* $content]} {
+      set previous [lindex $body end]
+      if {[regexp {^#\s*-{20,}} $content] && $previous ne "" && ![string match #* $previous]} {
+        lappend body ""
+      }
       lappend body $content
     } elseif {$content eq "" && [lindex $body end] ne ""} {
       lappend body ""
@@ -162,18 +166,18 @@ set object_queries {
   LibertyPort get_lib_pins
 }
 
-proc object_type {word} {
+proc object_types {word} {
   if {[llength $word] == 0} {
     return ""
   }
-  set type ""
+  set types {}
   foreach item $word {
-    if {![regexp {^_[0-9a-f]+_p_(\w+)$} $item - kind] || ($type ne "" && $kind ne $type)} {
+    if {![regexp {^_[0-9a-f]+_p_(\w+)$} $item - type]} {
       return ""
     }
-    set type $kind
+    dict lappend types $type $item
   }
-  return $type
+  return $types
 }
 
 proc object_name {type object} {
@@ -188,34 +192,49 @@ proc same_objects {first second} {
   expr {[lsort [lmap item $first {get_full_name $item}]] eq [lsort [lmap item $second {get_full_name $item}]]}
 }
 
-# Whole buses are written as name[*]. Every query is run once more and
-# must give back exactly the objects that the SDC passed.
+# A word of objects becomes one query for each type of object in it.
 proc sdc_word {word} {
-  set type [object_type $word]
-  if {$type eq ""} {
+  set types [object_types $word]
+  if {$types eq ""} {
+    if {[regexp {_[0-9a-f]+_p_\w+} $word]} {
+      error "the SDC passes objects among other words, which cannot be written back: $word"
+    }
     if {[string is double -strict $word] && ![string is integer -strict $word]} {
       return [regsub {\.?0+$} [format %.6f $word] ""]
     }
     return [list $word]
   }
-  if {$type eq "Port" && [same_objects $word [all_inputs]]} {
+  set queries [dict values [dict map {type objects} $types {object_query $type $objects}]]
+  if {[llength $queries] == 1} {
+    return [lindex $queries 0]
+  }
+  return "\[list [join $queries]\]"
+}
+
+# Whole buses are written as name[*]. Every query is run once more and
+# must give back exactly the objects that the SDC passed.
+proc object_query {type objects} {
+  if {$type eq "Port" && [same_objects $objects [all_inputs]]} {
     return {[all_inputs]}
   }
-  if {$type eq "Port" && [same_objects $word [all_outputs]]} {
+  if {$type eq "Port" && [same_objects $objects [all_outputs]]} {
     return {[all_outputs]}
   }
-  if {$type eq "Clock" && [same_objects $word [all_clocks]]} {
+  if {$type eq "Clock" && [same_objects $objects [all_clocks]]} {
     return {[all_clocks]}
   }
+  if {![dict exists $::object_queries $type]} {
+    error "no query gives back an object of type $type"
+  }
   set query [dict get $::object_queries $type]
-  set names [lsort -unique [lmap item $word {object_name $type $item}]]
+  set names [lsort -unique [lmap item $objects {object_name $type $item}]]
   if {$type eq "Port"} {
     set short [bus_names $names]
-    if {[same_objects $word [sdc_$query $short]]} {
+    if {[same_objects $objects [sdc_$query $short]]} {
       set names $short
     }
   }
-  if {![same_objects $word [sdc_$query $names]]} {
+  if {![same_objects $objects [sdc_$query $names]]} {
     error "the query $query $names does not give back the objects of the SDC"
   }
   return "\[$query [name_list $names]\]"
