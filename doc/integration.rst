@@ -98,9 +98,9 @@ when they are read as sign-off reads them, in a timing session of one corner on
 the final layout with the clock tree built. The period shares are numbers, and
 the registers whose clock arrival the port budgets count from, at present the
 one nearest the mean arrival of each clock's registers, are named as reference
-pins. That register is another one at each corner on both levels, so each mode
-has one file for each corner, and a chip timing session takes the file of its
-own corner. The comments of the source files, with the written reason of every
+pins. The reference registers differ from corner to corner on both levels, so
+each mode has one file for each corner, and a chip timing session takes the
+file of its own corner. The comments of the source files, with the written reason of every
 case analysis and exception, are carried over in their sections, and the
 header of each file names the files it was generated from. The driving cell
 and load of section 5 are set in every SDC view. The following table gives the
