@@ -42,11 +42,10 @@ where the worst setup or hold slack, or any endpoint's, moves by more than
 Run R17-handoff-a is ``make handoff``, ``make handoff-timing``, ``make
 handoff-timing-selftest`` and ``make flow-release`` at THREADS=4 with the
 scripts of commit 0784b20, on the final databases in the build, which are the
-layouts of run
-R16 (layout stamps 08ea15821b for rlp_slice and bace8fd76b for rlp_top). No
-stage of either level was run again. The hand-off took under two minutes,
-the timing check one minute (24 sessions of about 5 s) and its self-test
-7 s.
+layouts of run R16 (layout stamps 08ea15821b for rlp_slice and bace8fd76b for
+rlp_top). No stage of either level was run again. The hand-off took under two
+minutes, the timing check one minute (24 sessions of about 5 s) and its
+self-test 7 s.
 
 The following table gives the worst slack of each mode and corner with the
 flow's constraints and with the hand-off SDC. Every endpoint's setup and hold
