@@ -9,8 +9,8 @@ Hand-off views with self-contained SDC
 1 Cause
 =======
 
-Until now ``make handoff`` copied the flow's own constraints into the
-hand-off folders. Those files source the sign-off command's installed helper,
+Until now ``make handoff`` copied the flow's own constraints into the hand-off
+folders. Those files source the sign-off command's installed SDC procedures,
 read the flow variables ``::clock_tree_built`` and ``::writing_views``, and
 take each port budget's reference register from the clock arrivals of the
 corners loaded in the session, so they cannot be read outside the flow, and
@@ -32,9 +32,9 @@ on clk_core), so the hand-off carries one SDC per mode and corner.
 
 ``make handoff-timing`` then times both final databases at every mode and
 corner twice, with the flow's constraints and parasitics and with the hand-off
-SDC and SPEF in a session without the helper or any flow variable, and fails
-where the worst setup or hold slack, or any endpoint's, moves by more than
-1 ps.
+SDC and SPEF in a session without those procedures or any flow variable, and
+fails where the worst setup or hold slack, or any endpoint's, moves by more
+than 1 ps.
 
 3 Runs
 ======
@@ -95,10 +95,10 @@ in rlp_top, lowest +223.1 ps.
 =============
 
 The hand-off SDC was timed in the layout tool only, not by the sign-off
-command. The layout tool's one-corner slack at the top's page-write outputs
-is 35.7 ps at SS against 69.4 ps in sign-off run R15, while the page_ready
-input paths agree within 0.3 ps (56.2 against 56.5 ps), so the two timers
-read an output delay with a reference pin differently. The helper's own
-variant for the layout tool chose the reference registers, and the one that
-sign-off runs was not compared with it. LVS with the physical netlists, and
-the Liberty views against the layouts, were not run.
+command. The layout tool's one-corner slack at the top's page-write outputs is
+35.7 ps at SS against 69.4 ps in sign-off run R15, while the page_ready input
+paths agree within 0.3 ps (56.2 against 56.5 ps), so the two timers read an
+output delay with a reference pin differently. The reference registers were
+chosen by the layout tool's variant of the sign-off command's procedures, and
+the variant that sign-off runs was not compared with it. LVS with the physical
+netlists, and the Liberty views against the layouts, were not run.

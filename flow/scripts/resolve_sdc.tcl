@@ -21,8 +21,8 @@ read_spef $results/6_final.spef
 
 # Every SDC command is recorded as the SDC issues it, after Tcl has worked
 # out its words, with its objects written back as queries. Commands issued
-# inside installed files, such as the helper's own bookkeeping, are left
-# out, as are commands that a recorded one runs in turn.
+# inside installed files, such as the sign-off command's own procedures,
+# are left out, as are commands that a recorded one runs in turn.
 set sdc_commands {
   create_clock create_generated_clock group_path
   set_case_analysis set_clock_gating_check set_clock_groups set_clock_latency
