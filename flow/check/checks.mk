@@ -21,8 +21,12 @@ TARGETS_OUT     := $(ROUTED_OUT)/targets
 # ----------------------------------------------------------------------------
 
 # $(call flat_run,CORNER,REPORT,EXTRA_SDC) times the top flat, with each
-# slice's routed netlist and parasitics in place of its abstract.
-flat_run = $(call layout_env,rlp_top,$(BUILD)/rlp_top) \
+# slice's routed netlist and parasitics in place of its abstract. The top's
+# constraints are its hand-off SDC of the corner, whose port references
+# were picked on the top alone as in sign-off. Read flat, the constraints
+# would pick them among the slices' registers too.
+flat_sdc = $(BUILD)/rlp_top/sdc/rlp_top.func.$(1).sdc
+flat_run = $(call layout_env,rlp_top,$(BUILD)/rlp_top) SDC=$(call flat_sdc,$(1)) \
   CORNER=$(1) REPORT=$(2) EXTRA_SDC=$(3) TOP_DIR=$(BUILD)/rlp_top \
   MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
   $(PNR) -exit -no_splash flow/check/flat_timing.tcl
@@ -31,7 +35,7 @@ flat_run = $(call layout_env,rlp_top,$(BUILD)/rlp_top) \
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
 
-$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
+$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: $(call flat_sdc,%)
 	@mkdir -p $(FLAT_OUT) && rm -f $(FLAT_OUT)/$*.rpt
 	@$(call flat_run,$*,$(FLAT_OUT)/$*.rpt,) > $(FLAT_OUT)/$*.log 2>&1 \
 	  || { grep -h "^Error" $(FLAT_OUT)/$*.log || tail -n 20 $(FLAT_OUT)/$*.log; exit 1; }
@@ -56,7 +60,7 @@ define flat_bad_run
 	echo "flat timing: the bad $(4) fails as expected"
 endef
 
-flat-timing-selftest:
+flat-timing-selftest: $(call flat_sdc,SS)
 	@mkdir -p $(FLAT_OUT)/selftest
 	$(call flat_bad_run,$(FLAT_BAD_CASE),SS,FAIL flat timing SS: setup WNS -.*hold WNS -.*failed: setup$(comma) hold,uncertainty)
 	$(call flat_bad_run,$(FLAT_BAD_OFFSET),SS_offset,FAIL flat timing SS: .*failed: .*edge clock offset,slice tree)

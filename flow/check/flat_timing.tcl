@@ -177,6 +177,10 @@ puts $channel [format "%-22s %10.1f %12.1f" "setup, all paths" $setup_wns $setup
 puts $channel [format "%-22s %10.1f %12.1f" "hold, all paths" $hold_wns $hold_tns]
 puts $channel [format "%-22s %10.1f" "setup, slice edges" $edge_setup]
 puts $channel [format "%-22s %10.1f" "hold, slice edges" $edge_hold]
+puts $channel [format "%-22s %10s" "setup, input ports" [port_slack max from]]
+puts $channel [format "%-22s %10s" "hold, input ports" [port_slack min from]]
+puts $channel [format "%-22s %10s" "setup, output ports" [port_slack max to]]
+puts $channel [format "%-22s %10s" "hold, output ports" [port_slack min to]]
 puts $channel ""
 
 # Inputs are launched by the top and captured in the slice, outputs the

@@ -26,7 +26,7 @@ proc load_corners {database corners} {
 # clock nets 1.6 times slower than extraction, and most at the deep gated
 # branches: the top's merge buffers were clocked 17 ps later against the
 # slices' clock pins than after routing, and hold repair padded their
-# inputs with 2,800 cells that the routed layout did not need (run R17).
+# inputs with 2,800 cells that the routed layout did not need (run R18).
 proc read_wire_model {} {
   read_parasitics_model
   set_wire_rc -clock -layer $::clock_wire_layer
@@ -101,19 +101,6 @@ proc count_markers {file} {
   }
   close $channel
   return [list $signal $supply]
-}
-
-# Worst slack of the paths that start or end at a port, in ps
-proc port_slack {side direction corner} {
-  set ports [expr {$direction eq "from" ? [all_inputs] : [all_outputs]}]
-  set worst ""
-  foreach path [find_timing_paths -$direction $ports -path_delay $side -corner $corner] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return [expr {$worst eq "" ? "" : [format %.1f $worst]}]
 }
 
 proc report_stage {stage corners} {

@@ -71,6 +71,20 @@ proc read_constraints {sdc} {
   }
 }
 
+# Worst slack of the paths that start or end at a port, in ps
+proc port_slack {side direction {corner ""}} {
+  set ports [expr {$direction eq "from" ? [all_inputs] : [all_outputs]}]
+  set scene [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set worst ""
+  foreach path [find_timing_paths -$direction $ports -path_delay $side {*}$scene] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "" : [format %.1f $worst]}]
+}
+
 # The functional constraints hold the scan controls low, and a net under
 # case analysis gets no buffers. Release them only around electrical repair.
 proc release_scan_controls {} {
