@@ -204,7 +204,7 @@ on them:
   SRAMs' read data reaches. The lowest final slack at an SRAM pin is
   +510.3 ps in rlp_slice and +223.1 ps in rlp_top at SS, far above the
   stages' margins (stage tables of the layouts of run R16, read in run
-  R17-handoff-a).
+  R17).
 - Any timing through an SRAM in the views and sign-off of the levels, and the
   power and IR figures of both levels, which are not part of the release.
 

@@ -119,7 +119,7 @@ mean clock arrival at each level's registers, the clock's insertion delay.
 Timed in the layout tool on the final databases, the SDC and SPEF views of each
 mode and corner give every endpoint's setup and hold slack within 1 ps of the
 flow's own constraints on both levels, with no difference in the worst slack
-at 0.1 ps (``make handoff-timing``, run R17-handoff-a).
+at 0.1 ps (``make handoff-timing``, run R17).
 
 The partition was signed off with the budgets at its pins that the following
 table gives, against a BUFx4_ASAP7_75t_R driver on every input and a load of

@@ -39,7 +39,7 @@ than 1 ps.
 3 Runs
 ======
 
-Run R17-handoff-a is ``make handoff``, ``make handoff-timing``, ``make
+Run R17 is ``make handoff``, ``make handoff-timing``, ``make
 handoff-timing-selftest`` and ``make flow-release`` at THREADS=4 with the
 scripts of commit 0784b20, on the final databases in the build, which are the
 layouts of run R16 (layout stamps 08ea15821b for rlp_slice and bace8fd76b for
