@@ -64,7 +64,8 @@ proc repair_setup {margin} {
 
 proc repair_hold {margin} {
   unset_dont_use $::tech(hold)
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
+  repair_timing -hold -hold_margin $margin -hold_beyond $::hold_beyond \
+    -max_buffer_percent $::hold_buffer_percent
   set_dont_use $::tech(dont_use)
 }
 

@@ -41,7 +41,7 @@ repair_routed_timing \
   -setup_margin $tech(margin,route) \
   -hold_margin  $hold_margin \
   -extract_args [list -ext_model_file $rcx_rules] \
-  -hold_args    [list -max_buffer_percent $hold_buffer_percent] \
+  -hold_args    [list -max_buffer_percent $hold_buffer_percent -hold_beyond $hold_beyond] \
   -route_args   $route_args
 set_dont_use $tech(dont_use)
 set_dont_use [slvt_cells]

@@ -35,7 +35,7 @@ global_route -start_incremental
 release_scan_controls
 repair_design
 hold_scan_controls
-repair_setup_and_hold $tech(margin,grt) $hold_mend_margin
+repair_setup_and_hold $tech(margin,grt) $hold_margin
 detailed_placement
 global_route -end_incremental
 
