@@ -38,7 +38,17 @@ module rlp_tb;
   localparam int     FULL_RATE_ROWS    = 100;
   localparam int     RATE_SKIP         = 10;
   localparam int     SQUEEZE_BATCHES   = 24;
+  localparam int     COMPETE_ROUNDS    = 32;
   localparam int     TURN_WINDOW       = 2 * WRITERS;
+
+  // A settled backlog gives each partition RING_SLOTS + 2 words, its ring
+  // and both packing buffers full. When the port opens, at most
+  // MERGE_BUFFER words of a slice are past its drain, and three more in the
+  // trunk register and the output FIFO. The checked stretch ends before the
+  // first ring can run empty.
+  localparam int     SETTLED_PIECES    = 3 * (RING_SLOTS + 1) + 1;
+  localparam int     SETTLED_SKIP      = MERGE_BUFFER + 3;
+  localparam int     SETTLED_END       = RING_SLOTS * WRITERS;
 
   localparam string  CASE_FILE         = "tests/cases/model_case.hex";
 
@@ -170,6 +180,8 @@ module rlp_tb;
   longint            slice_transfers [4] = '{0, 0, 0, 0};
   bit                share_record = 1'b0;
   int                share_sequence [$];
+  bit                turns_record = 1'b0;
+  int                slice_sequence [4][$];
   bit                words_corrupt = 1'b0;
   int                words_intact = 0;
   bit                latency_armed = 1'b0;
@@ -338,6 +350,9 @@ module rlp_tb;
     slice_transfers[partition / 16]++;
     if (share_record) begin
       share_sequence.push_back(partition);
+    end
+    if (turns_record) begin
+      slice_sequence[partition / 16].push_back(partition % 16);
     end
     if ($isunknown(page_partition) || $isunknown(page_data) || $isunknown(page_last)) begin
       fail("page word, partition or page_last is unknown");
@@ -896,6 +911,28 @@ module rlp_tb;
       end
     end
     drain_in_bursts(300, 30, "batch ends, full writers");
+
+    // Every writer of one staging SRAM closes a word at a batch end, and the
+    // SRAM's lowest writer closes two more during the writes that follow. A
+    // fixed-priority write arbiter would then let that writer pass another
+    // pending word twice.
+    ready_percent = 100;
+    for (int round = 0; round < COMPETE_ROUNDS; round++) begin
+      int writers [$];
+      int slice;
+      int base;
+      int count;
+      slice = round % 4;
+      base = ((round / 4) % 2 == 0) ? 0 : WRITERS / 2;
+      count = ((round / 4) % 2 == 0) ? WRITERS / 2 : WRITERS - WRITERS / 2;
+      writers.delete();
+      for (int writer = base; writer < base + count; writer++) begin
+        writers.push_back(16 * slice + writer);
+      end
+      stimulus.distinct_rows_batch(writers, 1, writers.size());
+      stimulus.distinct_rows_batch('{writers[0]}, 4, 1);
+    end
+    wait_drained(20000, "batch ends, competing writers");
     check_counters("batch ends");
   endtask
 
@@ -982,6 +1019,72 @@ module rlp_tb;
              worst[0], worst[1], worst[2], worst[3]);
   endtask
 
+  // Once a slice holds its whole input and every ring has words, its words
+  // alternate between the two staging SRAMs, and each partition leaves once
+  // in every WRITERS consecutive words of the slice.
+  task automatic check_settled_turns(int slice, string what);
+    int writers [$];
+    int seen [16];
+    bit alternate;
+    bit each_once;
+    writers = slice_sequence[slice];
+    if (writers.size() < SETTLED_END) begin
+      fail($sformatf("settled turns, %s: slice %0d sent only %0d words", what, slice, writers.size()));
+      return;
+    end
+    alternate = 1'b1;
+    for (int position = SETTLED_SKIP + 1; position < SETTLED_END; position++) begin
+      if ((writers[position] < WRITERS / 2) == (writers[position - 1] < WRITERS / 2)) begin
+        alternate = 1'b0;
+      end
+    end
+    each_once = 1'b1;
+    for (int start = SETTLED_SKIP; start + WRITERS <= SETTLED_END; start++) begin
+      seen = '{default: 0};
+      for (int position = start; position < start + WRITERS; position++) begin
+        seen[writers[position]]++;
+      end
+      for (int writer = 0; writer < WRITERS; writer++) begin
+        if (seen[writer] != 1) begin
+          each_once = 1'b0;
+        end
+      end
+    end
+    if (!alternate || !each_once) begin
+      string order;
+      order = "";
+      for (int position = 0; position < SETTLED_END; position++) begin
+        order = {order, $sformatf(" %0d", writers[position])};
+      end
+      if (!alternate) begin
+        fail($sformatf("settled turns, %s: the words of slice %0d do not alternate between its SRAMs", what, slice));
+      end
+      if (!each_once) begin
+        fail($sformatf("settled turns, %s: a partition of slice %0d is not once in every %0d words", what, slice,
+                       WRITERS));
+      end
+      $display("  writers of the slice's words:%s", order);
+    end
+  endtask
+
+  // A batch that fits in the slices, held until the block has taken it all.
+  // The port then opens at full rate.
+  task automatic settled_backlog(int partitions [$], string what);
+    ready_hold_low = 1'b1;
+    stimulus.distinct_rows_batch(partitions, 1, SETTLED_PIECES * partitions.size());
+    wait_stalled(100, 8000);
+    if (!streams_idle()) begin
+      fail($sformatf("settled turns, %s: the batch does not fit in the slices", what));
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_sequence[slice].delete();
+    end
+    turns_record = 1'b1;
+    ready_hold_low = 1'b0;
+    wait_drained(8000, {"backpressure, settled ", what});
+    turns_record = 1'b0;
+  endtask
+
   task automatic test_backpressure();
     int counts [4];
     int worst_low;
@@ -1050,6 +1153,27 @@ module rlp_tb;
     end
     check_turns();
     wait_drained(40000, "backpressure, four slices");
+
+    // Settled backlogs, first in every slice and then in each slice alone.
+    // A slice alone gets a word credit back in every cycle, and with four
+    // slices in every fourth, so the drain's turns meet both spacings.
+    settled_backlog(stimulus.valid_partitions, "four slices");
+    for (int slice = 0; slice < 4; slice++) begin
+      check_settled_turns(slice, "four slices");
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      int partitions [$];
+      partitions.delete();
+      foreach (stimulus.valid_partitions[slot]) begin
+        if (stimulus.valid_partitions[slot] / 16 == slice) begin
+          partitions.push_back(stimulus.valid_partitions[slot]);
+        end
+      end
+      settled_backlog(partitions, $sformatf("slice %0d alone", slice));
+      check_settled_turns(slice, "alone");
+    end
+    $display("INFO backpressure: settled turns checked over words %0d to %0d of each slice, together and alone",
+             SETTLED_SKIP, SETTLED_END - 1);
     check_counters("backpressure");
   endtask
 

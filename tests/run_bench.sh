@@ -39,6 +39,13 @@ else
 fi
 bench=(tb/macros/*.sv tb/cells/*.sv tb/rlp_tb_pkg.sv tb/rlp_tb.sv)
 
+# The wait checkers bind into the slice's arbiters. The sign-off bench must
+# stay at the ports, so only these runs carry them, and BENCH_WAIT_CHECKS=0
+# leaves them out as the sign-off bench does.
+if [[ ${BENCH_WAIT_CHECKS:-1} != 0 ]]; then
+  bench+=(tb/rlp_wait_bounds.sv)
+fi
+
 for file in "${design[@]}" "${bench[@]}"; do
   if [[ ! -f $file ]]; then
     echo "run_bench: missing source $file" >&2
