@@ -13,9 +13,10 @@ The plan of Ampthill-RLP was reviewed before any design work, by reviewers who
 had only the requirements and the plan. They worked concrete cases through it
 step by step, recomputed its budgets, and reported only the faults that they
 could show with a failing case. DR-01 to DR-13 came from that review. DR-14 to
-DR-19 came from a later reading of the corrected plan. Every fix stands in the
-Ampthill-RLP specification and, where it is seen at the ports, in the
-Ampthill-RLP interface description.
+DR-19 came from a later reading of the corrected plan. DR-20 came from the
+mutants that survived the sign-off command's mutant check in run R15. Every
+fix stands in the Ampthill-RLP specification and, where it is seen at the
+ports, in the Ampthill-RLP interface description.
 
 A fault is serious when it loses or corrupts data, or misses a target of the
 specification, and minor when it costs margin, fairness or area but no data.
@@ -134,6 +135,14 @@ covers it.
           insertion delay, which loses that                registers by that slice's insertion         corner (a script that
           delay on every word_* path.                      delay, so the registers on both sides of    comes with the clock
                                                            a slice edge are clocked together.          trees)
+   DR-20  The plan bounds no wait at the         minor     The specification derives the wait bounds   backpressure (settled
+          staging turns, and the order of                  of the write arbiters and the drain, and    turns), batch_ends
+          words of different partitions is                 the interface description makes the turns   with the wait checkers
+          free. A fixed-priority write                     of a settled slice exact at the port. The   inside the slice
+          arbiter, or a drain that keeps the               testbench checks the settled turns at the
+          macro it read last, passes the                   port and every bound inside the slice.
+          testbench, and a partition can wait
+          behind the others.
    =====  =====================================  ========  ==========================================  ======================
 
 Sign-off checks named above are those of the sign-off command at each level.

@@ -225,6 +225,19 @@ all of a slice's partitions have words waiting, each of them gets at least one
 of any 2 x WRITERS consecutive words of that slice, counted from the same
 point as the slices' shares.
 
+The turns are exact once a slice has settled, that is once no further piece
+is sent to it and at least WRITERS cycles have passed since the last piece
+reached its run writer. While each partition of a settled slice still has
+words waiting, the slice's words alternate between the partitions of writers
+0 to WRITERS/2 - 1 and those of the other writers, and the partitions of each
+of these two groups come in one fixed cyclic order. Each partition then gets
+exactly one of any WRITERS consecutive words of its slice. The count starts
+with the first word that was still in the slice's staging when it settled,
+and at most seven words of the slice, which had already left its staging, come
+before that word. How long a closed word can wait inside its slice for its
+staging write is bounded in the Ampthill-RLP specification, section 3.8. The
+ports do not show that wait, and the testbench checks it inside the slice.
+
 page_ready may stay low for any length of time. The block then holds its words
 and stops taking runs once its buffers are full. No word is lost or repeated.
 

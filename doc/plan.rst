@@ -139,10 +139,12 @@ Each slice contains these units:
   its write-word register beside the macro pins. A pending word is written only
   when its ring has a free slot. After a flush the arbiters clear all pending
   words in at most WRITERS/2 cycles, while the writers keep taking pieces.
+  The bounds of these turns are derived in section 3.8.
 - Drain. In each cycle in which a macro has no write, it reads the oldest word
-  of one non-empty ring, taking the rings in turn. Each word goes to the output
-  register beside the word pins, tagged with its writer and word_last, and is
-  sent to the merger against a word credit.
+  of one non-empty ring, taking the rings in turn. The two macros take turns
+  when both can read. Each word goes to the output register beside the word
+  pins, tagged with its writer and word_last, and is sent to the merger
+  against a word credit.
 
 3.3 Latency
 -----------
@@ -264,6 +266,75 @@ the SRAM read are empty. Software that rewrites entries still in use must stop
 the key stream, wait until LOOKUP_IDLE reads 1 and only then write the table
 (interface description, sections 6.2 and 6.4).
 
+3.8 Staging turns
+-----------------
+
+The write arbiter of each staging macro and the drain's pick among that
+macro's rings use the same round-robin turn. It grants the lowest requester
+above the one granted last, or the lowest requester when none is above, and
+its pointer moves only when the grant is used. Once another requester has
+been granted ahead of a waiting one, its next grant would need the search to
+pass the waiting requester, which is granted instead. A requester that stays
+asserted is therefore passed at most once by each other requester. A macro
+serves at most N = WRITERS - WRITERS/2 writers, six with WRITERS = 12, so the
+requester is served after at most N - 1 grants to others.
+
+Both kinds of request stay asserted until they are served. A pending word
+leaves its packing buffer only by its own grant, and its ring fills only by
+its own writes, so a pending word with a free slot keeps its request. A ring
+loses words only by its own reads, so a non-empty ring keeps its request.
+Every cycle in which a macro has a write request writes one word, because
+writes take the macro before reads. The N - 1 writes that may go first
+therefore take consecutive cycles, and the pending word is written in the
+Nth cycle at the latest. A read also needs a word credit and a cycle without
+a write, so the drain's bounds are counted in reads and not in cycles.
+
+The drain also takes turns between the two macros of a slice. A macro can
+read in a cycle when one of its rings holds a word and the macro does not
+write. When both macros can read, the drain takes the one that it did not
+read last, so a macro that stays able to read is passed at most once by the
+other. Table 4 gives the resulting bounds.
+
+.. table:: Table 4. Wait bounds at the staging macros
+
+   ============================  ===============================================
+   Requester                     Bound
+   ============================  ===============================================
+   Pending word, free ring slot  Written within N cycles, after at most N - 1
+                                 words of other writers of its macro, none of
+                                 them passing it twice
+   Pending word, full ring       Waits for a read of its ring, then as above
+   Non-empty ring                Read after at most N - 1 reads of other rings
+                                 of its macro, none of them passing it twice
+   Macro able to read            Read no later than the second read of its
+                                 slice
+   ============================  ===============================================
+
+The merger keeps the words of each slice in the order in which the drain read
+them, so the drain's turns can be seen at the page-write port. When the input
+has stopped and every piece sent to a slice has reached its writer, no further
+word closes in the slice. Within N cycles the slice has written every pending
+word of a ring with a free slot, and it then writes only pending words of full
+rings, each in the cycle after a read of its ring, when the other macro has
+the turn anyway. While every ring of the slice holds words, its words
+therefore alternate between the two macros, and the rings of each macro
+follow one cyclic order. Each partition then gets exactly one of any WRITERS
+consecutive words of its slice. The interface description, section 4.4, gives
+this as a guarantee at the port. While words still close, a write can take a
+macro's read cycle and let the other macro read twice, so the turns are exact
+only once the slice has settled.
+
+The write arbiter's turn is seen only inside the slice. It decides when a
+word enters its ring, but not the order in which the rings are read, and a
+word written late keeps its place among the words of its partition. The
+testbench therefore checks each bound of Table 4 inside the slice, with
+checkers bound to the write arbiters and the drain, in the project's own
+testbench runs. The sign-off command's bench must stay at the ports and runs
+without them. The testbench's batch_ends run makes every writer of one macro
+close a word at a batch end while the macro's lowest writer closes two more
+during the writes that follow. A fixed-priority arbiter would then let that
+writer pass another pending word twice.
+
 4 Floorplan
 ===========
 
@@ -273,10 +344,10 @@ the key stream, wait until LOOKUP_IDLE reads 1 and only then write the table
 The top outline is planned at about 416 um wide and 202 um high, about twice as
 wide as high. The four slices stand two by two, with the north row in R0 and
 the south row in MX. The pin edge of each slice then faces the central channel.
-The top routes to M7, and M8 and M9 carry power. Table 4 lists the regions from
+The top routes to M7, and M8 and M9 carry power. Table 5 lists the regions from
 west to east.
 
-.. table:: Table 4. Regions of the top, west to east
+.. table:: Table 5. Regions of the top, west to east
 
    ==============  =======  ====================================================
    Region          Width    Contents
@@ -317,9 +388,9 @@ east end and the clock pin in its middle.
 4.3 Pins
 --------
 
-Table 5 gives the pins of each edge.
+Table 6 gives the pins of each edge.
 
-.. table:: Table 5. Pins by edge
+.. table:: Table 6. Pins by edge
 
    ==================  =====================================================  =====
    Edge                Ports                                                  Pins
@@ -424,10 +495,10 @@ and that clock must run during the pulse. clk_core must also run during a
 register reset, because the core side of the bridge is reset on it. No port
 accepts a transfer while the logic behind it is in reset.
 
-Table 6 gives what a reset of each domain alone does. The outcome at the ports
+Table 7 gives what a reset of each domain alone does. The outcome at the ports
 is specified in the interface description, sections 2.1, 2.2 and 6.5.
 
-.. table:: Table 6. Reset of one domain alone
+.. table:: Table 7. Reset of one domain alone
 
    ==========  ============================================  ========================================
    Reset       Returned to reset                             Kept
@@ -458,9 +529,9 @@ table word (DR-17).
 
 Full scan uses SDFH flops, which have only an inverted output, and the chains
 therefore invert. Flops are replaced by scan flops after the floorplan, and the
-chains are stitched by placement. Table 7 gives the chains.
+chains are stitched by placement. Table 8 gives the chains.
 
-.. table:: Table 7. Scan chains
+.. table:: Table 8. Scan chains
 
    ======================  ======  =========  ===================================
    Level                   Chains  Clock      Ports
@@ -500,9 +571,9 @@ pitch. A 50 um pitch left the top at 3.4% to 3.6% against its 2.5% share
 (top first-pass record), and drop falls about with the square of the pitch.
 
 The static IR limit of 3% per rail is split between the levels, because a
-slice's drop adds to the top's. Table 8 gives the split at 0.63 V.
+slice's drop adds to the top's. Table 9 gives the split at 0.63 V.
 
-.. table:: Table 8. Static IR drop budget per rail
+.. table:: Table 9. Static IR drop budget per rail
 
    ============  =====  ========
    Level         Share  Drop
@@ -516,11 +587,11 @@ The top takes the larger share because it carries the current of the whole die
 from the bumps down to the slices' M6 pins, while a slice's grid carries only
 the slice's current from its M6 straps down to its rails.
 
-Table 9 gives the SRAM power used in the analysis at SS. Both figures come from
+Table 10 gives the SRAM power used in the analysis at SS. Both figures come from
 abstract models, and all power and IR figures that depend on them are
 estimates.
 
-.. table:: Table 9. SRAM power
+.. table:: Table 10. SRAM power
 
    ===============  =====  =========  =====
    Macro            Count  Each       Total
@@ -543,10 +614,10 @@ All timing uses 27 ps of setup uncertainty and 8 ps of hold uncertainty, with
 5% derates on cells and nets, early and late. Minimum input and output delays
 are zero. Port budgets count from the mean clock arrival at the block's
 registers. Each port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF.
-Table 10 gives the budgets at the pins of rlp_top. The clk_core period is
+Table 11 gives the budgets at the pins of rlp_top. The clk_core period is
 909 ps, and the clk_reg period is 4,000 ps.
 
-.. table:: Table 10. Port budgets of rlp_top in func mode
+.. table:: Table 11. Port budgets of rlp_top in func mode
 
    ================  ===========================  ==================  =========
    Port group        Input delay                  Output delay        Inside
@@ -567,9 +638,9 @@ Every signal that crosses a slice edge, apart from clock and scan, is launched
 or captured by a flop beside its pin inside the slice. rst_core_n is captured
 by the distribution stage inside the slice. The slice is budgeted 30% of the
 period from a pin to its first flop and from its last flop to a pin, and the
-top takes the other 70%. Table 11 gives the shares.
+top takes the other 70%. Table 12 gives the shares.
 
-.. table:: Table 11. Shares at a slice edge
+.. table:: Table 12. Shares at a slice edge
 
    ======================  =====  ======  ======================================
    Side                    Share  Budget  Paths
@@ -612,9 +683,9 @@ it. The arithmetic behind the tight paths is as follows.
 A set-up script reads the installed ASAP7 kit at build time and writes the cell
 lists, the per-layer RC for the placement and clock-tree estimates, and a setup
 margin for each stage. It may leave cells out but never adds any. All later
-blocks on the chip inherit this set-up. Table 12 lists the cell lists.
+blocks on the chip inherit this set-up. Table 13 lists the cell lists.
 
-.. table:: Table 12. Cell lists
+.. table:: Table 13. Cell lists
 
    ===========  ================================================================
    List         Contents
