@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk: inputs of the reset and scan shift simulations
+# checks.mk: inputs of the simulation checks and the bench self-test
 # ============================================================================
 
 CHECKS_BUILD ?= $(BUILD)/checks
@@ -64,3 +64,39 @@ scan_bench = python3 tests/scan_shift.py --level $(1) --out $(2) \
 
 scan_sources = $(call scan_netlist,$(1)) $(if $(filter rlp_top,$(1)),$(call scan_netlist,rlp_slice)) \
   $(LIBERTY_MODELS) $(CHECK_CELLS) $(CHECK_MACROS) $(2)
+
+# ----------------------------------------------------------------------------
+# Testbench turns
+# ----------------------------------------------------------------------------
+
+# Each case patches a copy of the RTL so that a staging turn is no longer
+# round-robin, and the testbench must fail on it with the message given.
+# A case with checks 0 runs without the wait checkers inside the slice, as
+# the sign-off bench does, so the checks at the ports must find it.
+BENCH_SELFTEST := $(CHECKS_BUILD)/bench_selftest
+BENCH_CASES    := round_robin_stuck drain_turn_inverted write_arbiter_fixed
+
+BENCH_CHECKS_round_robin_stuck   := 0
+BENCH_EXPECT_round_robin_stuck   := is not once in every
+BENCH_CHECKS_drain_turn_inverted := 0
+BENCH_EXPECT_drain_turn_inverted := alone: the words of slice
+BENCH_CHECKS_write_arbiter_fixed := 1
+BENCH_EXPECT_write_arbiter_fixed := pending word of ring
+
+.PHONY: bench-selftest $(addprefix bench-selftest-,$(BENCH_CASES))
+
+bench-selftest: $(addprefix bench-selftest-,$(BENCH_CASES))
+
+$(addprefix bench-selftest-,$(BENCH_CASES)): bench-selftest-%: tests/cases/bench_%.patch $(RTL_FILES) tests/run_bench.sh
+	@rm -rf $(BENCH_SELFTEST)/$* && mkdir -p $(BENCH_SELFTEST)/$*/rtl
+	@cp $(RTL_FILES) $(BENCH_SELFTEST)/$*/rtl/
+	@patch -s -p1 -d $(BENCH_SELFTEST)/$* < $< || { echo "bench-selftest: $< no longer applies"; exit 1; }
+	@status=0; \
+	BENCH_WAIT_CHECKS=$(BENCH_CHECKS_$*) BENCH_BUILD=$(BENCH_SELFTEST)/$*/tb \
+	BENCH_DESIGN="$(addprefix $(BENCH_SELFTEST)/$*/,$(RTL_FILES))" \
+	  tests/run_bench.sh > $(BENCH_SELFTEST)/$*/bench.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "bench-selftest: $* passed, see $(BENCH_SELFTEST)/$*/bench.log"; exit 1; fi; \
+	grep '^FAIL' $(BENCH_SELFTEST)/$*/bench.log | cut -c 1-160 || true; \
+	grep -qF "$(BENCH_EXPECT_$*)" $(BENCH_SELFTEST)/$*/tb/logs/*.log \
+	  || { tail -n 20 $(BENCH_SELFTEST)/$*/bench.log; echo "bench-selftest: $* failed for another reason"; exit 1; }; \
+	echo "bench-selftest: $* fails as expected"
