@@ -2,16 +2,16 @@
 .. arbiter_bound.rst: record of the staging turn bounds and their checks
 .. ============================================================================
 
-======================================
-Run record: wait bounds of the staging
-======================================
+===============================================
+Run record: wait bounds of the staging turns
+===============================================
 
 1 Cause
 =======
 
 Run R15 left mutants of the slice's staging turns alive. At rlp_slice these
 were the write arbiter's round-robin pointer of macro 1 held still (mutant
-102) or cleared only at the last grant (mutant 6). At rlp_top they were the
+102) or passing over only the writer granted last (mutant 6). At rlp_top they were the
 same pointer of u_slice0's macro 0 (mutant 92) and the drain's turn between
 the two macros with its next value inverted (mutant 102). The order of words
 of different partitions is free at the port, and no document bounded how long
@@ -138,8 +138,9 @@ the reason that no port or stated bound shows them are as follows.
    Level  Mutant  Change                                      Reason
    =====  ======  ==========================================  ===================================================
    slice  6, 102  Write arbiter of macro 1: pointer held, or  The turn decides only when a word enters its ring.
-   top    92      cleared only at the last grant (slice);     The bound of the specification's section 3.8 is
-                  pointer of u_slice0's macro 0 held (top)    checked inside the slice, in the project's runs.
+   top    92      passing over only the writer granted last   The bound of the specification's section 3.8 is
+                  (slice); pointer of u_slice0's macro 0      checked inside the slice, in the project's runs.
+                  held (top)
    slice  15,     Drain pick of macro 0 leaves reset with     Any start of the turn keeps every bound, and the
           107     its old pointer                             order of partitions is free.
    slice  96      Packing slot 0 of writer 3 loads the held   Its last load before the push takes the pushed run,
@@ -160,7 +161,7 @@ the reason that no port or stated bound shows them are as follows.
 Whole sign-off runs were not run, since the RTL and the layouts did not
 change, and the bench, coverage, mutant, design and gate-level checks were
 run on their own. ``make bench-selftest`` is not part of ``make ci`` or
-``make signoff`` and takes about 6 minutes on 4 threads. The settled
-turns hold only for the slices' 12 writers and the port's skip of 7 words.
-Both follow from RING_SLOTS, MERGE_BUFFER and WRITERS, and the bench computes
-them from those sizes.
+``make signoff`` and takes about 6 minutes on 4 threads. The checked stretch
+of a settled slice, words 7 to 95, follows from RING_SLOTS, MERGE_BUFFER and
+WRITERS, which the bench takes from the package. It was run only with
+WRITERS = 12.
