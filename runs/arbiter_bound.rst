@@ -81,18 +81,18 @@ layout.
    ============  =======  ======================================================
    Run           Commit   Command
    ============  =======  ======================================================
-   R17-bench-a   c9ab080  ``signoff run signoff/LEVEL.toml --only
+   R17a   c9ab080  ``signoff run signoff/LEVEL.toml --only
                           bench,coverage,mutants -j 4``, both levels, before
-   R17-bench-b   4345d3f  the same, with the new checks
-   R17-bench-c   47a1b30  ``make bench`` and ``make bench-selftest``, and the
+   R17b   4345d3f  the same, with the new checks
+   R17c   47a1b30  ``make bench`` and ``make bench-selftest``, and the
                           11 runs in the simulator with the wait checkers
-   R17-bench-d   47a1b30  ``signoff run signoff/LEVEL.toml --only
+   R17d   47a1b30  ``signoff run signoff/LEVEL.toml --only
                           lock,design`` and ``--only gatesim -j 4``, both
                           levels, on the layouts of R13
    ============  =======  ======================================================
 
-In R17-bench-c every run passes in Verilator (11.6 s in all) and in the
-simulator. In R17-bench-d the design check passes at both levels, and the
+In R17c every run passes in Verilator (11.6 s in all) and in the
+simulator. In R17d the design check passes at both levels, and the
 gate-level runs pass, 22 of 22 at each level (278 s at rlp_top and 416 s at
 rlp_slice). The bad inputs fail as the self-test requires:
 
@@ -108,7 +108,7 @@ The round_robin_stuck case also fails the older check of the backpressure run
 (a partition of slice 0 waited 64 words of its slice). Two more copies of the
 RTL carried R15's slice mutant 6 in both write arbiters, and mutant 102 in
 macro 1's write arbiter. Each failed only the pending word's bound, in
-batch_ends, and R17-bench-b shows that the sign-off bench, at the ports, does
+batch_ends, and R17b shows that the sign-off bench, at the ports, does
 not catch them.
 
 5 Mutants
@@ -121,7 +121,7 @@ rlp_slice and 99.7% and 99.2% at rlp_top.
 .. table:: Table 3. Mutants caught
 
    =========  =======  ===========  ===========
-   Level      Draw     R17-bench-a  R17-bench-b
+   Level      Draw     R17a  R17b
    =========  =======  ===========  ===========
    rlp_slice  all      28 of 30     28 of 30
    rlp_slice  control  16 of 20     16 of 20
@@ -132,7 +132,7 @@ rlp_slice and 99.7% and 99.2% at rlp_top.
 rlp_top's mutant 102 is now caught by the backpressure run. The survivors and
 the reason that no port or stated bound shows them are as follows.
 
-.. table:: Table 4. Survivors after R17-bench-b
+.. table:: Table 4. Survivors after R17b
 
    =====  ======  ==========================================  ===================================================
    Level  Mutant  Change                                      Reason
