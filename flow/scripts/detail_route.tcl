@@ -39,9 +39,10 @@ set_dont_use $tech(dont_use)
 unset_dont_use $tech(hold)
 repair_routed_timing \
   -setup_margin $tech(margin,route) \
-  -hold_margin  $hold_margin \
+  -hold_margin  $routed_hold_margin \
   -extract_args [list -ext_model_file $rcx_rules] \
-  -hold_args    [list -max_buffer_percent $hold_buffer_percent -hold_beyond $hold_beyond] \
+  -hold_args    [list -max_buffer_percent $hold_buffer_percent -hold_beyond $routed_hold_beyond \
+                       -hold_missed_only] \
   -route_args   $route_args
 set_dont_use $tech(dont_use)
 set_dont_use [slvt_cells]
