@@ -79,21 +79,25 @@ pictures: doc/images/rlp_top.png doc/images/rlp_slice.png
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from the RTL to GDS, the sign-off command on each, and the
-# project's own checks. Each step runs even when an earlier one failed, and
-# the target fails if any did. After a change that moves the main figures,
-# SIGNOFF_RECORD=--record writes them to runs/signoff.csv, to be committed.
-SIGNOFF_RECORD ?=
+# Every level from the RTL to GDS, the sign-off command on each, the
+# project's own checks, the hand-off views with their timing check and the
+# flow release. Each step runs even when an earlier one failed, and the
+# target fails if any did. SIGNOFF_FLAGS goes to the sign-off command:
+# --record writes the main figures to runs/signoff.csv, to be committed,
+# after a change that moves them, and --release applies the release bars.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) gds-rlp_slice views-rlp_slice || status=1; \
-	$(SIGNOFF) run signoff/rlp_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rlp_slice || status=1; \
+	$(SIGNOFF) run signoff/rlp_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rlp_slice || status=1; \
 	$(MAKE) gds-rlp_top || status=1; \
-	$(SIGNOFF) run signoff/rlp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rlp_top || status=1; \
+	$(SIGNOFF) run signoff/rlp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rlp_top || status=1; \
 	$(MAKE) -k reset-x scan-shift-rlp_slice scan-shift-rlp_top routed-checks || status=1; \
-	$(MAKE) -k checks-selftest routed-checks-selftest check-layout-selftest || status=1; \
+	$(MAKE) -k checks-selftest routed-checks-selftest check-layout-selftest bench-selftest || status=1; \
+	$(MAKE) handoff && $(MAKE) -k handoff-timing handoff-timing-selftest || status=1; \
+	$(MAKE) flow-release || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

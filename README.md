@@ -121,12 +121,25 @@ through synthesis, floorplan, scan insertion and global placement with its
 checks and an equivalence proof, and the early sign-off of both levels.
 
 `make signoff` rebuilds every level from the RTL to GDS, runs the sign-off
-command on the partition and then on the top, and runs the project's own
-checks. After a change that moves the main figures, `make signoff
-SIGNOFF_RECORD=--record` writes them to `runs/signoff.csv`, which is then
-committed; a later run fails its record check if they move by more than 2%. `make handoff` collects the hand-off views (GDS, DEF, LEF, Liberty per
-corner, netlist, SPEF, SDC by mode, scan chains) under `build/handoff/`.
-`make bench` runs every testbench run in the simulator.
+command on the partition and then on the top, runs the project's own checks
+and their bad-input self-tests, builds the hand-off views and checks their
+timing, and collects the flow release. `SIGNOFF_FLAGS` goes to the sign-off
+command: after a change that moves the main figures, `make signoff
+SIGNOFF_FLAGS=--record` writes them to `runs/signoff.csv`, which is then
+committed, and a later run fails its record check if they move by more than
+2%; `--release` applies the release bars.
+
+`make handoff` collects the hand-off views of both levels under
+`build/handoff/`: GDS, DEF, LEF, Liberty at SS, TT and FF, the final netlist
+and one with the physical cells for LVS, SPEF, the scan chains, and a
+self-contained SDC for each mode and corner. `make handoff-timing` times both
+final databases with the hand-off SDC and SPEF against the flow's own
+constraints and fails beyond 1 ps. `make flow-release` collects the
+technology set-up, its cell lists, RC tables, margin table and correlation
+record with the tools' versions under `build/flow-release/`
+(`doc/flow_release.rst`). `make bench` runs every testbench run in the
+simulator, and `make bench-selftest` runs it on three unfair turn-takings
+that it must fail.
 
 The build folder `build/` may be a link to a larger disk. Every stage writes
 a content stamp, so a stage is redone only when the content of its inputs
