@@ -68,8 +68,9 @@ proc repair_setup_and_hold {setup_margin hold_margin} {
 # ----------------------------------------------------------------------------
 
 # Router markers of a report file, as a count of those on signal nets and
-# a count of those between supply nets alone. The spacing of supply
-# straps is judged by the layout rules deck and not by the router.
+# a count of those between supply nets alone. The supply straps are drawn
+# to the LEF's spacing, so the second count must stay at zero too, although
+# no stage stops on it.
 proc count_markers {file} {
   set signal 0
   set supply 0
