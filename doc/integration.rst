@@ -187,10 +187,25 @@ limit, and the chip must budget it on its own.
 
 The analysis assumes a bump array over the block, with each pad given as
 source points on the M9 stripe under the pad (flow/scripts/bumps.py). Each
-supply has its own grid of 16 um pads at a 35 um pitch, starting 15 um from
-the die's lower-left corner, with the VSS grid offset by half a pitch. With
-each supply's bumps 50 um apart the top's drop was 3.4% to 3.6% (run R9), so
-the chip's bump plan must give at least the 35 um density over the block.
+supply has its own grid of 16 um pads at a 50 um pitch, starting 15 um from
+the die's lower-left corner, with the VSS grid offset by half a pitch. The
+chip's bump plan must give at least this density over the block. The M9
+straps of each supply are 2.0 um wide at a 7.2 um pitch, so a pad of either
+supply always lies over one of its own straps.
+
+The following table gives the top's static drop at the required pitch and at
+a denser one (run R17-grid-f). At 50 um the top leaves 39% of its share free.
+The worst places are the slices, whose current the analysis draws at the
+middle of their M6 supply pins.
+
+.. table:: Table 5. Static drop of the top by bump pitch
+
+   ==========  ===============  ===============
+   Bump pitch  VDD              VSS
+   ==========  ===============  ===============
+   50 um       1.51%, 9.51 mV   1.52%, 9.57 mV
+   35 um       1.12%, 7.03 mV   1.17%, 7.37 mV
+   ==========  ===============  ===============
 
 The SRAM power in the analysis is 5 mW for each of the eight fakeram7_64x256
 and 4 mW for each of the four fakeram_256x128, 56 mW in all. Both figures are
@@ -204,19 +219,21 @@ testbench's workload run.
 The following table gives the status of the items that were open when these
 notes were first written.
 
-.. table:: Table 5. Open items
+.. table:: Table 6. Open items
 
    ====================================  ==========================================
    Item                                  Status
    ====================================  ==========================================
-   Outline, pins and supply pins         Final in the delivered LEF (run R13)
+   Outline, pins and supply pins         Final in the delivered LEF (run R13),
+                                         M9 supply straps of run R17-grid-f
    WRITERS and instance counts           WRITERS is 12; 117,347 placed instances
                                          (trial synthesis record, run R13)
    Timing at SS and FF, both modes       Signed off, both levels in run R15
    Flat timing across the hierarchy      Met at SS, TT and FF (run R14)
-   Total power and static IR drop        Estimates; slice 20.2 mW and 0.25%,
-                                         top 113.7 mW and 2.45% (run R15)
-   Bump pitch and pad size               35 um per supply, 16 um pads (section 8)
+   Total power and static IR drop        Estimates; slice 20.2 mW and 0.25%
+                                         (run R15), top 113.7 mW and 1.52%
+                                         (run R17-grid-f)
+   Bump pitch and pad size               50 um per supply, 16 um pads (section 8)
    Scan chain lengths                    Section 7
    Correlation and stage-margin records  Met on both levels (run R14)
    Slice-edge clocking                   Met: the registers on the two sides of
