@@ -33,6 +33,7 @@ gds-rlp_top THREADS=4``, which redoes the top from the floorplan on.
    R17-grid-f   26ee1f0   Layout and IR with M8 and M9 2.0 um wide at a 7.2 um pitch
    R17-grid-g   61383b9   ir, grid, routing and slack on R17-grid-f with the new bumps
    R17-grid-h   935fe91   Both levels rebuilt from the clock tree on, the same DEFs
+   R17-grid-i   935fe91   ``make flat-timing`` on the layouts of R17-grid-h
    ===========  ========  ============================================================
 
 R17-grid-a gave 1.08% and 1.11%, because the build held no passing whole run
@@ -199,10 +200,15 @@ places, so the denser M8 and M9 alone were kept.
 - A ``--only ir`` run of the committed configuration counts the slices at
   0 mW unless a passing whole run of rlp_slice lies under build/signoff. The
   figures here rest on the scratch copies of section 1, and a whole run of
-  both levels confirms them.
-- The project's own checks on the routed top (flat timing, correlation, stage
-  margins) were not rerun on the new layout. runs/signoff.csv holds R15's
-  slack, and the new layout's setup slack differs from it by more than 2%.
+  both levels is still needed to confirm them.
+- Of the project's own checks on the routed levels only flat timing was
+  rerun (R17-grid-i). It passed at SS, TT and FF with setup +17.6 ps at SS
+  and hold +3.1 ps at FF, as in R14, and an edge clock offset of at most
+  31.1 ps against 40 ps (28.7 ps in R14). The correlation and stage-margin
+  records were not regenerated.
+- runs/signoff.csv holds R15's slack, and the new layout's setup slack
+  differs from it by more than 2%, so the record check of the next whole run
+  needs the figures written again.
 - The analysis feeds each pad on the one M9 stripe nearest its centre, though
   a 16 um pad now lies over two or three stripes of its supply, so the
   figures are on the safe side there.
