@@ -25,32 +25,32 @@ gds-rlp_top THREADS=4``, which redoes the top from the floorplan on.
    ===========  ========  ============================================================
    Run          Commit    What was run
    ===========  ========  ============================================================
-   R17-grid-a   c9ab080   IR of the R13 layout with the committed configuration
-   R17-grid-b   c9ab080   Power of rlp_slice alone (``--only power``), 20.153 mW
-   R17-grid-c   c9ab080   IR of the R13 layout at 35 and 50 um bumps, slices at 20.153 mW
-   R17-grid-d   --        Layout and IR with M8 and M9 2.0 um wide at a 10.8 um pitch
-   R17-grid-e   --        As R17-grid-d with the M7 straps moved, three layouts
-   R17-grid-f   26ee1f0   Layout and IR with M8 and M9 2.0 um wide at a 7.2 um pitch
-   R17-grid-g   61383b9   ir, grid, routing and slack on R17-grid-f with the new bumps
-   R17-grid-h   935fe91   Both levels rebuilt from the clock tree on, the same DEFs
-   R17-grid-i   935fe91   ``make flat-timing`` on the layouts of R17-grid-h
+   R24a   c9ab080   IR of the R13 layout with the committed configuration
+   R24b   c9ab080   Power of rlp_slice alone (``--only power``), 20.153 mW
+   R24c   c9ab080   IR of the R13 layout at 35 and 50 um bumps, slices at 20.153 mW
+   R24d   --        Layout and IR with M8 and M9 2.0 um wide at a 10.8 um pitch
+   R24e   --        As R24d with the M7 straps moved, three layouts
+   R24f   26ee1f0   Layout and IR with M8 and M9 2.0 um wide at a 7.2 um pitch
+   R24g   61383b9   ir, grid, routing and slack on R24f with the new bumps
+   R24h   935fe91   Both levels rebuilt from the clock tree on, the same DEFs
+   R24i   935fe91   ``make flat-timing`` on the layouts of R24h
    ===========  ========  ============================================================
 
-R17-grid-a gave 1.08% and 1.11%, because the build held no passing whole run
+R24a gave 1.08% and 1.11%, because the build held no passing whole run
 of rlp_slice, and the sign-off command then counts each slice at 0 mW. Every
 later IR run uses a scratch copy of the top's configuration with
-``power.macro_mw.rlp_slice = 20.153``, the slice's own power from R17-grid-b
+``power.macro_mw.rlp_slice = 20.153``, the slice's own power from R24b
 (20.15 mW in R15), and a bumps file from ``flow/scripts/bumps.py --pitch``.
-R17-grid-c repeats R15's figures exactly, so these copies measure what the
-whole run measures. R17-grid-d and R17-grid-e were made from uncommitted
-settings, which Table 5 gives. R17-grid-h rebuilt both levels after the
+R24c repeats R15's figures exactly, so these copies measure what the
+whole run measures. R24d and R24e were made from uncommitted
+settings, which Table 5 gives. R24h rebuilt both levels after the
 comment of the marker count in the stage scripts changed, and gave the
-slice's DEF of R13 and the top's of R17-grid-f byte for byte.
+slice's DEF of R13 and the top's of R24f byte for byte.
 
 2 Where the drop arose
 ======================
 
-R17-grid-c reported the worst places at the slices:
+R24c reported the worst places at the slices:
 
 .. code-block:: text
 
@@ -71,7 +71,7 @@ following table (VSS at 35 um bumps).
 .. table:: Table 2. Largest segment current by layer, VSS, 35 um bumps
 
    ======  ===========  ===========
-   Layer   R17-grid-c   R17-grid-f
+   Layer   R24c   R24f
    ======  ===========  ===========
    M6      1.55 mA      1.36 mA
    M7      1.65 mA      0.90 mA
@@ -107,7 +107,7 @@ With each pad now over a strap of its own supply, the top meets its share at
 a 50 um bump grid with 39% of it free. The bump requirement of the
 integration notes (section 8) therefore returns to 50 um, the committed
 bumps file is written at that pitch (commit 61383b9), and bumps.py takes the
-pitch as an option for other plans. R17-grid-g reported:
+pitch as an option for other plans. R24g reported:
 
 .. code-block:: text
 
@@ -117,8 +117,8 @@ pitch as an option for other plans. R17-grid-g reported:
 4 Before and after
 ==================
 
-The following table gives the drop of each rail before (R17-grid-c, the R13
-layout) and after (R17-grid-f, and R17-grid-g for 50 um). The worst place is
+The following table gives the drop of each rail before (R24c, the R13
+layout) and after (R24f, and R24g for 50 um). The worst place is
 a slice in every case.
 
 .. table:: Table 3. Static drop of the top
@@ -134,7 +134,7 @@ a slice in every case.
 
 The following table gives the other figures of the two layouts. Flow figures
 are from the top's final report (setup at SS, hold at FF), sign-off slack
-from R15 before and R17-grid-g after.
+from R15 before and R24g after.
 
 .. table:: Table 4. Layouts before and after
 
@@ -158,7 +158,7 @@ from R15 before and R17-grid-g after.
 The reports of placement and the clock tree are the same as before. Global
 routing differs slightly, and the repairs that follow it end 15 ps lower in
 setup at SS. Global routing has no edge over its adjusted capacity (one
-before) and no overflow. R17-grid-g passed grid (7 of 7), routing (6 of 6, no
+before) and no overflow. R24g passed grid (7 of 7), routing (6 of 6, no
 rule violation, no signal net above M7 and no supply above M9) and slack
 (36 of 36).
 
@@ -174,19 +174,19 @@ The following table gives the layouts tried on the way. Each has M8 and M9
    Run          M8, M9 pitch  M7 pitch,      Setup SS   Hold FF   Delay cells  Drop at 35    Drop at 50
                               offset                                           VDD, VSS      VDD, VSS
    ===========  ============  =============  =========  ========  ===========  ============  ============
-   R17-grid-d   10.8 um       8.64, 2.0      +47.9 ps   +2.9 ps   2,952        1.12, 1.58%   1.98, 1.95%
-   R17-grid-e   10.8 um       8.748, 3.689   +46.6 ps   +3.7 ps   3,617        0.77, 1.17%   1.57, 1.52%
-   R17-grid-e   10.8 um       8.748, 3.753   +28.7 ps   +4.4 ps   3,656        not run       not run
-   R17-grid-e   10.8 um       8.64, 6.713    +37.2 ps   +1.9 ps   3,198        not run       not run
-   R17-grid-f   7.2 um        8.64, 2.0      +27.7 ps   +3.1 ps   2,920        1.12, 1.17%   1.51, 1.52%
+   R24d   10.8 um       8.64, 2.0      +47.9 ps   +2.9 ps   2,952        1.12, 1.58%   1.98, 1.95%
+   R24e   10.8 um       8.748, 3.689   +46.6 ps   +3.7 ps   3,617        0.77, 1.17%   1.57, 1.52%
+   R24e   10.8 um       8.748, 3.753   +28.7 ps   +4.4 ps   3,656        not run       not run
+   R24e   10.8 um       8.64, 6.713    +37.2 ps   +1.9 ps   3,198        not run       not run
+   R24f   7.2 um        8.64, 2.0      +27.7 ps   +3.1 ps   2,920        1.12, 1.17%   1.51, 1.52%
    ===========  ============  =============  =========  ========  ===========  ============  ============
 
-R17-grid-d met the goal at 35 um but left little room at 50 um. The M7
-layouts of R17-grid-e tried the other part of the path. The nearest M7 straps
+R24d met the goal at 35 um but left little room at 50 um. The M7
+layouts of R24e tried the other part of the path. The nearest M7 straps
 lay 3 to 6 um from the middle of the slices' pins, where the analysis draws
 their current. An M7 pitch of 8.748 um, a twentieth of the distance between
 the two slice columns, puts a VSS and a VDD strap 0.4 um either side of every
-slice's centre line, and gave about the same worst drop as R17-grid-f. Every
+slice's centre line, and gave about the same worst drop as R24f. Every
 M7 change moved global routing enough that its hold repair ended with 260 to
 720 more delay cells than R13's 2,934, and it tied the grid to the slices'
 places, so the denser M8 and M9 alone were kept.
@@ -202,7 +202,7 @@ places, so the denser M8 and M9 alone were kept.
   figures here rest on the scratch copies of section 1, and a whole run of
   both levels is still needed to confirm them.
 - Of the project's own checks on the routed levels only flat timing was
-  rerun (R17-grid-i). It passed at SS, TT and FF with setup +17.6 ps at SS
+  rerun (R24i). It passed at SS, TT and FF with setup +17.6 ps at SS
   and hold +3.1 ps at FF, as in R14, and an edge clock offset of at most
   31.1 ps against 40 ps (28.7 ps in R14). The correlation and stage-margin
   records were not regenerated.
