@@ -563,12 +563,15 @@ The slice grid uses M1 rails, M5 straps that cross the staging SRAMs' M4 supply
 pins, and M6 straps that are the slice's supply pins. The top has separate M1
 rails and M5 and M6 straps in the west column, the central channel and the east
 column, with M5 straps crossing each lookup SRAM. M7 straps run over the whole
-die, with M8 and M9 above them. The grid is fed from a bump array, and for
-analysis each pad is given as source points on the straps under it, because a
-single point on the thin M9 overstates the drop around it. Each supply has its
-own grid of 16 um pads at a 35 um pitch, with the VSS grid offset by half a
-pitch. A 50 um pitch left the top at 3.4% to 3.6% against its 2.5% share
-(top first-pass record), and drop falls about with the square of the pitch.
+die, with M8 and M9 above them. M8 and M9 carry the grid alone, so their
+straps are 2.0 um wide, the widest the rules allow, 1.0 um apart as the LEF
+asks of wide metal, one pair every 7.2 um, and a pad of either supply always
+lies over a strap of its own. The grid is fed from a bump array, and for
+analysis each pad is given as source points on the straps under it. Each
+supply has its own grid of 16 um pads at a 50 um pitch, with the VSS grid
+offset by half a pitch. With 1.6 um straps at a 21.6 um pitch the top needed
+35 um bumps to stay under its 2.5% share; with the present straps it reads
+1.5% at 50 um (supply grid record).
 
 The static IR limit of 3% per rail is split between the levels, because a
 slice's drop adds to the top's. Table 9 gives the split at 0.63 V.

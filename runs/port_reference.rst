@@ -1,0 +1,85 @@
+.. ============================================================================
+.. port_reference.rst: record of runs R17 and R21, the ports' reference register
+.. ============================================================================
+
+==========================================
+R17, R21: one port reference for all timers
+==========================================
+
+Every port budget counts from the register nearest the mean clock arrival,
+which the constraints pick when they are read. The flow, the flat timing and
+sign-off each read the constraints in their own sessions, and until run R21
+they picked different registers. Run R17 is a set of probes on the layouts of
+run R13 (scripts of commit c9ab080); run R21 is the layout of the fixes below.
+
+1 Cause
+=======
+
+The slice's input paths read +40.8 ps at SS in the flow's final report, +26.9
+ps in a session of SS alone and +33.6 ps in sign-off (R15). The number of
+corners was not the cause. With the parasitics read before the constraints,
+the session of SS alone and the session of SS and FF picked the same register
+(0.01 ps from the mean at both corners) and gave the same +32.9 ps. Read
+before any parasitics, as every stage after the tree did, the constraints
+measured the clock arrivals on bare pins, and the register they picked was
+7 to 8 ps off the mean once the wires were in. Sign-off extracts first and
+reads the constraints afterwards.
+
+Flat timing had a second cause. Read on the whole hierarchy, the top's
+constraints took the mean over the slices' registers too, which lie about
+30 ps from the top's own, and so timed the page outputs at +17.6 ps (R14)
+against more than 35 ps on the top alone.
+
+2 Fix
+=====
+
+Every session after the tree now takes its parasitics (the estimates, the
+extraction or the SPEF), then the constraints, then the parasitics again for
+the port loads that the constraints set (commit fa2dbb1). The stage tables of
+the correlation and stage-margin checks read them the same way. Flat timing
+reads the top's hand-off SDC of its corner (``runs/handoff.rst``), whose
+references were picked on the top alone in a session of that corner, as in
+sign-off (commit 1289fad).
+
+3 Results
+=========
+
+The following table gives the worst setup slack at SS of the paths from the
+slice's inputs and of the top's page ports, in ps, as each timer reads them.
+The flow's figure is that of its final report (SS, TT and FF loaded), the flat
+one that of ``make flat-timing``. Before is the layout of run R13 with the
+scripts as they were (flow and flat of R14, sign-off of R15), after is the
+layout of run R21.
+
+.. table:: Table 1. Port slack by timer, setup at SS
+
+   ====================  ==========  ======  ======  ========  =====  ======  ========
+   Ports                 Direction   Flow    Flat    Sign-off  Flow   Flat    Sign-off
+                                     before  before  before    after  after   after
+   ====================  ==========  ======  ======  ========  =====  ======  ========
+   rlp_slice piece_*     input       +40.8   --      +33.6     +52.9  --      SIGNOFF_SLICE_IN
+   rlp_top page_*        input       +43.2   --      +56.5     +33.3  +33.9   SIGNOFF_TOP_IN
+   rlp_top page_*        output      +43.4   +17.6   +69.4     +66.7  +62.3   SIGNOFF_TOP_OUT
+   ====================  ==========  ======  ======  ========  =====  ======  ========
+
+Read with the parasitics first, the layout of R13 gives +32.8 ps at the
+slice's inputs and +56.4 ps at the top's page inputs in the flow, within
+1 ps of sign-off. The page outputs then read +35.4 ps in the flow against
++69.4 ps in sign-off. The two timers pick the same register there but
+differ in the clock arrival they take at it for an output's capture edge:
+the layout tool's figure is 30 to 34 ps lower at SS on the outputs of both
+levels (a tenth of the register's 300 ps latency), and 16 to 28 ps lower
+for hold, while inputs agree within 1 ps. The flow is therefore the more
+cautious on outputs and never passes an output path that sign-off fails.
+This is recorded, not changed.
+
+The flat check does not time the slice's ports as ports, since their paths
+run on to the top's registers; the slice edges are in ``runs/slice_edges.rst``
+and in the flat report.
+
+4 Not run
+=========
+
+The flat timing of the R13 layout was not repeated with the fix. The
+difference between the two timers on output references was measured, but
+its mechanism inside the sign-off timer was not looked into.
