@@ -37,6 +37,15 @@ in the last column.
    "R15", "6a0f735", "rlp_slice", "make signoff from a clean checkout: PASS", "+33.6", "0", "+7.3", "--", "0", "4,830", "excerpts/rlp_slice_R15.txt"
    "R15", "6a0f735", "rlp_top", "make signoff from a clean checkout: PASS", "+56.5", "0", "+3.1", "--", "0", "--", "excerpts/rlp_top_R15.txt"
    "R16", "c80e7fe", "both", "GDS and own checks after two refactors: same layouts as R13", "+17.6", "0", "+2.0", "0", "--", "--", "--"
+   "R17", "c9ab080", "both", "probes of the port references on R13, hand-off SDC check, testbench runs R17a-R17d", "+32.8", "0", "+7.3", "--", "--", "--", "port_reference.rst, handoff.rst, arbiter_bound.rst"
+   "R18", "fa2dbb1*", "both", "GDS, constraints read after the parasitics", "+34.9 / +41.4", "0", "+5.4 / +5.3", "0", "0 / 30", "--", "hold_cells.rst"
+   "R19", "fa2dbb1*", "both", "GDS, estimates with the extraction rules", "+36.5 / +36.1", "0", "+7.8 / +4.5", "0", "0 / 30", "--", "hold_cells.rst"
+   "R20", "--", "both", "hold-margin trials R20a-R20g on copies of the flow", "--", "--", "--", "0", "--", "--", "hold_cells.rst"
+   "R21", "08895db", "both", "GDS, hold mended at failing ends; sign-off slack: slice hold -0.17 ps", "+52.2 / +52.7", "0", "-0.2 / +0.1", "0", "0 / 30", "--", "hold_cells.rst, slice_correlation.rst"
+   "R22", "08895db", "both", "GDS, 3 ps routed hold margin; sign-off slack: top hold -0.39 ps", "+52.2 / +59.5", "0", "+2.0 / -0.4", "0", "0 / 30", "--", "hold_cells.rst"
+   "R23", "6fed646", "both", "GDS, 6 ps routed hold margin; sign-off slack", "+52.2 / +57.4", "0", "+5.4 / +6.2", "0", "0 / 30", "--", "hold_cells.rst"
+   "R24", "935fe91", "rlp_top", "supply grid trials R24a-R24i, ir, grid, routing and slack groups", "+36.5", "0", "+4.0", "0", "0", "--", "supply_grid.rst"
+   "R25", "cf676c7", "both", "make signoff SIGNOFF_FLAGS=--record from a clean checkout", "R25_SETUP", "0", "R25_HOLD", "0", "0", "R25_AREA", "excerpts/rlp_slice_R25.txt, excerpts/rlp_top_R25.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -55,5 +64,14 @@ c80e7fe, after the setup-after-hold repair moved into one procedure and the
 two timing checks came to share a helper: both levels' final DEF and netlist
 are the same as R13's byte for byte, and every check gives R14's figures.
 Only the run names in the generated records, which hash the layout stamps,
-would change, so those records stay as R15 wrote them. The area is the standard-cell area of the
-level (the top's includes its four slice macros).
+would change, so those records stay as R15 wrote them. From R18 on, a
+pair of figures gives rlp_slice and then rlp_top; the slack of R21 to R23 is
+sign-off's slack group on the layout in the build, and the DRC column the
+router's count at the slice and at the top. R17 numbers the probes and checks
+that ran on the layouts of R16, R20 and R24 the trials on copies of the flow,
+each with its letter in its record. R18 and R19 ran on the working copy
+that commit fa2dbb1 then took in, marked with an asterisk. R25 is ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder, which
+now also builds the hand-off views, checks their timing, runs the testbench's
+self-test and collects the flow release. The area is the standard-cell area
+of the level (the top's includes its four slice macros).

@@ -49,8 +49,7 @@ proc slvt_cells {} {
 
 # An SDC query that finds nothing stops the stage here. The reader alone
 # would only warn and drop the constraint.
-proc read_constraints {sdc} {
-  set queries {get_ports get_pins get_cells get_nets get_clocks}
+proc guard_queries {queries} {
   foreach query $queries {
     rename ::$query ::sdc_$query
     proc ::$query {args} [string map [list QUERY $query] {
@@ -61,11 +60,20 @@ proc read_constraints {sdc} {
       return $found
     }]
   }
-  set failed [catch {read_sdc $sdc} message]
+}
+
+proc release_queries {queries} {
   foreach query $queries {
     rename ::$query ""
     rename ::sdc_$query ::$query
   }
+}
+
+proc read_constraints {sdc} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  guard_queries $queries
+  set failed [catch {read_sdc $sdc} message]
+  release_queries $queries
   if {$failed} {
     error $message
   }

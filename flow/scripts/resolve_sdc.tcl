@@ -281,17 +281,7 @@ proc bus_names {names} {
 # As in sign-off, the SDC is sourced in a session of one corner with the
 # tree built, so that it chooses its port references from this corner
 # alone. A query that finds nothing stops here.
-set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
-foreach query $queries {
-  rename ::$query ::sdc_$query
-  proc ::$query {args} [string map [list QUERY $query] {
-    set found [uplevel 1 [list sdc_QUERY {*}$args]]
-    if {[llength $found] == 0 && "-quiet" ni $args} {
-      error "constraint matches nothing: QUERY $args"
-    }
-    return $found
-  }]
-}
+guard_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
 
 set ::clock_tree_built 1
 uplevel #0 [list source $source]
