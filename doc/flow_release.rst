@@ -149,20 +149,28 @@ them on this platform.
 ==================
 
 The set-up was measured on both signed-off levels. The records were written
-by run R15, ``make signoff`` from a clean checkout of commit 6a0f735, on the
-layouts of run R13. Run R14 (commit 8324c36) had given the same figures on the
-same layouts. The following table gives the correlation of path delays between
-the global-route estimate and extraction, over the 500 worst setup paths of
-each level at SS.
+by run R25, ``make signoff`` from a clean checkout of commit cf676c7. The
+following table gives the correlation of path delays between the
+global-route estimate and extraction, over the 500 worst setup paths of each
+level at SS.
 
 .. table:: Table 5. RC correlation
 
    =========  ==========  ===========  ===================  ======
    Level      Mean error  Worst error  Limits               Run
    =========  ==========  ===========  ===================  ======
-   rlp_slice  1.29%       5.74%        5% mean, 10% worst   R15
-   rlp_top    0.85%       4.25%        5% mean, 10% worst   R15
+   rlp_slice  2.42%       29.05%       5% mean, 10% worst   R25
+   rlp_top    0.71%       4.05%        5% mean, 10% worst   R25
    =========  ==========  ===========  ===================  ======
+
+The slice misses the worst-path limit. Its worst path took a hold cell after
+global routing, and the next, short input paths whose nets run along the
+die's bottom edge without neighbours, read 12% slow on global routes, where
+the set-up's per-layer capacitance is measured inside the die (run record
+"R21 to R25: correlation of the slice's inputs"). A block that takes the set-up up inherits that: the
+estimates are pessimistic on long wires in empty parts of a die. The layouts
+of run R13, whose input paths still carried hold cells, met the limit with
+5.74% and 4.25%.
 
 The following table gives the stage margins. An endpoint meets its target at a
 stage when its setup slack there is at least the stage's margin, and every
@@ -173,19 +181,23 @@ such endpoint must also meet setup in the final database at SS.
    =========  =====  ======  ==============  =======  ===========================
    Level      Stage  Margin  Meeting         Failing  Lowest final slack (ps)
    =========  =====  ======  ==============  =======  ===========================
-   rlp_slice  cts    30      19,544 of       0        26.8
+   rlp_slice  cts    30      19,544 of       0        53.1
                              19,544
-   rlp_slice  grt    15      19,544 of       0        26.8
+   rlp_slice  grt    15      19,544 of       0        53.1
                              19,544
-   rlp_slice  route  5       19,544 of       0        26.8
+   rlp_slice  route  5       19,544 of       0        53.1
                              19,544
-   rlp_top    cts    30      13,982 of       0        43.2
+   rlp_top    cts    30      13,984 of       0        56.1
                              13,984
-   rlp_top    grt    15      13,984 of       0        43.2
+   rlp_top    grt    15      13,984 of       0        56.1
                              13,984
-   rlp_top    route  5       13,984 of       0        43.2
+   rlp_top    route  5       13,984 of       0        56.1
                              13,984
    =========  =====  ======  ==============  =======  ===========================
+
+The estimates after the clock tree now take the extraction rules as well as
+the per-layer RC; without them, the clock nets on global routes read 1.6
+times slower than extracted (run record "R18 to R23: hold delay cells").
 
 The first per-layer RC, taken at minimum spacing with metal above and below,
 missed the worst-path limit on both levels (14.98% and 11.77%, runs R2 and

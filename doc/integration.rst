@@ -305,20 +305,21 @@ notes were first written.
    ====================================  ==========================================
    Item                                  Status
    ====================================  ==========================================
-   Outline, pins and supply pins         Final in the delivered LEF (run R13),
+   Outline, pins and supply pins         Final in the delivered LEF (run R25),
                                          M9 supply straps of run R24f
-   WRITERS and instance counts           WRITERS is 12; 117,347 placed instances
-                                         (trial synthesis record, run R13)
-   Timing at SS and FF, both modes       Signed off, both levels in run R15
-   Flat timing across the hierarchy      Met at SS, TT and FF (run R14)
-   Total power and static IR drop        Estimates; slice 20.2 mW and 0.25%
-                                         (run R15), top 113.7 mW and 1.52%
-                                         (run R24f)
+   WRITERS and instance counts           WRITERS is 12; 111,461 placed instances
+                                         (trial synthesis record, run R25)
+   Timing at SS and FF, both modes       Signed off, both levels in run R25
+   Flat timing across the hierarchy      Met at SS, TT and FF (run R25)
+   Total power and static IR drop        Estimates; slice 19.8 mW and 0.25%,
+                                         top 112.1 mW and 1.49% (run R25)
    Bump pitch and pad size               50 um per supply, 16 um pads (section 8)
    Scan chain lengths                    Section 7
-   Correlation and stage-margin records  Met on both levels (run R14)
+   Correlation and stage-margin records  Stage margins met on both levels;
+                                         correlation met at the top, missed at
+                                         the slice's worst path (run R25)
    Slice-edge clocking                   Met: the registers on the two sides of
-                                         each slice edge are clocked within 29 ps
-                                         of each other at SS, TT and FF, against
-                                         40 ps (run R14)
+                                         each slice edge are clocked within
+                                         36.4 ps of each other at SS, TT and FF,
+                                         against 40 ps (run R25)
    ====================================  ==========================================

@@ -742,7 +742,9 @@ top, where the plan's 12,000 left out the taps of the narrow west and east
 columns. The design is not cut further to reach the plan's figure. Once the
 scan chains were stitched clock gate by clock gate, most hold delay cells on
 scan inputs fell away, and the routed layouts came to 22,900 placed instances
-per slice and 25,747 at the top, 117,347 in all (run R13 in runs/).
+per slice and 25,747 at the top, 117,347 in all (run R13). Hold repaired only
+where it fails once the global routes stand brought them to 22,134 per slice
+and 22,925 at the top, 111,461 in all (run R25).
 
 10 Known risks
 ==============

@@ -1,17 +1,17 @@
 .. ============================================================================
-.. hold_cells.rst: record of runs R18 to R21, hold delay cells
+.. hold_cells.rst: record of runs R18 to R23, hold delay cells
 .. ============================================================================
 
 ===============================
-R18 to R21: hold delay cells
+R18 to R23: hold delay cells
 ===============================
 
 After run R13 the top kept 2,934 hold delay cells and the slice 911. A count
 on the layout of run R18 (R13's scripts with the constraints read after the
 parasitics) found 1,519 of the top's 2,970 cells straight behind the slices'
 ``word_data`` pins, and most of the rest on their rebuffered branches into
-the merge buffers. Runs R18 to R21 are layouts of both levels at THREADS=4;
-R20 are three trials of the top and the slice on copies of the flow.
+the merge buffers. Runs R18, R19 and R21 to R23 are layouts of both levels
+at THREADS=4; R20 are trials of the top and the slice on copies of the flow.
 
 1 Cause
 =======
@@ -39,7 +39,7 @@ routing, 592 endpoints failed and took 2,803 cells.
 
 The other suspects were measured too. The merge buffers are not clocked late:
 their mean arrival at FF is 179.9 ps against 182.0 ps for all the top's
-registers (R21). The branches of a slice edge part at the root buffer, so
+registers (R20d). The branches of a slice edge part at the root buffer, so
 clock reconvergence takes back only 4.4 ps of the derates; with the 8 ps
 uncertainty and 5 to 7 ps of hold time the capture needs about 29 ps past
 the mean, against 20 to 25 ps of clock-to-output in the slice. That leaves a
@@ -58,7 +58,7 @@ from global routing, where the merge-buffer inputs still failed by up to
 15 ps.
 
 Trials of the hold margins followed (R20a to R20g on copies of the flow,
-R21 and R22 in the build; the top's trials on the slice views of the time):
+R21 to R23 in the build; the top's trials on the slice views of the time):
 
 .. table:: Table 1. Hold margin trials
 
@@ -96,35 +96,37 @@ against +0.7 ps in the flow, on a scan hop into
 The routed repair needs a margin, and by default pads every end under its
 aim, not only those that miss the margin: 434 cells for 3 ends in R20f.
 Padded at the ends that miss 3 ps only, the routed repair put in 9 cells at
-the slice and 21 at the top (run R22), but sign-off then read the top's
+the slice and 21 at the top (run R22, on the working copy), but sign-off then read the top's
 hold at FF as -0.39 ps, on ``u_slice2/word_data[174]`` into
 ``u_merge_buffer2.g_entry[2].stored[174]``, where the flow had +3.1 ps: its
 own extraction of the slice-edge nets differs by that much from the
-flow's. The routed repair now keeps 6 ps (run R23, commit COMMIT_R23).
+flow's. The routed repair now keeps 6 ps (run R23, commit 6fed646).
 
 3 Results
 =========
 
-The following table gives the layouts before and after. Setup and hold are
-the flow's final reports in ps; sign-off figures are in the run register.
+The following table gives the layouts before and after, with the sign-off
+command's setup and hold slack in ps (R15 on the layout of R13, R25 on the
+final layout, which includes the new supply grid of ``runs/supply_grid.rst``).
 
 .. table:: Table 2. Hold cells before and after
 
-   =========  ======  ===========  ==========  ==========  ===============
-   Level      Run     Delay cells  Setup (SS)  Hold (FF)   Standard cells
-   =========  ======  ===========  ==========  ==========  ===============
-   rlp_slice  R13     911          +40.8       +5.5        22,900
-   rlp_slice  R21     303          +52.9       +7.9        22,325
-   rlp_top    R13     2,934        +43.2       +2.0        25,747
-   rlp_top    R21     339          +33.3       +3.7        21,993
-   =========  ======  ===========  ==========  ==========  ===============
+   =========  ======  ======  ===========  ==========  ==========  ===============
+   Level      Layout  Signed  Delay cells  Setup (SS)  Hold (FF)   Standard cells
+   =========  ======  ======  ===========  ==========  ==========  ===============
+   rlp_slice  R13     R15     911          +33.6       +7.3        22,900
+   rlp_slice  R25     R25     112          +52.2       +5.4        22,134
+   rlp_top    R13     R15     2,934        +56.5       +3.1        25,747
+   rlp_top    R25     R25     503          +55.3       +3.8        22,925
+   =========  ======  ======  ===========  ==========  ==========  ===============
 
-The R13 setup figures were read with the constraints before the parasitics
-(``runs/port_reference.rst``). The top's worst setup path in R21 runs from
-``page_ready`` into the output FIFO's read pointer, which the flow now times
-as sign-off does. The slice-edge clock offset stays within the
-specification's 40 ps: -35.1 ps at the worst edge at SS in the flat timing
-of R21.
+The slice's worst setup path in R25 runs from ``piece_valid`` into the
+FIFO's write slot and the top's from ``page_ready`` into the output FIFO's
+read pointer; the flow reads both within 1.1 ps of sign-off. Sign-off still
+reads the top's slice-edge hold 2.3 ps below the flow (+3.8 against +6.1 ps
+at FF), inside the routed margin. The slice-edge clock offset stays within
+the specification's 40 ps: -36.4 ps at the worst edge at SS in the flat
+timing of R25.
 
 4 Not run
 =========

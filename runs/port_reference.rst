@@ -1,16 +1,17 @@
 .. ============================================================================
-.. port_reference.rst: record of runs R17 and R21, the ports' reference register
+.. port_reference.rst: record of runs R17 and R25, the ports' reference register
 .. ============================================================================
 
 ==========================================
-R17, R21: one port reference for all timers
+R17, R25: one port reference for all timers
 ==========================================
 
 Every port budget counts from the register nearest the mean clock arrival,
 which the constraints pick when they are read. The flow, the flat timing and
-sign-off each read the constraints in their own sessions, and until run R21
+sign-off each read the constraints in their own sessions, and until these changes
 they picked different registers. Run R17 is a set of probes on the layouts of
-run R13 (scripts of commit c9ab080); run R21 is the layout of the fixes below.
+run R13 (scripts of commit c9ab080); run R25 is the final layout, signed off
+from a clean checkout.
 
 1 Cause
 =======
@@ -49,7 +50,7 @@ slice's inputs and of the top's page ports, in ps, as each timer reads them.
 The flow's figure is that of its final report (SS, TT and FF loaded), the flat
 one that of ``make flat-timing``. Before is the layout of run R13 with the
 scripts as they were (flow and flat of R14, sign-off of R15), after is the
-layout of run R21.
+layout of run R25 with its own flow report, flat timing and sign-off.
 
 .. table:: Table 1. Port slack by timer, setup at SS
 
@@ -57,9 +58,9 @@ layout of run R21.
    Ports                 Direction   Flow    Flat    Sign-off  Flow   Flat    Sign-off
                                      before  before  before    after  after   after
    ====================  ==========  ======  ======  ========  =====  ======  ========
-   rlp_slice piece_*     input       +40.8   --      +33.6     +52.9  --      SIGNOFF_SLICE_IN
-   rlp_top page_*        input       +43.2   --      +56.5     +33.3  +33.9   SIGNOFF_TOP_IN
-   rlp_top page_*        output      +43.4   +17.6   +69.4     +66.7  +62.3   SIGNOFF_TOP_OUT
+   rlp_slice piece_*     input       +40.8   --      +33.6     +53.3  --      +52.2
+   rlp_top page_*        input       +43.2   --      +56.5     +55.7  +56.1   +55.3
+   rlp_top page_*        output      +43.4   +17.6   +69.4     +51.2  +65.6   +86.6
    ====================  ==========  ======  ======  ========  =====  ======  ========
 
 Read with the parasitics first, the layout of R13 gives +32.8 ps at the
@@ -73,6 +74,21 @@ for hold, while inputs agree within 1 ps. The flow is therefore the more
 cautious on outputs and never passes an output path that sign-off fails.
 This is recorded, not changed.
 
+On the top of R25 the number of corners in the session does matter. A
+session of SS alone picks ``u_merge_buffer3.g_entry[1].stored[60]`` and a
+session of SS and FF, as the flow's repairs and reports load, picks
+``u_merge_buffer0.g_entry[0].stored[94]``, the register nearest the mean at
+both corners at once. The inputs read +56.1 and +55.7 ps, but the page
+outputs +65.6 and +51.2 ps, since the layout tool credits clock
+reconvergence between the launching register and the reference, and the
+two references share different lengths of tree with the output FIFO. Flat
+timing and the hand-off SDC take the one-corner registers, as sign-off does.
+The flow's repairs still take the register of both corners; they read the
+page outputs 14 ps and the inputs 0.3 ps below the one-corner figure, so
+they never work against a figure better than sign-off's. Taking each
+corner's own register in one session needs a mode for each corner, which
+was not done.
+
 The flat check does not time the slice's ports as ports, since their paths
 run on to the top's registers; the slice edges are in ``runs/slice_edges.rst``
 and in the flat report.
@@ -82,4 +98,5 @@ and in the flat report.
 
 The flat timing of the R13 layout was not repeated with the fix. The
 difference between the two timers on output references was measured, but
-its mechanism inside the sign-off timer was not looked into.
+its mechanism inside the sign-off timer was not looked into. The flow's
+repair sessions were not split into one mode a corner.

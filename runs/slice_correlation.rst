@@ -1,22 +1,26 @@
 .. ============================================================================
-.. slice_correlation.rst: record of the slice's correlation miss, runs R21, R22
+.. slice_correlation.rst: record of the slice's correlation miss, runs R21 to R25
 .. ============================================================================
 
-============================================
-R21, R22: correlation of the slice's inputs
-============================================
+==============================================
+R21 to R25: correlation of the slice's inputs
+==============================================
 
 With the hold cells gone from its input paths (``runs/hold_cells.rst``), the
-slice misses the specification's correlation bound at worst: in runs R21 and
-R22 its 500 worst setup paths have a mean error of 2.36%, within the 5%, and
-a worst error of 12.35% against 10%. The top stays within both (1.17% and
-5.03% in R22).
+slice misses the specification's correlation bound at worst. In run R25 its
+500 worst setup paths have a mean error of 2.42%, within the 5%, and a worst
+error of 29.05% against 10%; runs R21 and R22 gave 2.36% and 12.35%. The top
+stays within both (0.71% and 4.05% in R25).
 
 1 Cause
 =======
 
-All 60 paths over 5% start at the slice's
-``piece_value``, ``piece_writer`` and ``piece_length`` inputs. The worst:
+In R25 the worst path, from ``word_credit`` into ``u_drain.credit_return``
+(105.2 ps extracted against 74.6 ps on global routes), took a hold cell in
+the routed repair, after global routing had timed it. The next 16, of 12.1
+to 12.35%, and all the others over 5%, start at the slice's
+``piece_value``, ``piece_writer`` and ``piece_length`` inputs. The worst of
+these:
 
 ::
 

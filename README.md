@@ -10,7 +10,7 @@ four copies of one hardened partition, `rlp_slice`, and twelve SRAMs.
 
 ![rlp_top, routed](doc/images/rlp_top.png)
 
-The picture is the routed top level (`make pictures`, layout of run R13): the
+The picture is the routed top level (`make pictures`, layout of run R25): the
 lookup SRAMs and the register block in the west column, the four partitions
 two by two around the central channel, and the page-write port on the east
 edge.
@@ -19,93 +19,120 @@ edge.
 
 The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV and hold
 also at FF. The following table gives each target with its measured result and
-the run behind it; runs are listed in `runs/README.rst`.
+the run behind it; runs are listed in `runs/README.rst`. Run R25 is `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit cf676c7.
 
 | Target | Specification | rlp_slice | rlp_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R15 |
-| Core clock, setup at SS | 0.909 ns, slack >= 0 | +33.6 ps | +56.5 ps | R15 |
-| Hold, worst corner | slack >= 0 | +7.3 ps | +3.1 ps | R15 |
-| Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R15 |
-| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +17.6 ps, hold +2.0 ps | R14 |
-| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -28.7 ps worst (SS) | R14 |
-| Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R15 |
-| Key-run latency | <= 7 cycles | -- | 5 | bench latency, R15 |
-| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 2.45% (VSS), 2.00% (VDD) | R15 |
-| Power, workload at SS | estimate | 20.2 mW | 113.7 mW (slices included) | R15 |
-| SLVT share | <= 28% | 0.7% | 2.0% | R14 |
-| Starting utilization | 54% | 54.00% | -- | R14 |
-| Plain channel width | <= 12 um | -- | 11.93 um | R14 |
-| Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R14 |
-| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (0.05% apart), 1 clk_reg | R14 |
-| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 1.29% mean, 5.74% worst | 0.85% mean, 4.25% worst | R14 |
-| Stage margins | no endpoint meeting its margin fails | 0 of 19,544 fail | 0 of 13,984 fail | R14 |
-| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R15 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 18 of 20 | R15 |
-| Placed instances | about 108,000 planned | 22,900 | 25,747 own | R13 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R25 |
+| Core clock, setup at SS | 0.909 ns, slack >= 0 | +52.2 ps | +55.3 ps | R25 |
+| Hold, worst corner | slack >= 0 | +5.4 ps | +3.8 ps | R25 |
+| Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R25 |
+| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +56.1 ps, hold +5.8 ps | R25 |
+| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -36.4 ps (SS) | R25 |
+| Port slack, flow against sign-off | the same reference register | inputs within 1.1 ps | inputs within 0.4 ps | R17, R25 |
+| Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R25 |
+| Key-run latency | <= 7 cycles | -- | 5 | bench latency, R25 |
+| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R25 |
+| Power, workload at SS | estimate | 19.8 mW | 112.1 mW (slices included) | R25 |
+| Die area | goal 14,800 and 94,400 um2 | 14,658 um2 | 93,432 um2 | R25 |
+| Hold delay cells | -- | 112 | 503 | R25 |
+| Router markers after routing | none | 0 | 0 | R25 |
+| SLVT share | <= 28% | 1.6% | 0.9% | R25 |
+| Starting utilization | 54% | 54.00% | -- | R25 |
+| Plain channel width | <= 12 um | -- | 11.93 um | R25 |
+| Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R25 |
+| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (0.05% apart), 1 clk_reg | R25 |
+| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.42% mean, 29.05% worst, missed | 0.71% mean, 4.05% worst | R25 |
+| Stage margins | no endpoint meeting its margin fails | 0 of 19,544 fail | 0 of 13,984 fail | R25 |
+| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R25 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R25 |
+| Placed instances | about 108,000 planned | 22,134 | 22,925 own | R25 |
 
-The placed count of the whole block is 117,347 (four slices and the top's
-own cells), against the 108,000 that the plan estimated. The trial synthesis
-set WRITERS to 12, the count nearest the plan, and the specification's
-section 9 carries the corrected size. The count was 138,419 until run R13,
-which stitched the scan chains clock gate by clock gate and so removed most
-of the hold delay cells on scan inputs (`runs/scan_hold.rst`). The SRAM timing and power views are
-abstract models, so the power and IR figures are estimates.
-
+The placed count of the whole block is 111,461 (four slices and the top's
+own cells), against the 108,000 that the plan estimated; it was 138,419 before
+the scan chains were stitched clock gate by clock gate (run R13) and 117,347
+before the hold repair changes of runs R18 to R23. The trial synthesis set
+WRITERS to 12, the count nearest the plan, and the specification's section 9
+carries the corrected size. The SRAM timing and power views are abstract
+models, so the power and IR figures are estimates.
 
 ## What is closed and what is open
 
-Both levels are signed off. Run R15 is `make signoff SIGNOFF_RECORD=--record`
-from a clean checkout of commit 6a0f735: it rebuilt both levels from the RTL to
-GDS (layouts equal to those of run R13), ran the whole sign-off command on
-rlp_slice and then on rlp_top, each ending in SIGNOFF PASS, and ran the
-project's own checks and their bad-input self-tests, all passing, in 85
-minutes at 4 layout threads and 8 sign-off jobs. It wrote the main figures to
-`runs/signoff.csv` (committed), so a later `make signoff` checks them. Short
-excerpts of both runs are in `runs/excerpts/`. The earlier layouts of run R6
-were signed off too (R8 and R11) and are replaced. Two later refactors of the
-layout and check scripts (run R16, commit c80e7fe) left both levels' DEF and
-netlist the same byte for byte and every own check at the same figures.
+Both levels pass the sign-off command in run R25, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit cf676c7. It rebuilt
+both levels from the RTL to GDS, ran the whole sign-off command on rlp_slice
+and then on rlp_top, ran the project's own checks and their bad-input
+self-tests, built the hand-off views and checked their timing, and collected
+the flow release, in 102 minutes at 4 layout threads and 8 sign-off
+jobs. It wrote the main figures to `runs/signoff.csv`. Short excerpts of both
+runs are in `runs/excerpts/`. Every one of the project's own checks passed but the slice's correlation record (below), so the target ended in an error; every bad-input self-test failed as it must, and the hand-off SDC timed both levels as the flow's constraints do at every mode and corner. The build of R25 equals the layouts in the working build byte for byte (DEF, GDS and netlists).
 
 The RTL is frozen at commit 709ffe6, the last change to rtl/. A later RTL
 change needs a reason from a report, a review or a failing test.
 
-No item is open in `signoff/pending`, and the file is gone. The one that
-stood there, the clocking rule at the slice edges (design review DR-19), was a
-fault of the project's flat-timing check: it read the launching register's
-clock arrival at the register's output pin, which adds the clock-to-output
-delay (67 to 75 ps at SS). Read at the clock pins (run R12 on the R6 layouts),
-the registers on the two sides of every slice edge were clocked within
-10.7 ps of each other; on the R13 layouts they are within 28.7 ps (R14, R15),
-against the specification's 40 ps, and the check now fails an edge whose
-offset is larger.
+The work after run R15 closed these points:
 
-These points are known and left as they are:
+- Port references: the flow read its constraints before the parasitics, so
+  the constraints picked the port budgets' reference register on bare pins,
+  and the slice's inputs read +40.8 ps in the flow against +33.6 ps in
+  sign-off. Every session now reads the parasitics first, flat timing reads
+  the top's hand-off SDC of its corner, and inputs agree within 1 ps
+  (`runs/port_reference.rst`).
+- Hold cells: 2,934 at the top and 911 in each slice became 503 and 112. The
+  estimates on global routes put the clock nets 1.6 times slower than
+  extraction, most at the merge buffers' gated branches, and a 6 ps margin
+  there padded paths that met hold once routed. The estimates now take the
+  extraction rules, and hold is repaired on global routes only where it fails
+  and on extracted wires with a 6 ps margin at the ends that miss it
+  (`runs/hold_cells.rst`).
+- Supply grid: M8 and M9 straps of 2.0 um at a 7.2 um pitch, drawn to the
+  LEF's wide-metal spacing, take the top's drop from 2.45% at 35 um bumps to
+  1.49% (VSS), 1.48% (VDD) at 50 um, and the router ends at 0 markers at both levels
+  (`runs/supply_grid.rst`, integration notes section 8).
+- Arbiters: the specification's section 3.8 states how long a pending word
+  or a non-empty ring can wait, the testbench checks it, and `make
+  bench-selftest` shows the checks fail on three unfair turn-takings
+  (`runs/arbiter_bound.rst`).
+- Hand-off: self-contained SDC for each mode and corner, a netlist with the
+  physical cells, and a check that the hand-off SDC times both levels as the
+  flow's constraints do (`runs/handoff.rst`); the flow release is collected
+  by `make flow-release` (`doc/flow_release.rst`).
 
-- The block has 117,347 placed instances against the planned 108,000, with
+These points are open:
+
+- The flow's repair sessions load SS and FF together, and at the top they
+  take another port reference register than a session of one corner: the
+  page outputs read +51.2 ps there, +65.6 ps with SS alone (flat timing and
+  the hand-off SDC) and +86.6 ps in sign-off, whose timer also reads an
+  output's reference more generously than the layout tool. The flow is the
+  most cautious of the three and never works against a better figure than
+  sign-off's; a mode for each corner in the repair sessions would remove the
+  difference (`runs/port_reference.rst`).
+
+- The slice misses the correlation bound at worst (2.42% mean, 29.05% worst, missed), and the miss
+  stands in `signoff/pending`. Its worst paths are short input paths whose
+  port-buffer nets run along the die's bottom edge without neighbours, where
+  the estimates take 1.6 times the extracted capacitance, and one input path
+  that took a hold cell after global routing. The estimates are pessimistic
+  there, so no setup figure is optimistic, but the specification's bound is
+  not met, and the design is therefore not signed off in full
+  (`runs/slice_correlation.rst`).
+- The slice-edge clock offset is -36.4 ps (SS) at the worst edge, inside the
+  specification's 40 ps but with little room.
+- The block has 111,461 placed instances against the planned 108,000, with
   WRITERS at its lowest accepted value of 12 (trial synthesis record).
-- The top's static drop on VSS is 2.45% against its 2.5% share (R15), with a
-  35 um bump grid for each supply; the chip's bump plan must give that
-  density (integration notes, section 8).
-- The top keeps 2,934 hold delay cells, nearly all on the paths from the
-  slices' word outputs into its merge buffers, where both registers are
-  clocked together and the data path is short. Clocking the merge buffers
-  earlier would save most of them at the cost of setup on those paths and of
-  the slice-edge rule; it was not done.
-- The flow's repair sessions load SS and FF together, and the port budgets'
-  reference register, which the constraints take at the mean clock arrival,
-  is then another one than in a session of one corner: the slice's input
-  paths read +40.8 ps there and +26.8 ps with one corner (run R13). Sign-off,
-  one corner at a time, judges them.
-- The top leaves 30 spacing markers between its VDD and VSS straps on M8 and
-  M9 for the DRC deck to judge (the router does not).
-- Mutant survivors that no port can show remain: at the slice, the write
-  arbiter's and the drain's turn order (the order of words of different
-  partitions is free), the drain's output register reset (the merger is in
-  reset on the same edge), a packing slot that loads an unchanged value, and
-  extra SRAM reads that no output uses; at the top, the bridge capture gate's
-  test enable and the request synchronizer's reset. Both levels pass the
-  mutant bars.
+- Mutant survivors that neither a port nor a stated bound can show remain
+  (`runs/arbiter_bound.rst`, table 4): at the slice, the write arbiter's turn,
+  whose bound the project's own testbench runs check inside the slice, the
+  drain pick's reset, a packing slot that loads an unchanged value, and extra
+  SRAM reads that no register takes; at the top, the write arbiter's turn of
+  one slice, the bridge capture gate's test enable and the request
+  synchronizer's reset. Both levels pass the mutant bars.
+- The release of issue 9 is not made: the DRC deck checks a fifth of the top's
+  windows in a run, and the further seeds that would cover every window were
+  not all run (the default draw ran in R25 and seed 2 in run R26, both clean), and the release bars do not pass with an item
+  in `signoff/pending`. No release tag is set.
 - Power and IR figures rest on the SRAMs' abstract models and are estimates.
 
 
