@@ -129,10 +129,11 @@ These points are open:
   SRAM reads that no register takes; at the top, the write arbiter's turn of
   one slice, the bridge capture gate's test enable and the request
   synchronizer's reset. Both levels pass the mutant bars.
-- The release of issue 9 is not made: the DRC deck checks a fifth of the top's
-  windows in a run, and the further seeds that would cover every window were
-  not all run (the default draw ran in R25 and seed 2 in run R26, both clean), and the release bars do not pass with an item
-  in `signoff/pending`. No release tag is set.
+- Release 1.0 is not made, and no release tag is set. The release bars do
+  not pass with an item in `signoff/pending`, and the DRC deck checks a fifth
+  of the top's 990 windows (36 of the slice's 153) in a run, drawn by seed;
+  the default draw ran in R25 and further seeds in runs R26 and R28, not
+  enough to have checked every window once.
 - Power and IR figures rest on the SRAMs' abstract models and are estimates.
 
 
