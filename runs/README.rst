@@ -49,6 +49,7 @@ in the last column.
    "R25", "cf676c7", "rlp_top", "make signoff SIGNOFF_FLAGS=--record from a clean checkout: PASS", "+55.3", "0", "+3.8", "0", "0", "4,005", "excerpts/rlp_top_R25.txt"
    "R26", "cf676c7", "rlp_top", "drc group with --seed 2 on the layout of R25: pass", "--", "--", "--", "--", "0", "--", "--"
    "R27", "7eb106e", "both", "GDS, hand-off SDC and its timing check, flat timing after a refactor: same layouts as R25", "+56.1", "0", "+5.8", "0", "0", "--", "--"
+   "R28", "3fc5469", "both", "drc group with further seeds on the layout of R25: slice seeds 2 to 4 pass; top seeds 3 and 4 stopped", "--", "--", "--", "--", "0", "--", "--"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -84,5 +85,9 @@ byte for byte; the deck ran on another draw of 198 of the die's 990 windows.
 R27 is ``make gds-rlp_top handoff handoff-timing flat-timing`` after the
 guard on SDC queries came to be shared: both levels' DEF, GDS and netlists
 and every hand-off SDC equal R25's, and the checks give R25's figures, its
-slack being the flat timing's. The area is the cell area that sign-off reports (the top's standard cells
+slack being the flat timing's. R28 is ``signoff run signoff/LEVEL.toml
+--only drc --seed N`` on the same layouts: each slice draw checks 36 of the
+die's 153 windows, and seeds 2 to 4 passed; the top's seeds 3 and 4 had
+checked 39 of their 198 windows each after 46 minutes beside the other runs
+and were stopped, with no verdict. The area is the cell area that sign-off reports (the top's standard cells
 alone in R25, its four slice macros included before).

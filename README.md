@@ -132,8 +132,9 @@ These points are open:
 - Release 1.0 is not made, and no release tag is set. The release bars do
   not pass with an item in `signoff/pending`, and the DRC deck checks a fifth
   of the top's 990 windows (36 of the slice's 153) in a run, drawn by seed;
-  the default draw ran in R25 and further seeds in runs R26 and R28, not
-  enough to have checked every window once.
+  the default draw ran in R25 at both levels, the top's seed 2 in run R26
+  and the slice's seeds 2 to 4 in run R28, all clean, which is not enough to
+  have checked every window once.
 - Power and IR figures rest on the SRAMs' abstract models and are estimates.
 
 
