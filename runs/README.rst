@@ -65,7 +65,7 @@ self-tests, all passing, and wrote runs/signoff.csv; runs/correlation.rst and
 runs/stage_margins.rst are its regenerated records. R16 is ``make
 gds-rlp_top`` and the project's checks with their self-tests at commit
 c80e7fe, after the setup-after-hold repair moved into one procedure and the
-two timing checks came to share a helper: both levels' final DEF and netlist
+two timing checks came to use one procedure for the clock pin: both levels' final DEF and netlist
 are the same as R13's byte for byte, and every check gives R14's figures.
 Only the run names in the generated records, which hash the layout stamps,
 would change, so those records stay as R15 wrote them. From R18 on, a
@@ -83,7 +83,7 @@ an error, and it took 102 minutes. R26 is ``signoff run signoff/rlp_top.toml
 --only drc --seed 2``, on the build whose DEF, GDS and netlists equal R25's
 byte for byte; the deck ran on another draw of 198 of the die's 990 windows.
 R27 is ``make gds-rlp_top handoff handoff-timing flat-timing`` after the
-guard on SDC queries came to be shared: both levels' DEF, GDS and netlists
+constraint reader and the SDC resolver came to use one query guard: both levels' DEF, GDS and netlists
 and every hand-off SDC equal R25's, and the checks give R25's figures, its
 slack being the flat timing's. R28 is ``signoff run signoff/LEVEL.toml
 --only drc --seed N`` on the same layouts: each slice draw checks 36 of the

@@ -1,5 +1,5 @@
 # ============================================================================
-# timing.tcl: path helpers shared by the routed-level timing checks
+# timing.tcl: path procedures of the routed-level timing checks
 # ============================================================================
 
 # The clock arrival at the clock pin of the register that owns pin, or ""
