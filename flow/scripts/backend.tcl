@@ -152,3 +152,101 @@ proc report_stage {stage corners} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Edge strips
+# ----------------------------------------------------------------------------
+
+# The strip between the die's edge and the core holds no cells. A signal
+# wire that runs along the edge there has no neighbour inside the block,
+# but can have one outside it: the top's wires pass beside each slice's
+# edge, and the chip's beside the top's, and neither level's extraction
+# sees the other's wire. The estimates' per-layer RC, measured among the
+# wires inside the die, read such wires 60% above extraction (run R25:
+# piece-bus nets of the slice 32 um along its bottom edge, 12% error on
+# their paths). From global routing on, each strip is closed to the signal
+# layers that run along its edge, and stays open on those that cross it,
+# the edge's pin layer among them. A pin is reached from below by a via
+# in its strip, so the closed layers leave a gap of edge_pin_access around
+# each pin; where pins stand closer than two gaps, the gaps join.
+proc strip_pieces {low high gaps} {
+  set pieces {}
+  set from $low
+  foreach gap [lsort -integer -index 0 $gaps] {
+    lassign $gap gap_low gap_high
+    if {$gap_low > $from} {
+      lappend pieces [list $from $gap_low]
+    }
+    set from [expr {max($from, $gap_high)}]
+  }
+  if {$from < $high} {
+    lappend pieces [list $from $high]
+  }
+  return $pieces
+}
+
+proc block_edge_strips {access} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set die   [$block getDieArea]
+  set core  [$block getCoreArea]
+  if {![regexp {^M(\d+)-M(\d+)$} $::signal_layers -> low high]} {
+    error "signal layers $::signal_layers are no range M<low>-M<high>"
+  }
+  #                       direction   along     across
+  set strips [dict create \
+    bottom [list HORIZONTAL [list [$die xMin] [$die xMax]] [list [$die yMin] [$core yMin]]] \
+    top    [list HORIZONTAL [list [$die xMin] [$die xMax]] [list [$core yMax] [$die yMax]]] \
+    left   [list VERTICAL   [list [$die yMin] [$die yMax]] [list [$die xMin] [$core xMin]]] \
+    right  [list VERTICAL   [list [$die yMin] [$die yMax]] [list [$core xMax] [$die xMax]]]]
+
+  # gaps along each edge, one around each pin on it
+  set gaps [dict create bottom {} top {} left {} right {}]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set edges [dict create \
+          bottom [expr {[$box yMin] <= [$die yMin]}] top   [expr {[$box yMax] >= [$die yMax]}] \
+          left   [expr {[$box xMin] <= [$die xMin]}] right [expr {[$box xMax] >= [$die xMax]}]]
+        dict for {edge on} $edges {
+          if {!$on} {
+            continue
+          }
+          if {$edge in {bottom top}} {
+            dict lappend gaps $edge [list [expr {[$box xMin] - $access}] [expr {[$box xMax] + $access}]]
+          } else {
+            dict lappend gaps $edge [list [expr {[$box yMin] - $access}] [expr {[$box yMax] + $access}]]
+          }
+        }
+      }
+    }
+  }
+
+  dict for {edge strip} $strips {
+    lassign $strip direction along across
+    lassign $across across_low across_high
+    if {$across_high <= $across_low} {
+      continue
+    }
+    set pieces [strip_pieces {*}$along [dict get $gaps $edge]]
+    set blocked {}
+    for {set level $low} {$level <= $high} {incr level} {
+      set layer [$tech findLayer M$level]
+      if {[$layer getDirection] ne $direction || "M$level" eq [dict get $::pin_layers $edge]} {
+        continue
+      }
+      foreach piece $pieces {
+        lassign $piece along_low along_high
+        if {$direction eq "HORIZONTAL"} {
+          odb::dbObstruction_create $block $layer $along_low $across_low $along_high $across_high
+        } else {
+          odb::dbObstruction_create $block $layer $across_low $along_low $across_high $along_high
+        }
+      }
+      lappend blocked M$level
+    }
+    puts [format "edge strip %-6s %6.3f um wide, %3d pin gaps, %3d pieces blocked on %s" $edge \
+            [dbu_to_um [expr {$across_high - $across_low}]] [llength [dict get $gaps $edge]] \
+            [llength $pieces] [join $blocked " "]]
+  }
+}

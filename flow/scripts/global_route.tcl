@@ -15,6 +15,7 @@ set_dont_use [slvt_cells]
 # Global routing
 # ----------------------------------------------------------------------------
 
+block_edge_strips [um $edge_pin_access]
 foreach adjustment $layer_adjustments {
   set_global_routing_layer_adjustment {*}$adjustment
 }
