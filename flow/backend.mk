@@ -10,8 +10,10 @@ FINAL_VIEWS    := --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SLICE_VI
 # Stages
 # ----------------------------------------------------------------------------
 
-$(foreach level,$(LAYOUT_LEVELS),$(eval \
-  $(call layout_stage,$(level),4_cts,cts.tcl,3_place,$(BACKEND_INPUTS))))
+# The top clocks each slice by the mean register arrival of the slice's
+# final report.
+$(eval $(call layout_stage,rlp_slice,4_cts,cts.tcl,3_place,$(BACKEND_INPUTS)))
+$(eval $(call layout_stage,rlp_top,4_cts,cts.tcl,3_place,$(BACKEND_INPUTS) $(SLICE_FINAL)_clocks.rpt))
 $(foreach level,$(LAYOUT_LEVELS),$(eval \
   $(call layout_stage,$(level),5_1_grt,global_route.tcl,4_cts,$(BACKEND_INPUTS))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval \
@@ -24,6 +26,7 @@ $(eval $(call layout_stage,rlp_top,6_final,finish.tcl,5_2_route,$(BACKEND_INPUTS
 # written by the finishing stage with its database
 $(foreach level,$(LAYOUT_LEVELS),$(foreach kind,def v gds spef,$(eval \
   $(BUILD)/$(level)/6_final.$(kind): $(BUILD)/$(level)/6_final.odb ;)))
+$(SLICE_FINAL)_clocks.rpt: $(SLICE_FINAL).odb ;
 
 # ----------------------------------------------------------------------------
 # Partition views

@@ -69,6 +69,26 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [expr {[llength $srams] / 2}] SRAM clock pins taken off the net"
 
+# At the top, the partitions' clock pins are taken off too. On the net,
+# the tree balanced each pin by the insertion delay of the partition's
+# timing view, which is that of its latest register (about 200 ps at SS
+# against a mean of 188 ps), and against the tree's own aim rather than the
+# registers at the partition's edges: in run R29 the slices' registers
+# were clocked 11 to 15 ps before the merge buffers that they feed and 41
+# to 45 ps before the aligner registers that feed them, beyond the 40 ps
+# of the specification's section 5.2.
+set slices {}
+if {[info exists slice_master]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+      set pin [$inst findITerm $slice_clock_pin]
+      lappend slices $inst [$pin getNet]
+      $pin disconnect
+    }
+  }
+  puts "clock tree: [expr {[llength $slices] / 2}] partition clock pins taken off the net"
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -168,6 +188,138 @@ foreach {sram root} $srams {
   estimate_parasitics -placement
   puts [format "clock tree: %-32s from %-24s at %5.1f ps, %5.1f ps ahead of its registers" \
           $name [$net getName] [arrival $sram_pin] [expr {$registers - [arrival $sram_pin]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Partitions on the register tree
+# ----------------------------------------------------------------------------
+
+# The rising arrival at SS midway between early and late, as the ports'
+# reference and the slice-edge check take it; the pin's properties would
+# give the early arrival at FF.
+proc mid_arrival {pin} {
+  set clock [get_name [lindex [get_clocks clk_core] 0]]
+  with_output_to_variable text [list report_arrival -scene SS -digits 6 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text - early late]} {
+    error "no rising arrival of $clock at [get_full_name [get_pins $pin]]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Clock pins of the top's registers that launch into, or capture from,
+# the given pins of a partition
+proc edge_registers {pins direction} {
+  set found {}
+  if {$direction eq "in"} {
+    set ends [get_fanin -to $pins -startpoints_only -flat]
+  } else {
+    set ends [get_fanout -from $pins -endpoints_only -flat]
+  }
+  foreach end $ends {
+    if {[get_property $end direction] eq "input" && [get_property $end is_register_clock]} {
+      set clock_pin $end
+    } else {
+      set cells [get_cells -quiet -of_objects $end]
+      if {![llength $cells] || ![get_property $cells is_sequential] || [get_property $cells is_macro]} {
+        continue
+      }
+      set clock_pin [lindex [get_pins -of_objects $cells -filter "is_register_clock == 1"] 0]
+      if {$clock_pin eq ""} {
+        continue
+      }
+    }
+    if {[get_property [get_cells -of_objects $clock_pin] is_macro]} {
+      continue
+    }
+    dict set found [get_full_name $clock_pin] $clock_pin
+  }
+  dict values $found
+}
+
+# The mean register arrival behind a partition's clock pin, at SS, from
+# its own final report
+proc slice_insertion {} {
+  set channel [open $::slice_views/6_final_clocks.rpt]
+  set text [read $channel]
+  close $channel
+  if {![regexp {clk_core\s+SS\s+mean register arrival\s+([-0-9.]+) ps} $text - latency]} {
+    error "no mean register arrival of clk_core at SS in $::slice_views/6_final_clocks.rpt"
+  }
+  return $latency
+}
+
+# Each partition is clocked so that its registers' mean arrival at SS lies
+# midway between those of the top's registers at its two edges, which the
+# specification's section 5.2 holds within 40 ps of it: straight from a
+# net of the ungated tree, or through a buffer of its own, whichever of
+# the nets tried comes nearest.
+foreach {slice root} $slices {
+  set name     [plain_name $slice]
+  set inputs   [get_pins -of_objects [get_cells $name] -filter "direction == input && name != $slice_clock_pin"]
+  set outputs  [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set launch   [lmap pin [edge_registers $inputs in] {mid_arrival $pin}]
+  set capture  [lmap pin [edge_registers $outputs out] {mid_arrival $pin}]
+  if {![llength $launch] || ![llength $capture]} {
+    error "no register of the top meets partition $name at its edges"
+  }
+  set registers [expr {([mean $launch] + [mean $capture]) / 2}]
+  set target    [expr {$registers - [slice_insertion]}]
+
+  set box      [[$slice findITerm $slice_clock_pin] getBBox]
+  set pin_x    [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y    [expr {([$box yMin] + [$box yMax]) / 2}]
+  set slice_pin $name/$slice_clock_pin
+  set iterm    [$slice findITerm $slice_clock_pin]
+
+  # Straight on a tree net, the first nets by estimate, each timed
+  set best ""
+  foreach net [lrange [tree_nets_for $root $target $pin_x $pin_y 0] 0 [expr {$sram_clock_tries - 1}]] {
+    $iterm connect $net
+    estimate_parasitics -placement
+    set miss [expr {abs([mid_arrival $slice_pin] - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $net direct]
+    }
+    $iterm disconnect
+  }
+
+  # Through a buffer of its own
+  set nets [tree_nets_for $root $target $pin_x $pin_y $slice_buffer_delay]
+  $iterm connect [lindex $nets 0]
+  set buffer [insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $slice_pin] \
+                -buffer_name slice_clock -net_name slice_clock]
+  set input  [lindex [lmap it [$buffer getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}] 0]
+  set output [$buffer getFirstOutput]
+  foreach net [lrange $nets 0 [expr {$sram_clock_tries - 1}]] {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set miss [expr {abs([mid_arrival $slice_pin] - $target)}]
+    if {$miss < [lindex $best 0]} {
+      set best [list $miss $net buffered]
+    }
+  }
+  lassign $best miss net how
+  if {$how eq "buffered"} {
+    $input disconnect
+    $input connect $net
+  } else {
+    set buffer_net [$output getNet]
+    $iterm disconnect
+    foreach it [$buffer getITerms] {
+      $it disconnect
+    }
+    odb::dbInst_destroy [$block findInst [$buffer getName]]
+    odb::dbNet_destroy [$block findNet [$buffer_net getName]]
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  puts [format "clock tree: %-10s %-8s from %-24s at %5.1f ps, target %5.1f; edge registers at %5.1f and %5.1f ps" \
+          $name $how [$net getName] [mid_arrival $slice_pin] $target [mean $launch] [mean $capture]]
 }
 
 # ----------------------------------------------------------------------------
