@@ -81,12 +81,12 @@ layout.
    ============  =======  ======================================================
    Run           Commit   Command
    ============  =======  ======================================================
-   R17a   c9ab080  ``signoff run signoff/LEVEL.toml --only
+   R17a          c9ab080  ``signoff run signoff/LEVEL.toml --only
                           bench,coverage,mutants -j 4``, both levels, before
-   R17b   4345d3f  the same, with the new checks
-   R17c   47a1b30  ``make bench`` and ``make bench-selftest``, and the
+   R17b          4345d3f  the same, with the new checks
+   R17c          47a1b30  ``make bench`` and ``make bench-selftest``, and the
                           11 runs in the simulator with the wait checkers
-   R17d   47a1b30  ``signoff run signoff/LEVEL.toml --only
+   R17d          47a1b30  ``signoff run signoff/LEVEL.toml --only
                           lock,design`` and ``--only gatesim -j 4``, both
                           levels, on the layouts of R13
    ============  =======  ======================================================
@@ -121,7 +121,7 @@ rlp_slice and 99.7% and 99.2% at rlp_top.
 .. table:: Table 3. Mutants caught
 
    =========  =======  ===========  ===========
-   Level      Draw     R17a  R17b
+   Level      Draw     R17a         R17b
    =========  =======  ===========  ===========
    rlp_slice  all      28 of 30     28 of 30
    rlp_slice  control  16 of 20     16 of 20

@@ -25,15 +25,15 @@ gds-rlp_top THREADS=4``, which redoes the top from the floorplan on.
    ===========  ========  ============================================================
    Run          Commit    What was run
    ===========  ========  ============================================================
-   R24a   c9ab080   IR of the R13 layout with the committed configuration
-   R24b   c9ab080   Power of rlp_slice alone (``--only power``), 20.153 mW
-   R24c   c9ab080   IR of the R13 layout at 35 and 50 um bumps, slices at 20.153 mW
-   R24d   --        Layout and IR with M8 and M9 2.0 um wide at a 10.8 um pitch
-   R24e   --        As R24d with the M7 straps moved, three layouts
-   R24f   26ee1f0   Layout and IR with M8 and M9 2.0 um wide at a 7.2 um pitch
-   R24g   61383b9   ir, grid, routing and slack on R24f with the new bumps
-   R24h   935fe91   Both levels rebuilt from the clock tree on, the same DEFs
-   R24i   935fe91   ``make flat-timing`` on the layouts of R24h
+   R24a         c9ab080   IR of the R13 layout with the committed configuration
+   R24b         c9ab080   Power of rlp_slice alone (``--only power``), 20.153 mW
+   R24c         c9ab080   IR of the R13 layout at 35 and 50 um bumps, slices at 20.153 mW
+   R24d         --        Layout and IR with M8 and M9 2.0 um wide at a 10.8 um pitch
+   R24e         --        As R24d with the M7 straps moved, three layouts
+   R24f         26ee1f0   Layout and IR with M8 and M9 2.0 um wide at a 7.2 um pitch
+   R24g         61383b9   ir, grid, routing and slack on R24f with the new bumps
+   R24h         935fe91   Both levels rebuilt from the clock tree on, the same DEFs
+   R24i         935fe91   ``make flat-timing`` on the layouts of R24h
    ===========  ========  ============================================================
 
 R24a gave 1.08% and 1.11%, because the build held no passing whole run
@@ -71,7 +71,7 @@ following table (VSS at 35 um bumps).
 .. table:: Table 2. Largest segment current by layer, VSS, 35 um bumps
 
    ======  ===========  ===========
-   Layer   R24c   R24f
+   Layer   R24c         R24f
    ======  ===========  ===========
    M6      1.55 mA      1.36 mA
    M7      1.65 mA      0.90 mA
@@ -174,11 +174,11 @@ The following table gives the layouts tried on the way. Each has M8 and M9
    Run          M8, M9 pitch  M7 pitch,      Setup SS   Hold FF   Delay cells  Drop at 35    Drop at 50
                               offset                                           VDD, VSS      VDD, VSS
    ===========  ============  =============  =========  ========  ===========  ============  ============
-   R24d   10.8 um       8.64, 2.0      +47.9 ps   +2.9 ps   2,952        1.12, 1.58%   1.98, 1.95%
-   R24e   10.8 um       8.748, 3.689   +46.6 ps   +3.7 ps   3,617        0.77, 1.17%   1.57, 1.52%
-   R24e   10.8 um       8.748, 3.753   +28.7 ps   +4.4 ps   3,656        not run       not run
-   R24e   10.8 um       8.64, 6.713    +37.2 ps   +1.9 ps   3,198        not run       not run
-   R24f   7.2 um        8.64, 2.0      +27.7 ps   +3.1 ps   2,920        1.12, 1.17%   1.51, 1.52%
+   R24d         10.8 um       8.64, 2.0      +47.9 ps   +2.9 ps   2,952        1.12, 1.58%   1.98, 1.95%
+   R24e         10.8 um       8.748, 3.689   +46.6 ps   +3.7 ps   3,617        0.77, 1.17%   1.57, 1.52%
+   R24e         10.8 um       8.748, 3.753   +28.7 ps   +4.4 ps   3,656        not run       not run
+   R24e         10.8 um       8.64, 6.713    +37.2 ps   +1.9 ps   3,198        not run       not run
+   R24f         7.2 um        8.64, 2.0      +27.7 ps   +3.1 ps   2,920        1.12, 1.17%   1.51, 1.52%
    ===========  ============  =============  =========  ========  ===========  ============  ============
 
 R24d met the goal at 35 um but left little room at 50 um. The M7
