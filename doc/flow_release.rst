@@ -149,7 +149,7 @@ them on this platform.
 ==================
 
 The set-up was measured on both signed-off levels. The records were written
-by run R25, ``make signoff`` from a clean checkout of commit cf676c7. The
+by run R32, ``make signoff`` from a clean checkout of commit d23f417. The
 following table gives the correlation of path delays between the
 global-route estimate and extraction, over the 500 worst setup paths of each
 level at SS.
@@ -159,18 +159,24 @@ level at SS.
    =========  ==========  ===========  ===================  ======
    Level      Mean error  Worst error  Limits               Run
    =========  ==========  ===========  ===================  ======
-   rlp_slice  2.42%       29.05%       5% mean, 10% worst   R25
-   rlp_top    0.71%       4.05%        5% mean, 10% worst   R25
+   rlp_slice  2.11%       8.57%        5% mean, 10% worst   R32
+   rlp_top    0.88%       9.57%        5% mean, 10% worst   R32
    =========  ==========  ===========  ===================  ======
 
-The slice misses the worst-path limit. Its worst path took a hold cell after
-global routing, and the next, short input paths whose nets run along the
-die's bottom edge without neighbours, read 12% slow on global routes, where
-the set-up's per-layer capacitance is measured inside the die (run record
-"R21 to R25: correlation of the slice's inputs"). A block that takes the set-up up inherits that: the
-estimates are pessimistic on long wires in empty parts of a die. The layouts
-of run R13, whose input paths still carried hold cells, met the limit with
-5.74% and 4.25%.
+Both levels meet the limits, with little room at worst. Until run R25 the
+slice missed the worst-path limit (29.05%): its short input paths had nets
+running along the die's bottom edge, in the strip between the die and the
+core, without neighbours, where the set-up's per-layer capacitance, measured
+among wires inside the die, read them 60% above extraction. From global
+routing on, the layout scripts now close each edge strip to the layers that
+run along it (``block_edge_strips`` in the layout scripts, run record "R21 to
+R29: correlation of the slice's inputs"). A block that takes the set-up up
+should take that step too. The worst paths left on both levels are short
+input paths, whose error is largest where the detailed router takes a long
+net to a higher layer than global routing had, or where the routed repair
+adds a hold cell that global routing did not time. The layouts of run R13,
+whose input paths still carried hold cells, met the limit with 5.74% and
+4.25%.
 
 The following table gives the stage margins. An endpoint meets its target at a
 stage when its setup slack there is at least the stage's margin, and every
@@ -181,17 +187,17 @@ such endpoint must also meet setup in the final database at SS.
    =========  =====  ======  ==============  =======  ===========================
    Level      Stage  Margin  Meeting         Failing  Lowest final slack (ps)
    =========  =====  ======  ==============  =======  ===========================
-   rlp_slice  cts    30      19,544 of       0        53.1
+   rlp_slice  cts    30      19,544 of       0        47.7
                              19,544
-   rlp_slice  grt    15      19,544 of       0        53.1
+   rlp_slice  grt    15      19,544 of       0        47.7
                              19,544
-   rlp_slice  route  5       19,544 of       0        53.1
+   rlp_slice  route  5       19,544 of       0        47.7
                              19,544
-   rlp_top    cts    30      13,984 of       0        56.1
+   rlp_top    cts    30      13,984 of       0        31.5
                              13,984
-   rlp_top    grt    15      13,984 of       0        56.1
+   rlp_top    grt    15      13,984 of       0        31.5
                              13,984
-   rlp_top    route  5       13,984 of       0        56.1
+   rlp_top    route  5       13,984 of       0        31.5
                              13,984
    =========  =====  ======  ==============  =======  ===========================
 

@@ -21,6 +21,15 @@ plan's 416 by 202 um (run R13). The LEF delivered at hand-off gives the final
 outline and pins. The block routes signals on M1 to M7, and M8 and M9 carry
 only its power grid.
 
+Neither level runs a signal wire along its die's edge in the 1.08 um strip
+between the edge and the core: from global routing on, the strips are closed
+to the layers that run along each edge (M2, M4 and M6 at the bottom and top
+edges, M3, M5 and at the top M7 at the left and right), with a gap of 0.1 um
+around each pin for its access. A parent's wire that passes just outside a
+block's edge therefore finds no block wire beside it that the block's own
+extraction saw without neighbours. The strips on the layers that cross the
+edge, the pin layers among them, stay open to the pins' wires.
+
 Measured figures name their run, which runs/ lists. Section 9 gives the status
 of each item that was open when these notes were first written.
 
@@ -104,16 +113,17 @@ file of its own corner. The comments of the source files, with the written reaso
 case analysis and exception, are carried over in their sections, and the
 header of each file names the files it was generated from. The driving cell
 and load of section 5 are set in every SDC view. The following table gives the
-mean clock arrival at each level's registers, the clock's insertion delay.
+mean clock arrival at each level's registers, the clock's insertion delay, on
+the final layouts of run R32.
 
 .. table:: Table 2. Mean register arrival of the clocks
 
    =========  ========  ========  ========  ========
    Level      Clock     SS (ps)   TT (ps)   FF (ps)
    =========  ========  ========  ========  ========
-   rlp_top    clk_core  310.2     231.5     187.4
-   rlp_top    clk_reg   113.2     81.1      63.7
-   rlp_slice  clk_core  191.0     142.9     116.9
+   rlp_top    clk_core  280.8     211.2     173.6
+   rlp_top    clk_reg   109.1     78.2      61.5
+   rlp_slice  clk_core  188.2     140.3     114.2
    =========  ========  ========  ========  ========
 
 Timed in the layout tool on the final databases, the SDC and SPEF views of each
@@ -162,7 +172,9 @@ The block has two clocks, listed in the following table.
    ========  ========================  ==========  ===============================
 
 clk_core and clk_reg are asynchronous to each other, and the block synchronizes
-all crossings itself. Each clock must run during a reset of its own domain, and
+all crossings itself. Inside the block, the top's tree clocks each slice so
+that the slice's registers lie midway between the top's registers at its two
+edges (specification section 5.2). Each clock must run during a reset of its own domain, and
 clk_core must also run during a register reset.
 
 The port budgets count from the mean clock arrival at the block's registers,
@@ -277,7 +289,8 @@ supply always lies over one of its own straps.
 The following table gives the top's static drop at the required pitch and at
 a denser one (run R24f). At 50 um the top leaves 39% of its share free.
 The worst places are the slices, whose current the analysis draws at the
-middle of their M6 supply pins.
+middle of their M6 supply pins. The sign-off of the final layout (run R32)
+gives 1.48% on VDD and 1.49% on VSS at 50 um.
 
 .. table:: Table 7. Static drop of the top by bump pitch
 
@@ -305,21 +318,19 @@ notes were first written.
    ====================================  ==========================================
    Item                                  Status
    ====================================  ==========================================
-   Outline, pins and supply pins         Final in the delivered LEF (run R25),
+   Outline, pins and supply pins         Final in the delivered LEF (run R32),
                                          M9 supply straps of run R24f
-   WRITERS and instance counts           WRITERS is 12; 111,461 placed instances
-                                         (trial synthesis record, run R25)
-   Timing at SS and FF, both modes       Signed off, both levels in run R25
-   Flat timing across the hierarchy      Met at SS, TT and FF (run R25)
-   Total power and static IR drop        Estimates; slice 19.8 mW and 0.25%,
-                                         top 112.1 mW and 1.49% (run R25)
+   WRITERS and instance counts           WRITERS is 12; 111,690 placed instances
+                                         (trial synthesis record, run R32)
+   Timing at SS and FF, both modes       Signed off, both levels in run R32
+   Flat timing across the hierarchy      Met at SS, TT and FF (run R32)
+   Total power and static IR drop        Estimates; slice 19.7 mW and 0.25%,
+                                         top 112.3 mW and 1.49% (run R32)
    Bump pitch and pad size               50 um per supply, 16 um pads (section 8)
    Scan chain lengths                    Section 7
-   Correlation and stage-margin records  Stage margins met on both levels;
-                                         correlation met at the top, missed at
-                                         the slice's worst path (run R25)
+   Correlation and stage-margin records  Met on both levels (run R32)
    Slice-edge clocking                   Met: the registers on the two sides of
                                          each slice edge are clocked within
-                                         36.4 ps of each other at SS, TT and FF,
-                                         against 40 ps (run R25)
+                                         31.9 ps of each other at SS, TT and FF,
+                                         against 40 ps (run R32)
    ====================================  ==========================================

@@ -477,6 +477,14 @@ registers. Left on the net, they would be put on a separate macro branch that
 is clocked early, and their address and data paths would need heavy hold
 repair.
 
+The slices' clock pins are taken off clk_core before tree synthesis too. Each
+is connected afterwards, straight or through a buffer of its own, to the net of
+the ungated tree that puts the mean clock arrival of the slice's registers
+nearest to midway between the means of the top's registers at its input and
+its output edges. Left on the net, a slice pin was balanced by the insertion
+delay of the slice's latest register, not by its mean, and the slices' input
+edges came out 41 to 45 ps apart (run R29).
+
 5.3 Resets
 ----------
 
@@ -744,7 +752,8 @@ scan chains were stitched clock gate by clock gate, most hold delay cells on
 scan inputs fell away, and the routed layouts came to 22,900 placed instances
 per slice and 25,747 at the top, 117,347 in all (run R13). Hold repaired only
 where it fails once the global routes stand brought them to 22,134 per slice
-and 22,925 at the top, 111,461 in all (run R25).
+and 22,925 at the top, 111,461 in all (run R25), and the final layouts have
+22,149 per slice and 23,094 at the top, 111,690 in all (run R32).
 
 10 Known risks
 ==============

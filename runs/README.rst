@@ -50,6 +50,13 @@ in the last column.
    "R26", "cf676c7", "rlp_top", "drc group with --seed 2 on the layout of R25: pass", "--", "--", "--", "--", "0", "--", "--"
    "R27", "7eb106e", "both", "GDS, hand-off SDC and its timing check, flat timing after a refactor: same layouts as R25", "+56.1", "0", "+5.8", "0", "0", "--", "--"
    "R28", "3fc5469", "both", "drc group with further seeds on the layout of R25: slice seeds 2 to 4 pass; top seeds 3 and 4 stopped", "--", "--", "--", "--", "0", "--", "--"
+   "R29", "4cfc470", "both", "make signoff SIGNOFF_FLAGS=--record: both levels PASS, flat timing failed on the slice-edge clock offset", "+51.9 / +57.3", "0", "+5.2 / +5.3", "0", "0", "4,765 / 4,016", "slice_correlation.rst, slice_edges.rst"
+   "R29a-d", "--", "both", "edge-strip trials on copies of the flow from the databases of R25", "--", "--", "--", "0", "--", "--", "slice_correlation.rst"
+   "R30a-c", "--", "both", "trials of a mode for each corner on copies of the flow at 4cfc470", "--", "--", "--", "0", "0", "--", "port_reference.rst"
+   "R31a-g", "--", "rlp_top", "trials of the slices' clocking on a copy of the flow from the databases of R29", "--", "--", "--", "0", "0", "--", "slice_edges.rst"
+   "R32", "d23f417", "rlp_slice", "make signoff SIGNOFF_FLAGS=--record from a clean checkout: PASS", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R32.txt"
+   "R32", "d23f417", "rlp_top", "make signoff SIGNOFF_FLAGS=--record from a clean checkout: PASS", "+33.1", "0", "+5.4", "0", "0", "4,010", "excerpts/rlp_top_R32.txt, slice_edges.rst"
+   "R33", "d23f417", "both", "drc group with further seeds on the layouts of R32", "--", "--", "--", "--", "0", "--", "README.md"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -89,5 +96,20 @@ slack being the flat timing's. R28 is ``signoff run signoff/LEVEL.toml
 --only drc --seed N`` on the same layouts: each slice draw checks 36 of the
 die's 153 windows, and seeds 2 to 4 passed; the top's seeds 3 and 4 had
 checked 39 of their 198 windows each after 46 minutes beside the other runs
-and were stopped, with no verdict. The area is the cell area that sign-off reports (the top's standard cells
-alone in R25, its four slice macros included before).
+and were stopped, with no verdict. R29 is ``make signoff SIGNOFF_FLAGS=--record`` in the working build at
+commit 4cfc470, started on a new machine with an empty build folder: both
+levels passed the sign-off command and every own check passed but the flat
+timing at SS, whose slice-edge clock offset was -45.3 ps against 40 ps. R29a
+to R29d, R30a to R30c and R31a to R31g are trials on copies of the flow,
+each in the record named in the last column; R30's and R31's were not
+signed off. R32 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+of commit d23f417 with an empty build folder: it rebuilt both levels, its
+slice equal to R29's byte for byte, signed off both, and every own check
+and self-test passed, in 40 minutes at 4 layout threads and 8 sign-off
+jobs, on a faster machine than R25's. R33 is
+``signoff run signoff/LEVEL.toml --only drc --seed N`` on layouts equal to
+R32's byte for byte (the slice's from the working build of R29): the
+README's section on what is open gives the seeds, each clean, and the
+windows that they reached. The area is the cell area that sign-off
+reports (the top's standard cells alone from R25 on, its four slice macros
+included before).

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. port_reference.rst: record of runs R17 and R25, the ports' reference register
+.. port_reference.rst: record of runs R17, R25, R29 and R30, the ports' reference register
 .. ============================================================================
 
-==========================================
-R17, R25: one port reference for all timers
-==========================================
+=============================================
+R17 to R30: one port reference for all timers
+=============================================
 
 Every port budget counts from the register nearest the mean clock arrival,
 which the constraints pick when they are read. The flow, the flat timing and
@@ -93,10 +93,74 @@ The flat check does not time the slice's ports as ports, since their paths
 run on to the top's registers; the slice edges are in ``runs/slice_edges.rst``
 and in the flat report.
 
-4 Not run
+4 A mode for each corner (R30)
+==============================
+
+Trials R30a to R30c ran on copies of the flow at commit 4cfc470, from
+synthesis, beside the record run R29 of that commit. In R30a every session
+after the clock tree gives each corner a mode of its own with the same
+constraints, and reads the constraints mode by mode while the modes read
+before hold their clocks ideal, so that the helper that picks the reference
+register sees one corner's arrivals at a time. The references it picked on
+the final databases were those of one-corner sessions at SS and at FF, and
+the port slack of the two-mode session equalled the one-corner figures at
+both levels. On the top of R29, built with one mode, the page outputs read
++41.9 ps in the flow's session against +56.3 ps with SS alone, and the page
+inputs +58.1 against +59.4 ps.
+
+.. table:: Table 2. Trials of a mode for each corner, flow's final report at SS
+
+   =====  =====================================  =========  ==========  =============  ===========  =============
+   Trial  Change                                 Level      Setup (ps)  Page outputs   Delay cells  Correlation
+                                                                        flow / SS                   mean / worst
+   =====  =====================================  =========  ==========  =============  ===========  =============
+   R29    none (one mode)                        rlp_slice  +47.7       --             107          2.11 / 8.57%
+   R29    none (one mode)                        rlp_top    +41.8       +41.9 / +56.3  743          0.96 / 8.01%
+   R30a   a mode for each corner                 rlp_slice  +52.1       --             131          1.92 / 10.11%
+   R30a   a mode for each corner                 rlp_top    +50.4       +55.4 / +55.4  793          0.95 / 7.14%
+   R30b   R30a, long input port nets on M5-M6    rlp_slice  +27.3       --             --           2.08 / 41.14%
+   R30c   R30a, detailed routing without timing  rlp_slice  +21.1       --             --           1.70 / 6.53%
+   =====  =====================================  =========  ==========  =============  ===========  =============
+
+R30a did what was asked of it, but its slice missed the correlation bound at
+worst. Its worst paths run from ``piece_valid`` to the FIFO's occupancy
+registers (10.1%): the input's port buffer drives 17 loads over 42 um,
+which global routing had put on M2 to M4 and the detailed router, which
+routes by slack, took to M6, with less resistance. Keeping the 66 input
+port nets longer than 20 um on M5 and M6 from global routing on (R30b)
+brought those paths to 6.8%, but made the input nets faster, so that
+``rst_core_n`` failed hold after routing and took a hold cell that global
+routing had not timed (41%), and setup fell to +27.3 ps on an internal path.
+Routing without timing (R30c) met the bound and lost 31 ps of setup. None
+of the three was taken: the flow's repair sessions keep one mode for all
+corners, whose page-output figure is 14 ps below the one-corner figure and
+so the more cautious, and item 1 of the port references stays open.
+
+On the final layouts of run R32 (commit d23f417, the top clocked anew,
+``runs/slice_edges.rst``), the figures of each timer are those of Table 3.
+The repair sessions load SS and FF, the final report SS, TT and FF, and each
+picks its own reference register; SS alone is the figure of flat timing's
+and the hand-off SDC's session, and the sign-off figure is the command's
+own. The inputs agree within 1.6 ps among all timers. On the page outputs
+the repair sessions read 5.2 ps below the one-corner figure (14.4 ps in
+R29), and sign-off 32 ps above it.
+
+.. table:: Table 3. Port slack on the final layouts of R32, setup at SS (ps)
+
+   =================  =========  ========  ======  =====  =====  ========
+   Ports              Direction  Repair    Final   SS     Flat   Sign-off
+                                 sessions  report  alone
+   =================  =========  ========  ======  =====  =====  ========
+   rlp_slice piece_*  input      +52.0     +52.0   +52.8  --     +51.9
+   rlp_top page_*     input      +32.3     +31.8   +31.5  +31.6  +33.1
+   rlp_top page_*     output     +56.8     +62.0   +62.0  +62.0  +94.2
+   =================  =========  ========  ======  =====  =====  ========
+
+5 Not run
 =========
 
 The flat timing of the R13 layout was not repeated with the fix. The
 difference between the two timers on output references was measured, but
-its mechanism inside the sign-off timer was not looked into. The flow's
-repair sessions were not split into one mode a corner.
+its mechanism inside the sign-off timer was not looked into. The trials of
+section 4 were not signed off; their figures are the flow's and the
+project's correlation check's.

@@ -10,7 +10,7 @@ four copies of one hardened partition, `rlp_slice`, and twelve SRAMs.
 
 ![rlp_top, routed](doc/images/rlp_top.png)
 
-The picture is the routed top level (`make pictures`, layout of run R25): the
+The picture is the routed top level (`make pictures`, layout of run R32): the
 lookup SRAMs and the register block in the west column, the four partitions
 two by two around the central channel, and the page-write port on the east
 edge.
@@ -19,37 +19,37 @@ edge.
 
 The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV and hold
 also at FF. The following table gives each target with its measured result and
-the run behind it; runs are listed in `runs/README.rst`. Run R25 is `make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit cf676c7.
+the run behind it; runs are listed in `runs/README.rst`. Run R32 is `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit d23f417.
 
 | Target | Specification | rlp_slice | rlp_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R25 |
-| Core clock, setup at SS | 0.909 ns, slack >= 0 | +52.2 ps | +55.3 ps | R25 |
-| Hold, worst corner | slack >= 0 | +5.4 ps | +3.8 ps | R25 |
-| Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R25 |
-| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +56.1 ps, hold +5.8 ps | R25 |
-| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -36.4 ps (SS) | R25 |
-| Port slack, flow against sign-off | the same reference register | inputs within 1.1 ps | inputs within 0.4 ps | R17, R25 |
-| Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R25 |
-| Key-run latency | <= 7 cycles | -- | 5 | bench latency, R25 |
-| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R25 |
-| Power, workload at SS | estimate | 19.8 mW | 112.1 mW (slices included) | R25 |
-| Die area | goal 14,800 and 94,400 um2 | 14,658 um2 | 93,432 um2 | R25 |
-| Hold delay cells | -- | 112 | 503 | R25 |
-| Router markers after routing | none | 0 | 0 | R25 |
-| SLVT share | <= 28% | 1.6% | 0.9% | R25 |
-| Starting utilization | 54% | 54.00% | -- | R25 |
-| Plain channel width | <= 12 um | -- | 11.93 um | R25 |
-| Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R25 |
-| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (0.05% apart), 1 clk_reg | R25 |
-| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.42% mean, 29.05% worst, missed | 0.71% mean, 4.05% worst | R25 |
-| Stage margins | no endpoint meeting its margin fails | 0 of 19,544 fail | 0 of 13,984 fail | R25 |
-| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R25 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R25 |
-| Placed instances | about 108,000 planned | 22,134 | 22,925 own | R25 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R32 |
+| Core clock, setup at SS | 0.909 ns, slack >= 0 | +51.9 ps | +33.1 ps | R32 |
+| Hold, worst corner | slack >= 0 | +5.2 ps | +5.4 ps | R32 |
+| Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R32 |
+| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +31.6 ps, hold +5.9 ps | R32 |
+| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -31.9 ps (SS) | R32 |
+| Port slack, flow against sign-off | the same reference register | inputs within 0.1 ps | inputs within 1.3 ps | R32 |
+| Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R32 |
+| Key-run latency | <= 7 cycles | -- | 5 | bench latency, R32 |
+| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R32 |
+| Power, workload at SS | estimate | 19.7 mW | 112.3 mW (slices included) | R32 |
+| Die area | goal 14,800 and 94,400 um2 | 14,658 um2 | 93,432 um2 | R32 |
+| Hold delay cells | -- | 107 | 586 | R32 |
+| Router markers after routing | none | 0 | 0 | R32 |
+| SLVT share | <= 28% | 1.3% | 3.1% | R32 |
+| Starting utilization | 54% | 54.00% | -- | R32 |
+| Plain channel width | <= 12 um | -- | 11.93 um | R32 |
+| Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R32 |
+| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (0.05% apart), 1 clk_reg | R32 |
+| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.11% mean, 8.57% worst | 0.88% mean, 9.57% worst | R32 |
+| Stage margins | no endpoint meeting its margin fails | 0 of 19,544 fail | 0 of 13,984 fail | R32 |
+| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R32 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R32 |
+| Placed instances | about 108,000 planned | 22,149 | 23,094 own | R32 |
 
-The placed count of the whole block is 111,461 (four slices and the top's
+The placed count of the whole block is 111,690 (four slices and the top's
 own cells), against the 108,000 that the plan estimated; it was 138,419 before
 the scan chains were stitched clock gate by clock gate (run R13) and 117,347
 before the hold repair changes of runs R18 to R23. The trial synthesis set
@@ -59,17 +59,37 @@ models, so the power and IR figures are estimates.
 
 ## What is closed and what is open
 
-Both levels pass the sign-off command in run R25, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit cf676c7. It rebuilt
+Both levels pass the sign-off command in run R32, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit d23f417. It rebuilt
 both levels from the RTL to GDS, ran the whole sign-off command on rlp_slice
 and then on rlp_top, ran the project's own checks and their bad-input
 self-tests, built the hand-off views and checked their timing, and collected
-the flow release, in 102 minutes at 4 layout threads and 8 sign-off
-jobs. It wrote the main figures to `runs/signoff.csv`. Short excerpts of both
-runs are in `runs/excerpts/`. Every one of the project's own checks passed but the slice's correlation record (below), so the target ended in an error; every bad-input self-test failed as it must, and the hand-off SDC timed both levels as the flow's constraints do at every mode and corner. The build of R25 equals the layouts in the working build byte for byte (DEF, GDS and netlists).
+the flow release, in 40 minutes at 4 layout threads and 8 sign-off jobs. It
+wrote the main figures to `runs/signoff.csv`. Short excerpts of both runs are
+in `runs/excerpts/`. Every one of the project's own checks passed, every
+bad-input self-test failed as it must, and the hand-off SDC timed both levels
+as the flow's constraints do at every mode and corner. Nothing stands in
+`signoff/pending`. The build of R32 equals the layouts in the working build
+byte for byte (DEF, GDS and netlists).
 
 The RTL is frozen at commit 709ffe6, the last change to rtl/. A later RTL
 change needs a reason from a report, a review or a failing test.
+
+The work after run R25 closed these points:
+
+- RC correlation of the slice: its worst paths were input paths whose
+  port-buffer nets ran along the die's bottom edge, in the 1.08 um strip
+  between the die and the core, with no neighbours. From global routing on,
+  each edge strip is closed to the layers that run along it, with gaps at the
+  pins, and the slice meets the bound (8.57% worst against 29.05% in R25;
+  `runs/slice_correlation.rst`).
+- Slice-edge clocking: the top's tree had balanced each slice's clock pin by
+  the insertion delay of its latest register, and in run R29 the slices' input
+  edges were 41 to 45 ps apart, beyond the 40 ps of the specification's
+  section 5.2. The clock tree stage now takes the slice pins off the net and
+  connects each where its registers come midway between the top's registers
+  at its two edges: -31.9 ps at the worst edge, and 586 hold delay cells at
+  the top against 743 (`runs/slice_edges.rst`).
 
 The work after run R15 closed these points:
 
@@ -77,19 +97,19 @@ The work after run R15 closed these points:
   the constraints picked the port budgets' reference register on bare pins,
   and the slice's inputs read +40.8 ps in the flow against +33.6 ps in
   sign-off. Every session now reads the parasitics first, flat timing reads
-  the top's hand-off SDC of its corner, and inputs agree within 1 ps
-  (`runs/port_reference.rst`).
-- Hold cells: 2,934 at the top and 911 in each slice became 503 and 112. The
-  estimates on global routes put the clock nets 1.6 times slower than
-  extraction, most at the merge buffers' gated branches, and a 6 ps margin
-  there padded paths that met hold once routed. The estimates now take the
-  extraction rules, and hold is repaired on global routes only where it fails
-  and on extracted wires with a 6 ps margin at the ends that miss it
-  (`runs/hold_cells.rst`).
+  the top's hand-off SDC of its corner, and inputs agree within 1.6 ps among
+  all timers (`runs/port_reference.rst`).
+- Hold cells: 2,934 at the top and 911 in each slice became 503 and 112 in
+  R25, 586 and 107 in R32. The estimates on global routes put the clock nets
+  1.6 times slower than extraction, most at the merge buffers' gated
+  branches, and a 6 ps margin there padded paths that met hold once routed.
+  The estimates now take the extraction rules, and hold is repaired on global
+  routes only where it fails and on extracted wires with a 6 ps margin at the
+  ends that miss it (`runs/hold_cells.rst`).
 - Supply grid: M8 and M9 straps of 2.0 um at a 7.2 um pitch, drawn to the
   LEF's wide-metal spacing, take the top's drop from 2.45% at 35 um bumps to
-  1.49% (VSS), 1.48% (VDD) at 50 um, and the router ends at 0 markers at both levels
-  (`runs/supply_grid.rst`, integration notes section 8).
+  1.49% (VSS), 1.48% (VDD) at 50 um, and the router ends at 0 markers at both
+  levels (`runs/supply_grid.rst`, integration notes section 8).
 - Arbiters: the specification's section 3.8 states how long a pending word
   or a non-empty ring can wait, the testbench checks it, and `make
   bench-selftest` shows the checks fail on three unfair turn-takings
@@ -101,26 +121,26 @@ The work after run R15 closed these points:
 
 These points are open:
 
-- The flow's repair sessions load SS and FF together, and at the top they
-  take another port reference register than a session of one corner: the
-  page outputs read +51.2 ps there, +65.6 ps with SS alone (flat timing and
-  the hand-off SDC) and +86.6 ps in sign-off, whose timer also reads an
-  output's reference more generously than the layout tool. The flow is the
-  most cautious of the three and never works against a better figure than
-  sign-off's; a mode for each corner in the repair sessions would remove the
-  difference (`runs/port_reference.rst`).
-
-- The slice misses the correlation bound at worst (2.42% mean, 29.05% worst, missed), and the miss
-  stands in `signoff/pending`. Its worst paths are short input paths whose
-  port-buffer nets run along the die's bottom edge without neighbours, where
-  the estimates take 1.6 times the extracted capacitance, and one input path
-  that took a hold cell after global routing. The estimates are pessimistic
-  there, so no setup figure is optimistic, but the specification's bound is
-  not met, and the design is therefore not signed off in full
-  (`runs/slice_correlation.rst`).
-- The slice-edge clock offset is -36.4 ps (SS) at the worst edge, inside the
-  specification's 40 ps but with little room.
-- The block has 111,461 placed instances against the planned 108,000, with
+- The flow's repair sessions load SS and FF together, and the constraints then
+  take another port reference register than a session of one corner: on the
+  final layouts the top's page outputs read +56.8 ps there, +62.0 ps with SS
+  alone (flow report, flat timing and hand-off SDC) and +94.2 ps in sign-off,
+  whose timer also reads an output's reference more generously than the layout
+  tool. The flow is the most cautious of the three and never works against a
+  better figure than sign-off's. A mode for each corner in the repair sessions
+  gave each corner its own reference (trial R30a), but its slice then missed
+  the correlation bound (10.11%), and it was not taken
+  (`runs/port_reference.rst`).
+- The correlation bound is met with little room: 8.57% at the slice and 9.57%
+  at the top, both on short input paths, where the detailed router takes a
+  long net to a higher layer than global routing had, or the routed repair
+  adds a hold cell that global routing did not time.
+- The slice-edge offset is not centred: -31.9 ps on the input edges and +4 to
+  +8 ps on the output edges, since the clock tree stage's estimates put the
+  top's long branches earlier than the final extraction does. The top's
+  sign-off setup slack fell from +57.3 ps (R29) to +33.1 ps with the new tree,
+  on an input path from `page_ready`.
+- The block has 111,690 placed instances against the planned 108,000, with
   WRITERS at its lowest accepted value of 12 (trial synthesis record).
 - Mutant survivors that neither a port nor a stated bound can show remain
   (`runs/arbiter_bound.rst`, table 4): at the slice, the write arbiter's turn,
@@ -129,12 +149,17 @@ These points are open:
   SRAM reads that no register takes; at the top, the write arbiter's turn of
   one slice, the bridge capture gate's test enable and the request
   synchronizer's reset. Both levels pass the mutant bars.
-- Release 1.0 is not made, and no release tag is set. The release bars do
-  not pass with an item in `signoff/pending`, and the DRC deck checks a fifth
-  of the top's 990 windows (36 of the slice's 153) in a run, drawn by seed;
-  the default draw ran in R25 at both levels, the top's seed 2 in run R26
-  and the slice's seeds 2 to 4 in run R28, all clean, which is not enough to
-  have checked every window once.
+- DRC windows: the deck checks 36 of the slice's 153 windows of 10 um and 198
+  of the top's 990 in a run, drawn by seed and far more often where signal
+  wires are dense. The draws of run R32 and the further seeds of run R33
+  (slice seeds 2 to 7, top seed 2), all clean, reached 99 of the slice's
+  windows and 293 of the top's. Not reached: at the slice the windows over
+  the two SRAM columns and along the upper edge, at the top most windows
+  over the slices, whose layouts the slice's own runs check, and over the
+  lookup SRAMs. The slice's last two draws added 9 windows between them,
+  and a slice run takes about 7 minutes and a top run 45 here, so checking
+  every window once by further seeds was not done.
+- Release 1.0 is not made yet, and no release tag is set.
 - Power and IR figures rest on the SRAMs' abstract models and are estimates.
 
 
