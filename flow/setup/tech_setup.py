@@ -398,7 +398,9 @@ def main():
     lines.append(f"set tech(hold) {tcl_list(picked['hold'])}")
     lines.append(f"set tech(filler) {tcl_list(picked['filler'])}")
     lines.append(f"set tech(tap) {picked['tap'][0]}")
-    lines.append(f"set tech(rc) {out.resolve() / 'rc.tcl'}")
+    # Beside this file, wherever the build folder lies, so that tech.tcl and
+    # the stamps that hold its checksum are the same in every build folder
+    lines.append("set tech(rc) [file join [file dirname [file normalize [info script]]] rc.tcl]")
     lines.append(f"set tech(stages) {tcl_list(name for name, _ in margins)}")
     for stage, margin in margins:
         lines.append(f"set tech(margin,{stage}) {margin}")
