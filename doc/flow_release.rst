@@ -149,7 +149,10 @@ them on this platform.
 ==================
 
 The set-up was measured on both signed-off levels. The records were written
-by run R32, ``make signoff`` from a clean checkout of commit d23f417. The
+by run R34, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 2773e7f, with the same figures as the record run R32 of commit
+d23f417, and committed again from the same layouts at commit e0a72b3, whose
+run names no longer hold the build folder's path. The
 following table gives the correlation of path delays between the
 global-route estimate and extraction, over the 500 worst setup paths of each
 level at SS.
@@ -159,8 +162,8 @@ level at SS.
    =========  ==========  ===========  ===================  ======
    Level      Mean error  Worst error  Limits               Run
    =========  ==========  ===========  ===================  ======
-   rlp_slice  2.11%       8.57%        5% mean, 10% worst   R32
-   rlp_top    0.88%       9.57%        5% mean, 10% worst   R32
+   rlp_slice  2.11%       8.57%        5% mean, 10% worst   R34
+   rlp_top    0.88%       9.57%        5% mean, 10% worst   R34
    =========  ==========  ===========  ===================  ======
 
 Both levels meet the limits, with little room at worst. Until run R25 the

@@ -56,7 +56,9 @@ in the last column.
    "R31a-g", "--", "rlp_top", "trials of the slices' clocking on a copy of the flow from the databases of R29", "--", "--", "--", "0", "0", "--", "slice_edges.rst"
    "R32", "d23f417", "rlp_slice", "make signoff SIGNOFF_FLAGS=--record from a clean checkout: PASS", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R32.txt"
    "R32", "d23f417", "rlp_top", "make signoff SIGNOFF_FLAGS=--record from a clean checkout: PASS", "+33.1", "0", "+5.4", "0", "0", "4,010", "excerpts/rlp_top_R32.txt, slice_edges.rst"
-   "R33", "d23f417", "both", "drc group with further seeds on the layouts of R32", "--", "--", "--", "--", "0", "--", "README.md"
+   "R33", "d23f417", "both", "drc group with further seeds on the layouts of R32: slice seeds 2 to 13, top seed 2, all pass", "--", "--", "--", "--", "0", "--", "README.md"
+   "R34", "2773e7f", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R34.txt"
+   "R34", "2773e7f", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS", "+33.1", "0", "+5.4", "0", "0", "4,010", "excerpts/rlp_top_R34.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -110,6 +112,17 @@ jobs, on a faster machine than R25's. R33 is
 ``signoff run signoff/LEVEL.toml --only drc --seed N`` on layouts equal to
 R32's byte for byte (the slice's from the working build of R29): the
 README's section on what is open gives the seeds, each clean, and the
-windows that they reached. The area is the cell area that sign-off
+windows that they reached. R34 is ``make signoff SIGNOFF_FLAGS=--release``
+in a fresh clone of commit 2773e7f, the release candidate, beside the
+specification's lock: both levels passed with the release bars, the lock
+and the record check (every figure as R32 wrote it), every own check and
+self-test passed, in 46 minutes, and its DEF, GDS and netlists equal R32's
+byte for byte. Its correlation and stage-margin records, committed, differ
+from R32's only in the run names, which hash the layout stamps, and these
+held the build folder's path through the technology set-up's RC file; its
+collected flow release therefore counted 2 files changed against the
+commit. Commit e0a72b3 removed that path; rebuilt in the working build, the
+layouts stayed equal byte for byte, and the records it committed carry run
+names that no longer depend on the build folder. The area is the cell area that sign-off
 reports (the top's standard cells alone from R25 on, its four slice macros
 included before).
