@@ -22,7 +22,8 @@ tree.
 checkout. Its VERSIONS file gives the commit, the count of released files
 changed since that commit (0 for a release), the platform folder and the
 version line of each tool, and SHA256SUMS gives the checksum of every file.
-The release is tagged at that commit.
+The release is tagged at that commit: ``flow-1.0`` is commit ebbb344, whose
+release run R35 collected it with 0 files changed.
 
 2 Contents
 ==========
@@ -152,7 +153,8 @@ The set-up was measured on both signed-off levels. The records were written
 by run R34, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
 commit 2773e7f, with the same figures as the record run R32 of commit
 d23f417, and committed again from the same layouts at commit e0a72b3, whose
-run names no longer hold the build folder's path. The
+run names no longer hold the build folder's path; the release run R35 of
+commit ebbb344 wrote them again unchanged. The
 following table gives the correlation of path delays between the
 global-route estimate and extraction, over the 500 worst setup paths of each
 level at SS.
@@ -162,8 +164,8 @@ level at SS.
    =========  ==========  ===========  ===================  ======
    Level      Mean error  Worst error  Limits               Run
    =========  ==========  ===========  ===================  ======
-   rlp_slice  2.11%       8.57%        5% mean, 10% worst   R34
-   rlp_top    0.88%       9.57%        5% mean, 10% worst   R34
+   rlp_slice  2.11%       8.57%        5% mean, 10% worst   R35
+   rlp_top    0.88%       9.57%        5% mean, 10% worst   R35
    =========  ==========  ===========  ===================  ======
 
 Both levels meet the limits, with little room at worst. Until run R25 the

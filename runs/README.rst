@@ -56,9 +56,11 @@ in the last column.
    "R31a-g", "--", "rlp_top", "trials of the slices' clocking on a copy of the flow from the databases of R29", "--", "--", "--", "0", "0", "--", "slice_edges.rst"
    "R32", "d23f417", "rlp_slice", "make signoff SIGNOFF_FLAGS=--record from a clean checkout: PASS", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R32.txt"
    "R32", "d23f417", "rlp_top", "make signoff SIGNOFF_FLAGS=--record from a clean checkout: PASS", "+33.1", "0", "+5.4", "0", "0", "4,010", "excerpts/rlp_top_R32.txt, slice_edges.rst"
-   "R33", "d23f417", "both", "drc group with further seeds on the layouts of R32: slice seeds 2 to 13, top seed 2, all pass", "--", "--", "--", "--", "0", "--", "README.md"
+   "R33", "d23f417", "both", "drc group with further seeds on the layouts of R32: slice seeds 2 to 13, top seeds 2 and 3, all pass", "--", "--", "--", "--", "0", "--", "README.md"
    "R34", "2773e7f", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R34.txt"
    "R34", "2773e7f", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS", "+33.1", "0", "+5.4", "0", "0", "4,010", "excerpts/rlp_top_R34.txt"
+   "R35", "ebbb344", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, flow-1.0", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R35.txt"
+   "R35", "ebbb344", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, flow-1.0", "+33.1", "0", "+5.4", "0", "0", "4,010", "excerpts/rlp_top_R35.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -123,6 +125,11 @@ held the build folder's path through the technology set-up's RC file; its
 collected flow release therefore counted 2 files changed against the
 commit. Commit e0a72b3 removed that path; rebuilt in the working build, the
 layouts stayed equal byte for byte, and the records it committed carry run
-names that no longer depend on the build folder. The area is the cell area that sign-off
+names that no longer depend on the build folder. R35 is the same command
+in a fresh clone of commit ebbb344: both levels passed with the release
+bars, the lock and the record check, every own check and self-test passed,
+in 47 minutes, its DEF, GDS and netlists equal R32's byte for byte, its
+regenerated records equal the committed ones, and its flow release counted 0
+files changed; ebbb344 is tagged ``flow-1.0``. The area is the cell area that sign-off
 reports (the top's standard cells alone from R25 on, its four slice macros
 included before).

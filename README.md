@@ -10,8 +10,8 @@ four copies of one hardened partition, `rlp_slice`, and twelve SRAMs.
 
 ![rlp_top, routed](doc/images/rlp_top.png)
 
-The picture is the routed top level (`make pictures`, layout of runs R32 and
-R34, equal byte for byte): the
+The picture is the routed top level (`make pictures`, layout of runs R32,
+R34 and R35, equal byte for byte): the
 lookup SRAMs and the register block in the west column, the four partitions
 two by two around the central channel, and the page-write port on the east
 edge.
@@ -20,39 +20,40 @@ edge.
 
 The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV and hold
 also at FF. The following table gives each target with its measured result and
-the run behind it; runs are listed in `runs/README.rst`. Run R34 is `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 2773e7f, the
-release candidate, with the specification's lock compared and the figures
-held to `runs/signoff.csv`. It gave the same layouts, byte for byte, and the
-same figures as run R32, `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit d23f417, which wrote that file.
+the run behind it; runs are listed in `runs/README.rst`. Run R35 is `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit ebbb344, the
+release commit of the flow, with the specification's lock compared and the
+figures held to `runs/signoff.csv`. It gave the same layouts, byte for byte,
+and the same figures as run R32, `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit d23f417, which wrote that file, and as the release
+run R34 of commit 2773e7f.
 
 | Target | Specification | rlp_slice | rlp_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R34 |
-| Core clock, setup at SS | 0.909 ns, slack >= 0 | +51.9 ps | +33.1 ps | R34 |
-| Hold, worst corner | slack >= 0 | +5.2 ps | +5.4 ps | R34 |
-| Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R34 |
-| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +31.6 ps, hold +5.9 ps | R34 |
-| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -31.9 ps (SS) | R34 |
-| Port slack, flow against sign-off | the same reference register | inputs within 0.1 ps | inputs within 1.3 ps | R34 |
-| Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R34 |
-| Key-run latency | <= 7 cycles | -- | 5 | bench latency, R34 |
-| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R34 |
-| Power, workload at SS | estimate | 19.7 mW | 112.3 mW (slices included) | R34 |
-| Die area | goal 14,800 and 94,400 um2 | 14,658 um2 | 93,432 um2 | R34 |
-| Hold delay cells | -- | 107 | 586 | R34 |
-| Router markers after routing | none | 0 | 0 | R34 |
-| SLVT share | <= 28% | 1.3% | 3.1% | R34 |
-| Starting utilization | 54% | 54.00% | -- | R34 |
-| Plain channel width | <= 12 um | -- | 11.93 um | R34 |
-| Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R34 |
-| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (0.05% apart), 1 clk_reg | R34 |
-| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.11% mean, 8.57% worst | 0.88% mean, 9.57% worst | R34 |
-| Stage margins | no endpoint meeting its margin fails | 0 of 19,544 fail | 0 of 13,984 fail | R34 |
-| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R34 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R34 |
-| Placed instances | about 108,000 planned | 22,149 | 23,094 own | R34 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R35 |
+| Core clock, setup at SS | 0.909 ns, slack >= 0 | +51.9 ps | +33.1 ps | R35 |
+| Hold, worst corner | slack >= 0 | +5.2 ps | +5.4 ps | R35 |
+| Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R35 |
+| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +31.6 ps, hold +5.9 ps | R35 |
+| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -31.9 ps (SS) | R35 |
+| Port slack, flow against sign-off | the same reference register | inputs within 0.1 ps | inputs within 1.3 ps | R35 |
+| Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R35 |
+| Key-run latency | <= 7 cycles | -- | 5 | bench latency, R35 |
+| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R35 |
+| Power, workload at SS | estimate | 19.7 mW | 112.3 mW (slices included) | R35 |
+| Die area | goal 14,800 and 94,400 um2 | 14,658 um2 | 93,432 um2 | R35 |
+| Hold delay cells | -- | 107 | 586 | R35 |
+| Router markers after routing | none | 0 | 0 | R35 |
+| SLVT share | <= 28% | 1.3% | 3.1% | R35 |
+| Starting utilization | 54% | 54.00% | -- | R35 |
+| Plain channel width | <= 12 um | -- | 11.93 um | R35 |
+| Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R35 |
+| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (0.05% apart), 1 clk_reg | R35 |
+| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.11% mean, 8.57% worst | 0.88% mean, 9.57% worst | R35 |
+| Stage margins | no endpoint meeting its margin fails | 0 of 19,544 fail | 0 of 13,984 fail | R35 |
+| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R35 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R35 |
+| Placed instances | about 108,000 planned | 22,149 | 23,094 own | R35 |
 
 The placed count of the whole block is 111,690 (four slices and the top's
 own cells), against the 108,000 that the plan estimated; it was 138,419 before
@@ -64,20 +65,22 @@ models, so the power and IR figures are estimates.
 
 ## What is closed and what is open
 
-Both levels pass the sign-off command with the release bars in run R34,
+Both levels pass the sign-off command with the release bars in run R35,
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-2773e7f, in 46 minutes; it repeated run R32, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit d23f417. R32 rebuilt
+ebbb344, in 47 minutes, as they did in run R34 of commit 2773e7f; both
+repeated run R32, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
+of commit d23f417. R32 rebuilt
 both levels from the RTL to GDS, ran the whole sign-off command on rlp_slice
 and then on rlp_top, ran the project's own checks and their bad-input
 self-tests, built the hand-off views and checked their timing, and collected
 the flow release, in 40 minutes at 4 layout threads and 8 sign-off jobs. It
 wrote the main figures to `runs/signoff.csv`. Short excerpts of both runs are
-in `runs/excerpts/`, for R32 and R34. In both, every one of the project's own checks passed, every
+in `runs/excerpts/`, for R32, R34 and R35. In each, every one of the project's own checks passed, every
 bad-input self-test failed as it must, and the hand-off SDC timed both levels
 as the flow's constraints do at every mode and corner. Nothing stands in
-`signoff/pending`. The builds of R32 and R34 equal the layouts in the working
-build byte for byte (DEF, GDS and netlists).
+`signoff/pending`. The builds of R32, R34 and R35 equal the layouts in the
+working build byte for byte (DEF, GDS and netlists). CI (`.ci/run`) passed on
+commit ebbb344 from a clean clone with an empty HOME in 10 minutes.
 
 The RTL is frozen at commit 709ffe6, the last change to rtl/. A later RTL
 change needs a reason from a report, a review or a failing test.
@@ -159,23 +162,23 @@ These points are open:
 - DRC windows: the deck checks 36 of the slice's 153 windows of 10 um and 198
   of the top's 990 in a run, drawn by seed and far more often where signal
   wires are dense. The draws of run R32 and the further seeds of run R33
-  (slice seeds 2 to 13, top seed 2), all clean, reached 105 of the slice's
-  windows and 293 of the top's. Not reached: at the slice the windows over
+  (slice seeds 2 to 13, top seeds 2 and 3), all clean, reached 105 of the
+  slice's windows and 367 of the top's. Not reached: at the slice the windows over
   the two SRAM columns and along the upper edge, at the top most windows
   over the slices, whose layouts the slice's own runs check, and over the
   lookup SRAMs. The slice's last six draws added 6 windows between them,
   and a slice run takes about 7 minutes and a top run 45 here, so checking
   every window once by further seeds was not done.
-- Release 1.0 is not made, and its tag `v1.0` is not set: the release run
-  R34 passed at both levels, but the release also asks that the DRC deck
+- Release 1.0 is not made, and its tag `v1.0` is not set: the release runs
+  R34 and R35 passed at both levels, but the release also asks that the DRC deck
   has checked every window of both dies once, which the draws above do not
   reach. In R34 the collected flow release counted 2 files changed against
   the commit, the correlation and stage-margin records that the run had
   regenerated with run names that held the build folder's path; the next
   commit (e0a72b3) removed the path from the technology set-up, with the
   layouts unchanged byte for byte. The flow release, which has no DRC bar,
-  is tagged `flow-1.0` once a release run of a commit with that change
-  collects it with 0 files changed (`doc/flow_release.rst`).
+  is tagged `flow-1.0` on commit ebbb344, whose release run R35 collected it
+  with 0 files changed (`doc/flow_release.rst`).
 - Power and IR figures rest on the SRAMs' abstract models and are estimates.
 
 
