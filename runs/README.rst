@@ -108,7 +108,8 @@ to R29d, R30a to R30c and R31a to R31g are trials on copies of the flow,
 each in the record named in the last column; R30's and R31's were not
 signed off. R32 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
 of commit d23f417 with an empty build folder: it rebuilt both levels, its
-slice equal to R29's byte for byte, signed off both, and every own check
+slice equal to R29's byte for byte, signed off both (its clone had no
+locked limits beside it, so its lock check gave N/A), and every own check
 and self-test passed, in 40 minutes at 4 layout threads and 8 sign-off
 jobs, on a faster machine than R25's. R33 is
 ``signoff run signoff/LEVEL.toml --only drc --seed N`` on layouts equal to

@@ -100,8 +100,8 @@ Trials R30a to R30c ran on copies of the flow at commit 4cfc470, from
 synthesis, beside the record run R29 of that commit. In R30a every session
 after the clock tree gives each corner a mode of its own with the same
 constraints, and reads the constraints mode by mode while the modes read
-before hold their clocks ideal, so that the helper that picks the reference
-register sees one corner's arrivals at a time. The references it picked on
+before hold their clocks ideal, so that the installed procedure that picks the
+reference register sees one corner's arrivals at a time. The references it picked on
 the final databases were those of one-corner sessions at SS and at FF, and
 the port slack of the two-mode session equalled the one-corner figures at
 both levels. On the top of R29, built with one mode, the page outputs read
