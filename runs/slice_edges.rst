@@ -157,4 +157,9 @@ keeps 586 hold delay cells against 743 in R29.
 Not done: the slices are not yet centred, since the tree stage's estimates
 are early on the top's long branches (section above); placing the slices
 again after global routing, on estimates nearer the final ones, would
-centre them.
+centre them. The stage also aims with a different measure than the check:
+it takes the mean, midway between early and late, of every top register
+that meets the slice's pins, while the flat check takes the late arrival of
+the registers on the worst path through each pin; the comment above the
+stage's arrival procedure says the check takes the midway figure too, which
+is not so.
