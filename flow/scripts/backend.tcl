@@ -8,18 +8,77 @@ source [file join [file dirname $::env(FLOW_SCRIPTS)] backend.cfg]
 # Loading
 # ----------------------------------------------------------------------------
 
+# At the levels of corner_mode_levels (backend.cfg) each corner gets a mode
+# of its own, with the same constraints, so that the port budgets of each
+# corner count from that corner's own reference register, as in a session
+# of one corner and in sign-off, which times each corner in a session of
+# its own. With one mode for all corners the SDC takes the register
+# nearest the mean at every corner at once. The first corner's libraries
+# are read first, and give the cells' pins.
 proc load_corners {database corners} {
-  define_corners {*}$corners
+  if {!$::corner_modes} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [concat $::tech(libs_$corner) $::tech(libs_slvt_$corner)] {
+        read_liberty -corner $corner $lib
+      }
+      foreach {name views} $::macro_libs {
+        read_liberty -corner $corner [dict get $views $corner]
+      }
+    }
+    read_physical
+    read_db $database
+    return
+  }
+  set ::session_corners $corners
   foreach corner $corners {
+    set libs {}
     foreach lib [concat $::tech(libs_$corner) $::tech(libs_slvt_$corner)] {
-      read_liberty -corner $corner $lib
+      read_liberty $lib
+      lappend libs $lib
     }
     foreach {name views} $::macro_libs {
-      read_liberty -corner $corner [dict get $views $corner]
+      read_liberty [dict get $views $corner]
+      lappend libs [dict get $views $corner]
     }
+    set ::corner_libs($corner) $libs
   }
+  foreach corner $corners {
+    set_mode [corner_mode $corner]
+    define_scene $corner -mode [corner_mode $corner] -liberty $::corner_libs($corner)
+  }
+  set_mode [corner_mode [lindex $corners 0]]
   read_physical
   read_db $database
+}
+
+# The SDC's reference register is the one nearest the mean arrival at
+# every corner that has the clock, since the installed helper measures
+# the arrivals in every scene of the session. Each mode is therefore read
+# while the modes read before it hold their clocks ideal, which puts every
+# register of theirs at the same arrival, and those not yet read have no
+# clocks; the clocks are propagated again once all are read.
+proc read_corner_constraints {sdc} {
+  if {![info exists ::session_corners]} {
+    read_constraints $sdc
+    return
+  }
+  set done {}
+  foreach corner $::session_corners {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      foreach other $done {
+        set_mode [corner_mode $other]
+        unset_propagated_clock [all_clocks]
+      }
+    }
+    set_mode [corner_mode $corner]
+    read_constraints $sdc
+    lappend done $corner
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    in_every_mode {set_propagated_clock [all_clocks]}
+  }
+  set_mode [corner_mode [lindex $::session_corners 0]]
 }
 
 # Without the extraction rules, the estimates on global routes put the
@@ -42,7 +101,7 @@ proc read_wire_model {} {
 proc read_tree_constraints {parasitics} {
   uplevel 1 $parasitics
   set ::clock_tree_built 1
-  read_constraints $::env(SDC)
+  read_corner_constraints $::env(SDC)
   uplevel 1 $parasitics
 }
 

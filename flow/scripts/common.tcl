@@ -93,14 +93,34 @@ proc port_slack {side direction {corner ""}} {
   return [expr {$worst eq "" ? "" : [format %.1f $worst]}]
 }
 
+# At the levels of corner_mode_levels (backend.cfg), the sessions after
+# the clock tree give each corner a mode of its own (load_corners); all
+# other sessions have one mode.
+proc corner_mode {corner} {
+  return func_$corner
+}
+
+# Runs a script in every corner's mode, and returns to the first.
+proc in_every_mode {script} {
+  if {![info exists ::session_corners]} {
+    uplevel 1 $script
+    return
+  }
+  foreach corner $::session_corners {
+    set_mode [corner_mode $corner]
+    uplevel 1 $script
+  }
+  set_mode [corner_mode [lindex $::session_corners 0]]
+}
+
 # The functional constraints hold the scan controls low, and a net under
 # case analysis gets no buffers. Release them only around electrical repair.
 proc release_scan_controls {} {
-  unset_case_analysis [get_ports $::scan_controls]
+  in_every_mode {unset_case_analysis [get_ports $::scan_controls]}
 }
 
 proc hold_scan_controls {} {
-  set_case_analysis 0 [get_ports $::scan_controls]
+  in_every_mode {set_case_analysis 0 [get_ports $::scan_controls]}
 }
 
 # ----------------------------------------------------------------------------

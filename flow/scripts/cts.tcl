@@ -6,7 +6,7 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/backend.tcl
 
 load_corners $results/3_place.odb $repair_corners
-read_constraints $::env(SDC)
+read_corner_constraints $::env(SDC)
 read_wire_model
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $tech(dont_use)
