@@ -114,17 +114,27 @@ case analysis and exception, are carried over in their sections, and the
 header of each file names the files it was generated from. The driving cell
 and load of section 5 are set in every SDC view. The following table gives the
 mean clock arrival at each level's registers, the clock's insertion delay, on
-the final layouts of run R32.
+the final layouts of run R38 (the slice's equal to those of R32).
 
 .. table:: Table 2. Mean register arrival of the clocks
 
    =========  ========  ========  ========  ========
    Level      Clock     SS (ps)   TT (ps)   FF (ps)
    =========  ========  ========  ========  ========
-   rlp_top    clk_core  280.8     211.2     173.6
-   rlp_top    clk_reg   109.1     78.2      61.5
+   rlp_top    clk_core  280.4     210.9     173.4
+   rlp_top    clk_reg   108.8     78.0      61.4
    rlp_slice  clk_core  188.2     140.3     114.2
    =========  ========  ========  ========  ========
+
+Timers differ in how they read an output delay with a reference pin. The
+layout tool, in which the block was closed and whose flat timing of the
+whole block the project checks, takes the reference register's clock path on
+the side opposite to the data, early for setup and late for hold, with credit
+for the part of the tree that it shares with the launching register. The
+sign-off command's timer takes it on the data's own side with no credit, and
+reads the block's outputs 28 to 37 ps more generously at SS (run R36; the
+record of port references, section 5). A chip timing session that reads them
+the second way should keep that difference in hand. Inputs read alike in both.
 
 Timed in the layout tool on the final databases, the SDC and SPEF views of each
 mode and corner give every endpoint's setup and hold slack within 1 ps of the
@@ -289,7 +299,7 @@ supply always lies over one of its own straps.
 The following table gives the top's static drop at the required pitch and at
 a denser one (run R24f). At 50 um the top leaves 39% of its share free.
 The worst places are the slices, whose current the analysis draws at the
-middle of their M6 supply pins. The sign-off of the final layout (run R32)
+middle of their M6 supply pins. The sign-off of the final layout (run R38)
 gives 1.48% on VDD and 1.49% on VSS at 50 um.
 
 .. table:: Table 7. Static drop of the top by bump pitch
@@ -318,19 +328,19 @@ notes were first written.
    ====================================  ==========================================
    Item                                  Status
    ====================================  ==========================================
-   Outline, pins and supply pins         Final in the delivered LEF (run R32),
+   Outline, pins and supply pins         Final in the delivered LEF (run R38),
                                          M9 supply straps of run R24f
-   WRITERS and instance counts           WRITERS is 12; 111,690 placed instances
-                                         (trial synthesis record, run R32)
-   Timing at SS and FF, both modes       Signed off, both levels in run R32
-   Flat timing across the hierarchy      Met at SS, TT and FF (run R32)
+   WRITERS and instance counts           WRITERS is 12; 111,571 placed instances
+                                         (trial synthesis record, run R38)
+   Timing at SS and FF, both modes       Signed off, both levels in run R38
+   Flat timing across the hierarchy      Met at SS, TT and FF (run R38)
    Total power and static IR drop        Estimates; slice 19.7 mW and 0.25%,
-                                         top 112.3 mW and 1.49% (run R32)
+                                         top 112.3 mW and 1.49% (run R38)
    Bump pitch and pad size               50 um per supply, 16 um pads (section 8)
    Scan chain lengths                    Section 7
-   Correlation and stage-margin records  Met on both levels (run R32)
+   Correlation and stage-margin records  Met on both levels (run R38)
    Slice-edge clocking                   Met: the registers on the two sides of
                                          each slice edge are clocked within
                                          31.9 ps of each other at SS, TT and FF,
-                                         against 40 ps (run R32)
+                                         against 40 ps (run R38)
    ====================================  ==========================================

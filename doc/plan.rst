@@ -752,8 +752,9 @@ scan chains were stitched clock gate by clock gate, most hold delay cells on
 scan inputs fell away, and the routed layouts came to 22,900 placed instances
 per slice and 25,747 at the top, 117,347 in all (run R13). Hold repaired only
 where it fails once the global routes stand brought them to 22,134 per slice
-and 22,925 at the top, 111,461 in all (run R25), and the final layouts have
-22,149 per slice and 23,094 at the top, 111,690 in all (run R32).
+and 22,925 at the top, 111,461 in all (run R25), the layouts of run R32 had
+22,149 per slice and 23,094 at the top, 111,690 in all, and the final layouts
+have 22,149 per slice and 22,975 at the top, 111,571 in all (run R38).
 
 10 Known risks
 ==============

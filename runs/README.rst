@@ -61,6 +61,10 @@ in the last column.
    "R34", "2773e7f", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS", "+33.1", "0", "+5.4", "0", "0", "4,010", "excerpts/rlp_top_R34.txt"
    "R35", "ebbb344", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, flow-1.0", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R35.txt"
    "R35", "ebbb344", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, flow-1.0", "+33.1", "0", "+5.4", "0", "0", "4,010", "excerpts/rlp_top_R35.txt"
+   "R36", "ebbb344", "both", "probes of both timers' port slack on the layouts and SPEF of R35", "--", "--", "--", "--", "--", "--", "port_reference.rst"
+   "R37", "--", "rlp_top", "trial of a mode for each corner at the top, from the databases of R35", "+55.8", "0", "+6.0", "0", "0", "--", "port_reference.rst"
+   "R38", "1fd7182", "rlp_slice", "make signoff SIGNOFF_FLAGS=--record from a clean checkout: PASS", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R38.txt"
+   "R38", "1fd7182", "rlp_top", "make signoff SIGNOFF_FLAGS=--record from a clean checkout: PASS", "+58.8", "0", "+5.6", "0", "0", "4,009", "excerpts/rlp_top_R38.txt, port_reference.rst"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -131,6 +135,16 @@ in a fresh clone of commit ebbb344: both levels passed with the release
 bars, the lock and the record check, every own check and self-test passed,
 in 47 minutes, its DEF, GDS and netlists equal R32's byte for byte, its
 regenerated records equal the committed ones, and its flow release counted 0
-files changed; ebbb344 is tagged ``flow-1.0``. The area is the cell area that sign-off
+files changed; ebbb344 is tagged ``flow-1.0``. R36 is a set of probes on the
+layouts of R35: the sign-off command's timer and the layout tool, each in a
+session of SS alone on sign-off's own SPEF, report the worst port paths of
+both levels. R37 is a trial on a copy of the flow at commit b007c8c with a
+mode for each corner at the top, from the databases of R35; its figures are
+the flow's final report at SS and its own checks', and it was not signed
+off. R38 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit 1fd7182, which made that change, beside the specification's lock: both
+levels passed with the lock compared, every own check and self-test passed,
+in 47 minutes, its slice equal to R32's and its top equal to R37's byte for
+byte. The area is the cell area that sign-off
 reports (the top's standard cells alone from R25 on, its four slice macros
 included before).

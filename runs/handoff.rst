@@ -99,6 +99,10 @@ command. The layout tool's one-corner slack at the top's page-write outputs is
 35.7 ps at SS against 69.4 ps in sign-off run R15, while the page_ready input
 paths agree within 0.3 ps (56.2 against 56.5 ps), so the two timers read an
 output delay with a reference pin differently. The reference registers were
-chosen by the layout tool's variant of the sign-off command's procedures, and
-the variant that sign-off runs was not compared with it. LVS with the physical
+chosen by the layout tool's variant of the sign-off command's procedures;
+run R36 later compared it with the variant that sign-off runs, in their path
+reports: both pick registers within 0.1 ps of the same mean arrival, though
+not always the same register, and sign-off's timer takes an output's
+reference on the data's own side of the clock, which reads the outputs 28 to
+37 ps more generously (``runs/port_reference.rst``, section 5). LVS with the physical
 netlists, and the Liberty views against the layouts, were not run.

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. port_reference.rst: record of runs R17, R25, R29 and R30, the ports' reference register
+.. port_reference.rst: record of runs R17, R25, R29, R30 and R36 to R38, the ports' reference register
 .. ============================================================================
 
 =============================================
-R17 to R30: one port reference for all timers
+R17 to R38: one port reference for all timers
 =============================================
 
 Every port budget counts from the register nearest the mean clock arrival,
@@ -156,11 +156,113 @@ R29), and sign-off 32 ps above it.
    rlp_top page_*     output     +56.8     +62.0   +62.0  +62.0  +94.2
    =================  =========  ========  ======  =====  =====  ========
 
-5 Not run
+5 The two timers on output budgets (R36)
+========================================
+
+Run R36 is a set of probes on the final layouts of run R35 (commit ebbb344,
+equal to R32's byte for byte). The sign-off command's timer and the layout
+tool each read the final database, sign-off's own SPEF of SS and the
+functional constraints, in a session of SS alone, and reported the worst
+port paths in full. Both take the port references with the procedures that
+the sign-off command installs, of which the layout tool runs a variant
+built on public commands.
+
+Both variants measure the same mean arrival (281.39 and 281.45 ps at the
+top, 186.75 and 186.73 ps at the slice), and the registers that they pick
+lie within 0.1 ps of it. They are not the same registers: at the top the
+layout tool takes ``u_merge_buffer0.g_entry[1].stored[91]`` and sign-off
+``u_merge_buffer3.g_entry[2].stored[17]``, whose midway arrivals differ by
+0.06 ps, and the two timers' delays differ by more than that. The reference
+register is therefore the same in time but not in name.
+
+The output figures differ for another reason. For an output's capture edge
+the layout tool takes the reference register's clock path on the side
+opposite to the data, early for setup and late for hold, and credits the
+part of the tree that it shares with the launching register (9.5 ps at the
+top). Sign-off's timer takes it on the data's own side, late for setup and
+early for hold, with no credit, so the 5% derates of the reference's clock
+path count in the port's favour in both checks. On inputs both take the
+reference on the data's side for the launch, the cautious reading, and agree.
+
+.. table:: Table 4. Port slack of both timers on the same layout and SPEF, R36, SS (ps)
+
+   =========  ==========  =====  ============  ========  =========
+   Level      Ports       Check  Layout tool   Sign-off  Difference
+   =========  ==========  =====  ============  ========  =========
+   rlp_top    page_*      setup  +58.6         +94.2     +35.6
+   rlp_top    page_*      hold   +54.4         +91.0     +36.6
+   rlp_top    page_ready  setup  +33.1         +33.1     +0.1
+   rlp_top    page_ready  hold   +38.9         +45.5     +6.6
+   rlp_slice  outputs     setup  +76.8         +104.5    +27.7
+   rlp_slice  outputs     hold   +43.7         +71.4     +27.7
+   rlp_slice  inputs      setup  +52.2         +51.9     -0.3
+   rlp_slice  inputs      hold   +22.7         +21.9     -0.8
+   =========  ==========  =====  ============  ========  =========
+
+At the top's page_ready input the hold figures differ in one cell's delay
+(AO33x2 on the path: 28.3 ps in the layout tool, 35.6 ps in sign-off), not in
+the reference. The sign-off command thus reads every output budget of both
+levels 28 to 37 ps more generously than the layout tool, and its output
+slack overstates the margin left to the chip by that much. The
+project's own checks time the ports in the layout tool: flat timing times
+the top's ports with its hand-off SDC, and the slice's edges as the real
+paths to and from the top's registers, with no reference. These stand in
+for the output figures of sign-off. No pending row is needed, since nothing
+fails either way.
+
+6 A mode for each corner at the top (R37, R38)
+==============================================
+
+On the layouts of R35, the top's repair sessions (SS and FF in one mode)
+read the page outputs 5.2 ps below a session of one corner at SS and 7.0 ps
+below it for hold at FF, but the page inputs 0.8 ps above it at SS and the
+page outputs 9.7 ps above it at FF, so that the repairs worked against a
+figure better than the one-corner one at some ports. At the slice the
+repair sessions read every port group within 0.9 ps of the one-corner
+figures at both corners, and always below them.
+
+The top therefore gets the modes of R30a, one for each corner, read one at a
+time, in every session after the clock tree (commit 1fd7182, switch
+``corner_mode_levels`` in ``flow/backend.cfg``); the slice keeps one mode,
+whose layout with modes missed the correlation bound in R30a. Trial R37 ran
+the flow with that change from the databases of R35 in a copy of the build:
+the slice came out equal byte for byte, and the top's flow report at SS
+equalled a session of SS alone at every port group. R38 is ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of 1fd7182.
+
+Table 5 gives the port slack of each timer on the final layouts of R38, as
+Table 3 does for R32. The slice's layout equals R32's byte for byte, and its
+figures are Table 3's. At the top the repair sessions, the final report, a
+session of SS alone and flat timing now read every page port alike, at SS
+and at FF (hold of the page outputs at FF +31.5 ps in all of them). Sign-off
+reads the page inputs 1.3 ps above them, and the page outputs 20.9 ps above
+them for the reason of section 5; its reference register at SS is now
+``u_west_merge.trunk_data[46]``.
+
+.. table:: Table 5. Port slack on the final layouts of R38, setup at SS (ps)
+
+   =================  =========  ========  ======  =====  =====  ========
+   Ports              Direction  Repair    Final   SS     Flat   Sign-off
+                                 sessions  report  alone
+   =================  =========  ========  ======  =====  =====  ========
+   rlp_slice piece_*  input      +52.0     +52.0   +52.8  --     +51.9
+   rlp_top page_*     input      +57.5     +57.5   +57.5  +57.5  +58.8
+   rlp_top page_*     output     +55.8     +55.8   +55.8  +55.8  +76.7
+   =================  =========  ========  ======  =====  =====  ========
+
+The top kept 528 hold delay cells (586 in R32), and its worst page input
+path no longer passes one (in R32 it passed ``hold12441``, 34.8 ps), which is
+most of the 26 ps that those inputs gained. Sign-off setup at the top rose
+from +33.1 to +58.8 ps and flat timing from +31.6 to +47.7 ps at SS, now at a
+path inside a slice; the correlation worst fell from 9.57% to 8.25%, and the
+slice-edge offset stayed at -31.9 ps. The repair sessions' reading of each
+corner was not compared stage by stage with the single-mode flow's, so what
+made the repairs leave that hold cell out was not traced.
+
+7 Not run
 =========
 
-The flat timing of the R13 layout was not repeated with the fix. The
-difference between the two timers on output references was measured, but
-its mechanism inside the sign-off timer was not looked into. The trials of
-section 4 were not signed off; their figures are the flow's and the
-project's correlation check's.
+The flat timing of the R13 layout was not repeated with the fix. The two
+timers' readings of output references were compared in their path reports
+(section 5), not in their code. The trials of section 4 and trial R37 were
+not signed off; their figures are the flow's and the project's own checks'.

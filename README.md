@@ -10,8 +10,7 @@ four copies of one hardened partition, `rlp_slice`, and twelve SRAMs.
 
 ![rlp_top, routed](doc/images/rlp_top.png)
 
-The picture is the routed top level (`make pictures`, layout of runs R32,
-R34 and R35, equal byte for byte): the
+The picture is the routed top level (`make pictures`, layout of run R38): the
 lookup SRAMs and the register block in the west column, the four partitions
 two by two around the central channel, and the page-write port on the east
 edge.
@@ -20,42 +19,40 @@ edge.
 
 The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV and hold
 also at FF. The following table gives each target with its measured result and
-the run behind it; runs are listed in `runs/README.rst`. Run R35 is `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit ebbb344, the
-release commit of the flow, with the specification's lock compared and the
-figures held to `runs/signoff.csv`. It gave the same layouts, byte for byte,
-and the same figures as run R32, `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit d23f417, which wrote that file, and as the release
-run R34 of commit 2773e7f.
+the run behind it; runs are listed in `runs/README.rst`. Run R38 is `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 1fd7182, with
+the specification's lock compared; it wrote `runs/signoff.csv`. Its slice is
+the layout of runs R32 to R35 byte for byte; its top is new, since the top's
+sessions after the clock tree now give each corner a mode of its own.
 
 | Target | Specification | rlp_slice | rlp_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R35 |
-| Core clock, setup at SS | 0.909 ns, slack >= 0 | +51.9 ps | +33.1 ps | R35 |
-| Hold, worst corner | slack >= 0 | +5.2 ps | +5.4 ps | R35 |
-| Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R35 |
-| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +31.6 ps, hold +5.9 ps | R35 |
-| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -31.9 ps (SS) | R35 |
-| Port slack, flow against sign-off | the same reference register | inputs within 0.1 ps | inputs within 1.3 ps | R35 |
-| Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R35 |
-| Key-run latency | <= 7 cycles | -- | 5 | bench latency, R35 |
-| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R35 |
-| Power, workload at SS | estimate | 19.7 mW | 112.3 mW (slices included) | R35 |
-| Die area | goal 14,800 and 94,400 um2 | 14,658 um2 | 93,432 um2 | R35 |
-| Hold delay cells | -- | 107 | 586 | R35 |
-| Router markers after routing | none | 0 | 0 | R35 |
-| SLVT share | <= 28% | 1.3% | 3.1% | R35 |
-| Starting utilization | 54% | 54.00% | -- | R35 |
-| Plain channel width | <= 12 um | -- | 11.93 um | R35 |
-| Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R35 |
-| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (0.05% apart), 1 clk_reg | R35 |
-| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.11% mean, 8.57% worst | 0.88% mean, 9.57% worst | R35 |
-| Stage margins | no endpoint meeting its margin fails | 0 of 19,544 fail | 0 of 13,984 fail | R35 |
-| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R35 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R35 |
-| Placed instances | about 108,000 planned | 22,149 | 23,094 own | R35 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R38 |
+| Core clock, setup at SS | 0.909 ns, slack >= 0 | +51.9 ps | +58.8 ps | R38 |
+| Hold, worst corner | slack >= 0 | +5.2 ps | +5.6 ps | R38 |
+| Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R38 |
+| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +47.7 ps, hold +6.0 ps | R38 |
+| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -31.9 ps (SS) | R38 |
+| Port slack, flow against sign-off | the same reference register | inputs within 0.1 ps | inputs within 1.3 ps; outputs see below | R38 |
+| Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R38 |
+| Key-run latency | <= 7 cycles | -- | 5 | bench latency, R38 |
+| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R38 |
+| Power, workload at SS | estimate | 19.7 mW | 112.3 mW (slices included) | R38 |
+| Die area | goal 14,800 and 94,400 um2 | 14,658 um2 | 93,432 um2 | R38 |
+| Hold delay cells | -- | 107 | 528 | R38 |
+| Router markers after routing | none | 0 | 0 | R38 |
+| SLVT share | <= 28% | 1.3% | 3.3% | R38 |
+| Starting utilization | 54% | 54.00% | -- | R38 |
+| Plain channel width | <= 12 um | -- | 11.93 um | R38 |
+| Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R38 |
+| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (0.05% apart), 1 clk_reg | R38 |
+| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.11% mean, 8.57% worst | 0.78% mean, 8.25% worst | R38 |
+| Stage margins | no endpoint meeting its margin fails | 0 of 19,544 fail | 0 of 13,984 fail | R38 |
+| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R38 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R38 |
+| Placed instances | about 108,000 planned | 22,149 | 22,975 own | R38 |
 
-The placed count of the whole block is 111,690 (four slices and the top's
+The placed count of the whole block is 111,571 (four slices and the top's
 own cells), against the 108,000 that the plan estimated; it was 138,419 before
 the scan chains were stitched clock gate by clock gate (run R13) and 117,347
 before the hold repair changes of runs R18 to R23. The trial synthesis set
@@ -65,25 +62,39 @@ models, so the power and IR figures are estimates.
 
 ## What is closed and what is open
 
-Both levels pass the sign-off command with the release bars in run R35,
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-ebbb344, in 47 minutes, as they did in run R34 of commit 2773e7f; both
-repeated run R32, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-of commit d23f417. R32 rebuilt
-both levels from the RTL to GDS, ran the whole sign-off command on rlp_slice
-and then on rlp_top, ran the project's own checks and their bad-input
-self-tests, built the hand-off views and checked their timing, and collected
-the flow release, in 40 minutes at 4 layout threads and 8 sign-off jobs. It
-wrote the main figures to `runs/signoff.csv`. Short excerpts of both runs are
-in `runs/excerpts/`, for R32, R34 and R35. In each, every one of the project's own checks passed, every
+Both levels pass the sign-off command in run R38, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 1fd7182, with the
+specification's lock compared, in 47 minutes at 4 layout threads and 8
+sign-off jobs. R38 rebuilt both levels from the RTL to GDS, ran the whole
+sign-off command on rlp_slice and then on rlp_top, ran the project's own
+checks and their bad-input self-tests, built the hand-off views and checked
+their timing, and collected the flow release. It wrote the main figures to
+`runs/signoff.csv`. Every one of the project's own checks passed, every
 bad-input self-test failed as it must, and the hand-off SDC timed both levels
 as the flow's constraints do at every mode and corner. Nothing stands in
-`signoff/pending`. The builds of R32, R34 and R35 equal the layouts in the
-working build byte for byte (DEF, GDS and netlists). CI (`.ci/run`) passed on
-commit ebbb344 from a clean clone with an empty HOME in 10 minutes.
+`signoff/pending`. Short excerpts of the runs are in `runs/excerpts/`, for
+R32, R34, R35 and R38. The earlier release runs R34 and R35 (commits 2773e7f
+and ebbb344) passed the release bars on the layouts of R32, whose slice R38
+repeats byte for byte.
 
 The RTL is frozen at commit 709ffe6, the last change to rtl/. A later RTL
 change needs a reason from a report, a review or a failing test.
+
+The work after run R35 closed this point:
+
+- Port references at the top: the top's repair sessions loaded SS and FF in
+  one mode, and the constraints then took a port reference register other
+  than each corner's own. On the layouts of R35 they read the page outputs
+  5.2 ps below a session of SS alone, but the page inputs 0.8 ps above it.
+  The top's sessions after the clock tree now give each corner a mode of its
+  own (`corner_mode_levels` in `flow/backend.cfg`), and in R38 the repair
+  sessions, the final report, a session of one corner and flat timing read
+  every page port alike at SS and FF. The top also came out better: its
+  worst page input path lost a hold delay cell, sign-off setup rose from
+  +33.1 to +58.8 ps, hold delay cells fell from 586 to 528 and the
+  correlation worst from 9.57% to 8.25% (`runs/port_reference.rst`,
+  section 6). The slice keeps one mode, whose reading is within 0.9 ps of
+  the one-corner figures and always below them.
 
 The work after run R25 closed these points:
 
@@ -131,26 +142,27 @@ The work after run R15 closed these points:
 
 These points are open:
 
-- The flow's repair sessions load SS and FF together, and the constraints then
-  take another port reference register than a session of one corner: on the
-  final layouts the top's page outputs read +56.8 ps there, +62.0 ps with SS
-  alone (flow report, flat timing and hand-off SDC) and +94.2 ps in sign-off,
-  whose timer also reads an output's reference more generously than the layout
-  tool. The flow is the most cautious of the three and never works against a
-  better figure than sign-off's. A mode for each corner in the repair sessions
-  gave each corner its own reference (trial R30a), but its slice then missed
-  the correlation bound (10.11%), and it was not taken
-  (`runs/port_reference.rst`).
-- The correlation bound is met with little room: 8.57% at the slice and 9.57%
+- Output budgets read differently in the two timers (a tool difference):
+  the sign-off command's timer takes an output's reference register on the
+  data's own side of the clock, late for setup and early for hold, with no
+  credit for the common tree, and the layout tool on the opposite side with
+  credit. On the same layout and SPEF, sign-off reads every output budget of
+  both levels 28 to 37 ps more generously (run R36; on the layouts of R38
+  the top's page outputs read +76.7 ps in sign-off against +55.8 ps in every
+  other session). The two also pick different registers among those within
+  0.1 ps of the mean arrival. Inputs agree within 1.3 ps. The project's flat
+  timing, in the layout tool, times the top's ports and the slices' edges
+  with the cautious reading and stands in for sign-off's output figures; no
+  pending row is written, since nothing fails either way
+  (`runs/port_reference.rst`, section 5; integration notes, section 2).
+- The correlation bound is met with little room: 8.57% at the slice and 8.25%
   at the top, both on short input paths, where the detailed router takes a
   long net to a higher layer than global routing had, or the routed repair
   adds a hold cell that global routing did not time.
 - The slice-edge offset is not centred: -31.9 ps on the input edges and +4 to
   +8 ps on the output edges, since the clock tree stage's estimates put the
-  top's long branches earlier than the final extraction does. The top's
-  sign-off setup slack fell from +57.3 ps (R29) to +33.1 ps with the new tree,
-  on an input path from `page_ready`.
-- The block has 111,690 placed instances against the planned 108,000, with
+  top's long branches earlier than the final extraction does.
+- The block has 111,571 placed instances against the planned 108,000, with
   WRITERS at its lowest accepted value of 12 (trial synthesis record).
 - Mutant survivors that neither a port nor a stated bound can show remain
   (`runs/arbiter_bound.rst`, table 4): at the slice, the write arbiter's turn,
