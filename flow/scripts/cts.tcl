@@ -140,6 +140,23 @@ proc tree_nets_for {root target x y delay} {
   return [lmap entry [lsort -real -index 0 $found] {lindex $entry 1}]
 }
 
+# Connects iterm to each of the first nets in turn, times pin by the
+# command measure, and returns {miss net how} for the net that brings pin
+# nearest to target, or best if none comes nearer; iterm is left on the
+# last net tried.
+proc nearest_net {iterm nets measure pin target how best} {
+  foreach net [lrange $nets 0 [expr {$::sram_clock_tries - 1}]] {
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set miss [expr {abs([$measure $pin] - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $net $how]
+    }
+  }
+  return $best
+}
+
 # Each SRAM is driven by a buffer of its own from the ungated tree, a set
 # time ahead of the registers that drive its inputs. That time covers the
 # SRAM's 50 ps hold time on every input, which would otherwise take
@@ -172,16 +189,7 @@ foreach {sram root} $srams {
   set input  [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
 
   # the first nets by estimate, each timed
-  set best ""
-  foreach net [lrange $nets 0 [expr {$sram_clock_tries - 1}]] {
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    set miss [expr {abs([arrival $sram_pin] - $target)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $net]
-    }
-  }
+  set best [nearest_net $input $nets arrival $sram_pin $target buffered ""]
   set net [lindex $best 1]
   $input disconnect
   $input connect $net
@@ -195,8 +203,9 @@ foreach {sram root} $srams {
 # ----------------------------------------------------------------------------
 
 # The rising arrival at SS midway between early and late, as the ports'
-# reference and the slice-edge check take it; the pin's properties would
-# give the early arrival at FF.
+# reference takes it; the pin's properties would give the early arrival at
+# FF. The slice-edge check in flat timing reads instead the late arrival
+# of the registers on each pin's worst path (runs/slice_edges.rst).
 proc mid_arrival {pin} {
   set clock [get_name [lindex [get_clocks clk_core] 0]]
   with_output_to_variable text [list report_arrival -scene SS -digits 6 [get_pins $pin]]
@@ -276,16 +285,9 @@ foreach {slice root} $slices {
   set iterm    [$slice findITerm $slice_clock_pin]
 
   # Straight on a tree net, the first nets by estimate, each timed
-  set best ""
-  foreach net [lrange [tree_nets_for $root $target $pin_x $pin_y 0] 0 [expr {$sram_clock_tries - 1}]] {
-    $iterm connect $net
-    estimate_parasitics -placement
-    set miss [expr {abs([mid_arrival $slice_pin] - $target)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $net direct]
-    }
-    $iterm disconnect
-  }
+  set best [nearest_net $iterm [tree_nets_for $root $target $pin_x $pin_y 0] \
+              mid_arrival $slice_pin $target direct ""]
+  $iterm disconnect
 
   # Through a buffer of its own
   set nets [tree_nets_for $root $target $pin_x $pin_y $slice_buffer_delay]
@@ -294,15 +296,7 @@ foreach {slice root} $slices {
                 -buffer_name slice_clock -net_name slice_clock]
   set input  [lindex [lmap it [$buffer getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}] 0]
   set output [$buffer getFirstOutput]
-  foreach net [lrange $nets 0 [expr {$sram_clock_tries - 1}]] {
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    set miss [expr {abs([mid_arrival $slice_pin] - $target)}]
-    if {$miss < [lindex $best 0]} {
-      set best [list $miss $net buffered]
-    }
-  }
+  set best   [nearest_net $input $nets mid_arrival $slice_pin $target buffered $best]
   lassign $best miss net how
   if {$how eq "buffered"} {
     $input disconnect
