@@ -150,12 +150,12 @@ them on this platform.
 ==================
 
 The set-up was measured on both signed-off levels. The records were written
-by run R34, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
-commit 2773e7f, with the same figures as the record run R32 of commit
-d23f417, and committed again from the same layouts at commit e0a72b3, whose
-run names no longer hold the build folder's path; the release run R35 of
-commit ebbb344 wrote them again unchanged. The
-following table gives the correlation of path delays between the
+by run R38, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 1fd7182, whose top gives each corner a mode of its own after the
+clock tree; the slice is the layout of runs R32 to R35, whose figures were
+the same. Commit 25810d7 changed the clock tree script without changing
+either layout (run R41, in the working build), which changed the records'
+run names only; they were committed again from that build. The following table gives the correlation of path delays between the
 global-route estimate and extraction, over the 500 worst setup paths of each
 level at SS.
 
@@ -164,8 +164,8 @@ level at SS.
    =========  ==========  ===========  ===================  ======
    Level      Mean error  Worst error  Limits               Run
    =========  ==========  ===========  ===================  ======
-   rlp_slice  2.11%       8.57%        5% mean, 10% worst   R35
-   rlp_top    0.88%       9.57%        5% mean, 10% worst   R35
+   rlp_slice  2.11%       8.57%        5% mean, 10% worst   R38
+   rlp_top    0.78%       8.25%        5% mean, 10% worst   R38
    =========  ==========  ===========  ===================  ======
 
 Both levels meet the limits, with little room at worst. Until run R25 the
@@ -198,11 +198,11 @@ such endpoint must also meet setup in the final database at SS.
                              19,544
    rlp_slice  route  5       19,544 of       0        47.7
                              19,544
-   rlp_top    cts    30      13,984 of       0        31.5
+   rlp_top    cts    30      13,984 of       0        55.8
                              13,984
-   rlp_top    grt    15      13,984 of       0        31.5
+   rlp_top    grt    15      13,984 of       0        55.8
                              13,984
-   rlp_top    route  5       13,984 of       0        31.5
+   rlp_top    route  5       13,984 of       0        55.8
                              13,984
    =========  =====  ======  ==============  =======  ===========================
 
