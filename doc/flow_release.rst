@@ -23,7 +23,11 @@ checkout. Its VERSIONS file gives the commit, the count of released files
 changed since that commit (0 for a release), the platform folder and the
 version line of each tool, and SHA256SUMS gives the checksum of every file.
 The release is tagged at that commit: ``flow-1.0`` is commit ebbb344, whose
-release run R35 collected it with 0 files changed.
+release run R35 collected it with 0 files changed, and ``flow-1.1`` is commit
+06bcb94, whose release runs R42 and R45 collected it with 0 files changed.
+Release 1.1 differs from 1.0 in the top's corner modes after the clock tree
+and in the clock tree script's procedure for candidate clock nets, and in
+the records and figures of section 5 that these layouts gave.
 
 2 Contents
 ==========
@@ -155,7 +159,8 @@ commit 1fd7182, whose top gives each corner a mode of its own after the
 clock tree; the slice is the layout of runs R32 to R35, whose figures were
 the same. Commit 25810d7 changed the clock tree script without changing
 either layout (run R41, in the working build), which changed the records'
-run names only; they were committed again from that build. The following table gives the correlation of path delays between the
+run names only; they were committed again from that build, and the release
+runs R42 and R45 of commit 06bcb94 wrote them again unchanged. The following table gives the correlation of path delays between the
 global-route estimate and extraction, over the 500 worst setup paths of each
 level at SS.
 

@@ -65,6 +65,15 @@ in the last column.
    "R37", "--", "rlp_top", "trial of a mode for each corner at the top, from the databases of R35", "+55.8", "0", "+6.0", "0", "0", "--", "port_reference.rst"
    "R38", "1fd7182", "rlp_slice", "make signoff SIGNOFF_FLAGS=--record from a clean checkout: PASS", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R38.txt"
    "R38", "1fd7182", "rlp_top", "make signoff SIGNOFF_FLAGS=--record from a clean checkout: PASS", "+58.8", "0", "+5.6", "0", "0", "4,009", "excerpts/rlp_top_R38.txt, port_reference.rst"
+   "R39", "6e2ced1", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R39.txt"
+   "R39", "6e2ced1", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS", "+58.8", "0", "+5.6", "0", "0", "4,009", "excerpts/rlp_top_R39.txt"
+   "R40", "6e2ced1", "rlp_top", "drc group with --seed 2 and 3 on the layout of R39: pass", "--", "--", "--", "--", "0", "--", "--"
+   "R41", "25810d7", "both", "layouts and records in the working build: DEF, GDS and netlists equal R39's", "--", "--", "--", "--", "--", "--", "correlation.rst, stage_margins.rst"
+   "R42", "06bcb94", "both", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS; log lost with the machine", "+51.9, +58.8", "0", "+5.2, +5.6", "0", "0", "--", "--"
+   "R43", "06bcb94", "both", "make signoff SIGNOFF_FLAGS=--release from a clean checkout, no lock beside it: PASS", "+51.9, +58.8", "0", "+5.2, +5.6", "0", "0", "4,765, 4,009", "--"
+   "R44", "06bcb94", "rlp_top", "drc group with --seed 4 and 5 on the layout of R43: pass", "--", "--", "--", "--", "0", "--", "--"
+   "R45", "06bcb94", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, flow-1.1", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R45.txt"
+   "R45", "06bcb94", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, flow-1.1", "+58.8", "0", "+5.6", "0", "0", "4,009", "excerpts/rlp_top_R45.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -145,6 +154,33 @@ off. R38 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
 commit 1fd7182, which made that change, beside the specification's lock: both
 levels passed with the lock compared, every own check and self-test passed,
 in 47 minutes, its slice equal to R32's and its top equal to R37's byte for
-byte. The area is the cell area that sign-off
+byte. R39 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 6e2ced1 beside the specification's lock, on a new machine with an
+empty build folder: both levels passed with the release bars, the lock and
+the record check, every own check and self-test passed, its regenerated
+records equalled the committed ones and its flow release counted 0 files
+changed, in 49 minutes. The build of R38 was lost with the earlier machine,
+so its bytes could not be compared, but ``make pictures`` on the layouts of
+R39 gave the committed pictures of R38 byte for byte. R40 is ``signoff run
+signoff/rlp_top.toml --only drc --seed N`` on the layout of R39, seeds 2
+and 3. R41 is the working build of commit 25810d7, which put the clock tree
+stage's three loops over candidate clock nets into one procedure: both
+levels' DEF, GDS and netlists equal R39's byte for byte, and the
+correlation and stage-margin records it wrote differ only in their run
+names, which hash the layout stamps. R42 is the release command in a fresh
+clone of commit 06bcb94 beside the lock: both levels passed, every own check
+and self-test passed, its DEF, GDS and netlists equalled R39's byte for
+byte, its records equalled the committed ones and its flow release counted
+0 files changed, in 42 minutes; the machine was then replaced, and its build
+and log were lost before its excerpts were made. R43 repeats R42 on the new
+machine in a clone without the lock beside it, so its lock check gave N/A;
+everything else passed, with R39's figures, in 90 minutes beside the drc
+runs of R44. R44 is ``signoff run signoff/rlp_top.toml --only drc --seed N``
+on the layout of R43, seeds 4 and 5. R45 is R42 once more, beside the lock:
+both levels passed with the release bars, the lock and the record check,
+every own check and self-test passed, its regenerated records equalled the
+committed ones, its flow release counted 0 files changed, and its DEF and
+GDS equal R43's byte for byte; it took 121 minutes, beside R44's drc runs.
+Commit 06bcb94 is tagged ``flow-1.1``. The area is the cell area that sign-off
 reports (the top's standard cells alone from R25 on, its four slice macros
 included before).

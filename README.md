@@ -10,7 +10,8 @@ four copies of one hardened partition, `rlp_slice`, and twelve SRAMs.
 
 ![rlp_top, routed](doc/images/rlp_top.png)
 
-The picture is the routed top level (`make pictures`, layout of run R38): the
+The picture is the routed top level (`make pictures`, layout of run R38,
+which the release runs R39 and R45 built again): the
 lookup SRAMs and the register block in the west column, the four partitions
 two by two around the central channel, and the page-write port on the east
 edge.
@@ -23,7 +24,10 @@ the run behind it; runs are listed in `runs/README.rst`. Run R38 is `make
 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 1fd7182, with
 the specification's lock compared; it wrote `runs/signoff.csv`. Its slice is
 the layout of runs R32 to R35 byte for byte; its top is new, since the top's
-sessions after the clock tree now give each corner a mode of its own.
+sessions after the clock tree now give each corner a mode of its own. The
+release runs R39 and R45, `make signoff SIGNOFF_FLAGS=--release` from clean
+checkouts of commits 6e2ced1 and 06bcb94 with the lock compared, passed at
+both levels and gave every figure of the table again.
 
 | Target | Specification | rlp_slice | rlp_top | Run |
 |---|---|---|---|---|
@@ -73,9 +77,16 @@ their timing, and collected the flow release. It wrote the main figures to
 bad-input self-test failed as it must, and the hand-off SDC timed both levels
 as the flow's constraints do at every mode and corner. Nothing stands in
 `signoff/pending`. Short excerpts of the runs are in `runs/excerpts/`, for
-R32, R34, R35 and R38. The earlier release runs R34 and R35 (commits 2773e7f
+R32, R34, R35, R38, R39 and R45. The earlier release runs R34 and R35 (commits 2773e7f
 and ebbb344) passed the release bars on the layouts of R32, whose slice R38
-repeats byte for byte.
+repeats byte for byte. The release runs after R38 passed on its layouts:
+R39 at commit 6e2ced1 in 49 minutes, and R45 at commit 06bcb94, tagged
+`flow-1.1`, in 121 minutes beside further DRC runs, both on a new machine
+with an empty build folder, with every own check and self-test passing, the
+regenerated records equal to the committed ones and a flow release of 0
+changed files. Commit 25810d7 put the clock tree stage's three loops over
+candidate clock nets into one procedure; the layouts stayed equal byte for
+byte (run R41).
 
 The RTL is frozen at commit 709ffe6, the last change to rtl/. A later RTL
 change needs a reason from a report, a review or a failing test.
@@ -173,24 +184,35 @@ These points are open:
   synchronizer's reset. Both levels pass the mutant bars.
 - DRC windows: the deck checks 36 of the slice's 153 windows of 10 um and 198
   of the top's 990 in a run, drawn by seed and far more often where signal
-  wires are dense. The draws of run R32 and the further seeds of run R33
-  (slice seeds 2 to 13, top seeds 2 and 3), all clean, reached 105 of the
-  slice's windows and 367 of the top's. Not reached: at the slice the windows over
-  the two SRAM columns and along the upper edge, at the top most windows
-  over the slices, whose layouts the slice's own runs check, and over the
-  lookup SRAMs. The slice's last six draws added 6 windows between them,
-  and a slice run takes about 7 minutes and a top run 45 here, so checking
-  every window once by further seeds was not done.
+  wires are dense. The slice's layout has not changed since run R32; its
+  draws in R32 and the further seeds of run R33 (seeds 2 to 13), all clean,
+  reached about 105 of its windows. Not reached there: the windows over the
+  two SRAM columns and along the upper edge. The top's layout changed in
+  run R38, and on it the default draw and seeds 2 and 3 (runs R39 and R40)
+  and seeds 4 and 5 (run R44), all clean, were run. The default draw with
+  seeds 4 and 5 reached about 333 of the top's 990 windows; with seeds 2 and
+  3 the default draw had reached about 348. The counts are approximate: a
+  scratch script, not committed, placed each window by the median centre of
+  its layers, and in the default draw it put 2 of the 198 in one window.
+  The union of all five draws was not counted, since the windows of seeds 2
+  and 3 were lost with the earlier machine. Not reached at the top: most
+  windows over the slices, whose layouts the slice's own runs check, and
+  over the lookup SRAMs. A top draw takes 45 to 135 minutes here, so
+  checking every window once by further seeds was not done.
 - Release 1.0 is not made, and its tag `v1.0` is not set: the release runs
-  R34 and R35 passed at both levels, but the release also asks that the DRC deck
-  has checked every window of both dies once, which the draws above do not
-  reach. In R34 the collected flow release counted 2 files changed against
-  the commit, the correlation and stage-margin records that the run had
-  regenerated with run names that held the build folder's path; the next
-  commit (e0a72b3) removed the path from the technology set-up, with the
-  layouts unchanged byte for byte. The flow release, which has no DRC bar,
-  is tagged `flow-1.0` on commit ebbb344, whose release run R35 collected it
-  with 0 files changed (`doc/flow_release.rst`).
+  R34, R35, R39, R42, R43 and R45 passed at both levels, but the release
+  also asks that the DRC deck has checked every window of both dies once,
+  which the draws above do not reach. In R34 the collected flow release
+  counted 2 files changed against the commit, the correlation and
+  stage-margin records that the run had regenerated with run names that held
+  the build folder's path; the next commit (e0a72b3) removed the path from
+  the technology set-up, with the layouts unchanged byte for byte. The flow
+  release, which has no DRC bar, is tagged `flow-1.0` on commit ebbb344,
+  whose release run R35 collected it with 0 files changed, and `flow-1.1` on
+  commit 06bcb94, whose release runs R42 and R45 collected it with 0 files
+  changed (`doc/flow_release.rst`). R43's clone had no lock beside it, so
+  its lock check gave N/A; R42's log was lost with the earlier machine
+  before its excerpts were made.
 - Power and IR figures rest on the SRAMs' abstract models and are estimates.
 
 
