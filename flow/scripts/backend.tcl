@@ -53,11 +53,12 @@ proc load_corners {database corners} {
 }
 
 # The SDC's reference register is the one nearest the mean arrival at
-# every corner that has the clock, since the installed helper measures
-# the arrivals in every scene of the session. Each mode is therefore read
-# while the modes read before it hold their clocks ideal, which puts every
-# register of theirs at the same arrival, and those not yet read have no
-# clocks; the clocks are propagated again once all are read.
+# every corner that has the clock, since the installed procedure
+# at_mean_arrival measures the arrivals in every scene of the session.
+# Each mode is therefore read while the modes read before it hold their
+# clocks ideal, which puts every register of theirs at the same arrival,
+# and those not yet read have no clocks; the clocks are propagated again
+# once all are read.
 proc read_corner_constraints {sdc} {
   if {![info exists ::session_corners]} {
     read_constraints $sdc
