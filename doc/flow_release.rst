@@ -160,7 +160,10 @@ clock tree; the slice is the layout of runs R32 to R35, whose figures were
 the same. Commit 25810d7 changed the clock tree script without changing
 either layout (run R41, in the working build), which changed the records'
 run names only; they were committed again from that build, and the release
-runs R42 and R45 of commit 06bcb94 wrote them again unchanged. The following table gives the correlation of path delays between the
+runs R42 and R45 of commit 06bcb94 wrote them again unchanged. Commit 6c9ab81
+changed a comment in the layout scripts; its working build (run R46) gave
+the same layouts byte for byte and the same figures, and the records were
+committed again with the run names of that build. The following table gives the correlation of path delays between the
 global-route estimate and extraction, over the 500 worst setup paths of each
 level at SS.
 

@@ -74,6 +74,7 @@ in the last column.
    "R44", "06bcb94", "rlp_top", "drc group with --seed 4 and 5 on the layout of R43: pass", "--", "--", "--", "--", "0", "--", "--"
    "R45", "06bcb94", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, flow-1.1", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R45.txt"
    "R45", "06bcb94", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, flow-1.1", "+58.8", "0", "+5.6", "0", "0", "4,009", "excerpts/rlp_top_R45.txt"
+   "R46", "6c9ab81", "both", "layouts and records in the working build: DEF and GDS equal R45's", "--", "--", "--", "--", "--", "--", "correlation.rst, stage_margins.rst"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -181,6 +182,10 @@ both levels passed with the release bars, the lock and the record check,
 every own check and self-test passed, its regenerated records equalled the
 committed ones, its flow release counted 0 files changed, and its DEF and
 GDS equal R43's byte for byte; it took 121 minutes, beside R44's drc runs.
-Commit 06bcb94 is tagged ``flow-1.1``. The area is the cell area that sign-off
+Commit 06bcb94 is tagged ``flow-1.1``. R46 is the working build of commit
+6c9ab81, which changed a comment in the layout scripts: both levels' DEF
+and GDS equal R45's byte for byte, and the correlation and stage-margin
+records it wrote differ only in their run names, which hash the stage
+stamps. The area is the cell area that sign-off
 reports (the top's standard cells alone from R25 on, its four slice macros
 included before).
