@@ -22,10 +22,15 @@ tree.
 checkout. Its VERSIONS file gives the commit, the count of released files
 changed since that commit (0 for a release), the platform folder and the
 version line of each tool, and SHA256SUMS gives the checksum of every file.
-The release is tagged at that commit: ``flow-1.0`` is commit ebbb344, whose
-release run R35 collected it with 0 files changed, and ``flow-1.1`` is commit
-06bcb94, whose release runs R42 and R45 collected it with 0 files changed.
-Release 1.1 differs from 1.0 in the top's corner modes after the clock tree
+The repository's text is the release record, since git tags do not travel
+with the branch: ``flow-1.0`` is commit ebbb344, whose release run R35
+collected it with 0 files changed, and ``flow-1.1`` is commit 06bcb94, whose
+release runs R42 and R45 collected it with 0 files changed. The block's
+release 1.0 is named by its commit and release run in the repository
+README, section Releases. Tags of these names may be set as well, but no document, script or
+check depends on one.
+
+Flow release 1.1 differs from flow release 1.0 in the top's corner modes after the clock tree
 and in the clock tree script's procedure for candidate clock nets, and in
 the records and figures of section 5 that these layouts gave.
 

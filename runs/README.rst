@@ -127,9 +127,8 @@ locked limits beside it, so its lock check gave N/A), and every own check
 and self-test passed, in 40 minutes at 4 layout threads and 8 sign-off
 jobs, on a faster machine than R25's. R33 is
 ``signoff run signoff/LEVEL.toml --only drc --seed N`` on layouts equal to
-R32's byte for byte (the slice's from the working build of R29): the
-README's section on what is open gives the seeds, each clean, and the
-windows that they reached. R34 is ``make signoff SIGNOFF_FLAGS=--release``
+R32's byte for byte (the slice's from the working build of R29), slice
+seeds 2 to 13 and top seeds 2 and 3, each clean. R34 is ``make signoff SIGNOFF_FLAGS=--release``
 in a fresh clone of commit 2773e7f, the release candidate, beside the
 specification's lock: both levels passed with the release bars, the lock
 and the record check (every figure as R32 wrote it), every own check and
@@ -182,7 +181,7 @@ both levels passed with the release bars, the lock and the record check,
 every own check and self-test passed, its regenerated records equalled the
 committed ones, its flow release counted 0 files changed, and its DEF and
 GDS equal R43's byte for byte; it took 121 minutes, beside R44's drc runs.
-Commit 06bcb94 is tagged ``flow-1.1``. R46 is the working build of commit
+Commit 06bcb94 is the flow release ``flow-1.1``. R46 is the working build of commit
 6c9ab81, which changed a comment in the layout scripts: both levels' DEF
 and GDS equal R45's byte for byte, and the correlation and stage-margin
 records it wrote differ only in their run names, which hash the stage

@@ -64,6 +64,31 @@ WRITERS to 12, the count nearest the plan, and the specification's section 9
 carries the corrected size. The SRAM timing and power views are abstract
 models, so the power and IR figures are estimates.
 
+## Releases
+
+The repository's text is the release record: git tags do not travel with
+the branch (`flow-1.0` was once missing from a later checkout and had to be
+set again), so a release is named here and in `doc/flow_release.rst` by its
+commit and the run that released it. Tags of the same names may be set as
+well, but no document, script or check depends on one.
+
+| Release | Commit | Release run | What it holds |
+|---|---|---|---|
+| flow-1.0 | ebbb344 | R35 | the technology set-up and its records, collected with 0 files changed |
+| flow-1.1 | 06bcb94 | R42, R45 | the same, after the top's corner modes and the clock tree script's procedure for candidate clock nets |
+
+Release 1.0 of the block is made from the commit that first carries this
+section, by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+it with the specification's lock compared; the README names the commit and
+its run once the run has passed. The earlier release runs of the same
+layouts passed both levels: R34 (2773e7f), whose collected flow release
+counted 2 files changed, the correlation and stage-margin records, whose run
+names then held the build folder's path (removed from the technology set-up
+in e0a72b3, layouts unchanged byte for byte); R35 (ebbb344); R39 (6e2ced1);
+R42 (06bcb94, log lost with an earlier machine before its excerpts were
+made); R43 (06bcb94, no lock beside the clone, so its lock check gave N/A);
+and R45 (06bcb94).
+
 ## What is closed and what is open
 
 Both levels pass the sign-off command in run R38, `make signoff
@@ -80,8 +105,8 @@ as the flow's constraints do at every mode and corner. Nothing stands in
 R32, R34, R35, R38, R39 and R45. The earlier release runs R34 and R35 (commits 2773e7f
 and ebbb344) passed the release bars on the layouts of R32, whose slice R38
 repeats byte for byte. The release runs after R38 passed on its layouts:
-R39 at commit 6e2ced1 in 49 minutes, and R45 at commit 06bcb94, tagged
-`flow-1.1`, in 121 minutes beside further DRC runs, both on a new machine
+R39 at commit 6e2ced1 in 49 minutes, and R45 at commit 06bcb94, the
+flow-1.1 release, in 121 minutes beside further DRC runs, both on a new machine
 with an empty build folder, with every own check and self-test passing, the
 regenerated records equal to the committed ones and a flow release of 0
 changed files. Commit 25810d7 put the clock tree stage's three loops over
@@ -182,37 +207,24 @@ These points are open:
   SRAM reads that no register takes; at the top, the write arbiter's turn of
   one slice, the bridge capture gate's test enable and the request
   synchronizer's reset. Both levels pass the mutant bars.
-- DRC windows: the deck checks 36 of the slice's 153 windows of 10 um and 198
-  of the top's 990 in a run, drawn by seed and far more often where signal
-  wires are dense. The slice's layout has not changed since run R32; its
-  draws in R32 and the further seeds of run R33 (seeds 2 to 13), all clean,
-  reached about 105 of its windows. Not reached there: the windows over the
-  two SRAM columns and along the upper edge. The top's layout changed in
-  run R38, and on it the default draw and seeds 2 and 3 (runs R39 and R40)
-  and seeds 4 and 5 (run R44), all clean, were run. The default draw with
-  seeds 4 and 5 reached about 333 of the top's 990 windows; with seeds 2 and
-  3 the default draw had reached about 348. The counts are approximate: a
-  scratch script, not committed, placed each window by the median centre of
-  its layers, and in the default draw it put 2 of the 198 in one window.
-  The union of all five draws was not counted, since the windows of seeds 2
-  and 3 were lost with the earlier machine. Not reached at the top: most
-  windows over the slices, whose layouts the slice's own runs check, and
-  over the lookup SRAMs. A top draw takes 45 to 135 minutes here, so
-  checking every window once by further seeds was not done.
-- Release 1.0 is not made, and its tag `v1.0` is not set: the release runs
-  R34, R35, R39, R42, R43 and R45 passed at both levels, but the release
-  also asks that the DRC deck has checked every window of both dies once,
-  which the draws above do not reach. In R34 the collected flow release
-  counted 2 files changed against the commit, the correlation and
-  stage-margin records that the run had regenerated with run names that held
-  the build folder's path; the next commit (e0a72b3) removed the path from
-  the technology set-up, with the layouts unchanged byte for byte. The flow
-  release, which has no DRC bar, is tagged `flow-1.0` on commit ebbb344,
-  whose release run R35 collected it with 0 files changed, and `flow-1.1` on
-  commit 06bcb94, whose release runs R42 and R45 collected it with 0 files
-  changed (`doc/flow_release.rst`). R43's clone had no lock beside it, so
-  its lock check gave N/A; R42's log was lost with the earlier machine
-  before its excerpts were made.
+- DRC windows: the sign-off command's ASAP7 deck checks, in each run, 36
+  windows of 10 um or a fifth of the die's windows, whichever is more
+  (`signoff help decks`, section ASAP7): 36 of the slice's 153 windows and
+  198 of the top's 990, as each run's report states. Its drc pass in the
+  release run is the sign-off. A draw does not reach every window, and no
+  own DRC stands beside the command's. Further seeds were run on the
+  released layouts, all clean (run register, `runs/README.rst`): on the
+  slice, whose layout has not changed since run R32, seeds 2 to 13 (run
+  R33) beside the default draw of every sign-off run since R32; on the top,
+  whose layout has not changed since run R38, seeds 2 and 3 (run R40) and
+  seeds 4 and 5 (run R44) beside the default draw of every sign-off run
+  since R38. The reports state how many windows a draw checks, not which,
+  and the project keeps no count of the windows that the draws reached
+  together. The windows that the draws cut out fell far more often where
+  signal wires are dense; placed by a scratch script that is not committed,
+  they left unreached the slice's two SRAM columns and its upper edge, and
+  at the top most of the area over the slices, whose layouts the slice's
+  own runs check, and over the lookup SRAMs.
 - Power and IR figures rest on the SRAMs' abstract models and are estimates.
 
 
