@@ -75,6 +75,8 @@ in the last column.
    "R45", "06bcb94", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, flow-1.1", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R45.txt"
    "R45", "06bcb94", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, flow-1.1", "+58.8", "0", "+5.6", "0", "0", "4,009", "excerpts/rlp_top_R45.txt"
    "R46", "6c9ab81", "both", "layouts and records in the working build: DEF and GDS equal R45's", "--", "--", "--", "--", "--", "--", "correlation.rst, stage_margins.rst"
+   "R47", "782ac56", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.0", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R47.txt"
+   "R47", "782ac56", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.0", "+58.8", "0", "+5.6", "0", "0", "4,009", "excerpts/rlp_top_R47.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -185,6 +187,14 @@ Commit 06bcb94 is the flow release ``flow-1.1``. R46 is the working build of com
 6c9ab81, which changed a comment in the layout scripts: both levels' DEF
 and GDS equal R45's byte for byte, and the correlation and stage-margin
 records it wrote differ only in their run names, which hash the stage
-stamps. The area is the cell area that sign-off
+stamps. R47 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 782ac56, release 1.0, with an empty build folder and the
+specification's lock beside it, on a new machine: both levels passed with
+the release bars, the lock and the record check, with every figure of R45's
+excerpts; every own check and self-test passed, the hand-off SDC timed both
+levels as the flow's constraints do at every mode and corner, the
+regenerated records equalled the committed ones (the clone's work tree was
+clean after the run), and the flow release counted 0 files changed. It took
+93 minutes, the first 18 of them beside two CI runs. The area is the cell area that sign-off
 reports (the top's standard cells alone from R25 on, its four slice macros
 included before).
