@@ -8,10 +8,16 @@ still as runs, into one of 48 partitions on one 256-bit page-write port. No
 run is ever expanded into rows. The block is one top level, `rlp_top`, with
 four copies of one hardened partition, `rlp_slice`, and twelve SRAMs.
 
+This is release 1.0 of the block: commit 782ac56, released by run R47,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
+with the specification's lock compared, which passed at both levels. Every
+figure of the target table below comes from R47, apart from those marked as
+from an earlier run, with the run named.
+
 ![rlp_top, routed](doc/images/rlp_top.png)
 
 The picture is the routed top level (`make pictures`, layout of run R38,
-which the release runs R39 and R45 built again): the
+which the release runs R39, R45 and R47 built again): the
 lookup SRAMs and the register block in the west column, the four partitions
 two by two around the central channel, and the page-write port on the east
 edge.
@@ -20,41 +26,40 @@ edge.
 
 The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV and hold
 also at FF. The following table gives each target with its measured result and
-the run behind it; runs are listed in `runs/README.rst`. Run R38 is `make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 1fd7182, with
-the specification's lock compared; it wrote `runs/signoff.csv`. Its slice is
-the layout of runs R32 to R35 byte for byte; its top is new, since the top's
-sessions after the clock tree now give each corner a mode of its own. The
-release runs R39 and R45, `make signoff SIGNOFF_FLAGS=--release` from clean
-checkouts of commits 6e2ced1 and 06bcb94 with the lock compared, passed at
-both levels and gave every figure of the table again.
+the run behind it; runs are listed in `runs/README.rst`. Run R47 is the
+release run of release 1.0, `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit 782ac56 with the specification's lock compared. Its
+layouts are those of run R38 (`make signoff SIGNOFF_FLAGS=--record` at commit
+1fd7182, which wrote `runs/signoff.csv`): its record check found every main
+figure as R38 wrote it, and the records it wrote again equal the committed
+ones. Two rows come from R38 and its probes, as marked.
 
 | Target | Specification | rlp_slice | rlp_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R38 |
-| Core clock, setup at SS | 0.909 ns, slack >= 0 | +51.9 ps | +58.8 ps | R38 |
-| Hold, worst corner | slack >= 0 | +5.2 ps | +5.6 ps | R38 |
-| Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R38 |
-| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +47.7 ps, hold +6.0 ps | R38 |
-| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -31.9 ps (SS) | R38 |
-| Port slack, flow against sign-off | the same reference register | inputs within 0.1 ps | inputs within 1.3 ps; outputs see below | R38 |
-| Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R38 |
-| Key-run latency | <= 7 cycles | -- | 5 | bench latency, R38 |
-| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R38 |
-| Power, workload at SS | estimate | 19.7 mW | 112.3 mW (slices included) | R38 |
-| Die area | goal 14,800 and 94,400 um2 | 14,658 um2 | 93,432 um2 | R38 |
-| Hold delay cells | -- | 107 | 528 | R38 |
-| Router markers after routing | none | 0 | 0 | R38 |
-| SLVT share | <= 28% | 1.3% | 3.3% | R38 |
-| Starting utilization | 54% | 54.00% | -- | R38 |
-| Plain channel width | <= 12 um | -- | 11.93 um | R38 |
-| Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R38 |
-| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (0.05% apart), 1 clk_reg | R38 |
-| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.11% mean, 8.57% worst | 0.78% mean, 8.25% worst | R38 |
-| Stage margins | no endpoint meeting its margin fails | 0 of 19,544 fail | 0 of 13,984 fail | R38 |
-| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R38 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R38 |
-| Placed instances | about 108,000 planned | 22,149 | 22,975 own | R38 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R47 |
+| Core clock, setup at SS | 0.909 ns, slack >= 0 | +51.9 ps | +58.8 ps | R47 |
+| Hold, worst corner | slack >= 0 | +5.2 ps | +5.6 ps | R47 |
+| Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R47 |
+| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +47.7 ps, hold +6.0 ps | R47 |
+| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -31.9 ps (SS) | R47 |
+| Port slack, flow against sign-off | the same reference register | inputs within 0.1 ps | inputs within 1.3 ps; outputs see below | R38 (earlier run) |
+| Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R47 |
+| Key-run latency | <= 7 cycles | -- | 5 | bench latency, R47 |
+| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R47 |
+| Power, workload at SS | estimate | 19.7 mW | 112.3 mW (slices included) | R47 |
+| Die area | goal 14,800 and 94,400 um2 | 14,658 um2 | 93,432 um2 | R47 |
+| Hold delay cells | -- | 107 | 528 | R47 |
+| Router markers after routing | none | 0 | 0 | R47 |
+| SLVT share | <= 28% | 1.3% | 3.3% | R47 |
+| Starting utilization | 54% | 54.00% | -- | R47 |
+| Plain channel width | <= 12 um | -- | 11.93 um | R47 |
+| Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R47 |
+| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (0.05% apart), 1 clk_reg | R47 |
+| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.11% mean, 8.57% worst | 0.78% mean, 8.25% worst | R47 |
+| Stage margins | no endpoint meeting its margin fails | 0 of 19,544 fail | 0 of 13,984 fail | R47 |
+| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R47 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R47 |
+| Placed instances | about 108,000 planned | 22,149 | 22,975 own | R38 (earlier run) |
 
 The placed count of the whole block is 111,571 (four slices and the top's
 own cells), against the 108,000 that the plan estimated; it was 138,419 before
@@ -74,13 +79,17 @@ well, but no document, script or check depends on one.
 
 | Release | Commit | Release run | What it holds |
 |---|---|---|---|
+| v1.0 | 782ac56 | R47 | the block: both levels signed off, hand-off views, flow release collected with 0 files changed |
 | flow-1.0 | ebbb344 | R35 | the technology set-up and its records, collected with 0 files changed |
 | flow-1.1 | 06bcb94 | R42, R45 | the same, after the top's corner modes and the clock tree script's procedure for candidate clock nets |
 
-Release 1.0 of the block is made from the commit that first carries this
-section, by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-it with the specification's lock compared; the README names the commit and
-its run once the run has passed. The earlier release runs of the same
+Release 1.0 of the block is commit 782ac56. Its release run R47, `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of it with the
+specification's lock compared, passed at both levels under the release
+bars, with every own check and self-test passing, the regenerated records
+equal to the committed ones and a flow release of 0 changed files; the
+excerpts of both reports are `runs/excerpts/rlp_slice_R47.txt` and
+`runs/excerpts/rlp_top_R47.txt`. The earlier release runs of the same
 layouts passed both levels: R34 (2773e7f), whose collected flow release
 counted 2 files changed, the correlation and stage-margin records, whose run
 names then held the build folder's path (removed from the technology set-up
@@ -102,14 +111,15 @@ their timing, and collected the flow release. It wrote the main figures to
 bad-input self-test failed as it must, and the hand-off SDC timed both levels
 as the flow's constraints do at every mode and corner. Nothing stands in
 `signoff/pending`. Short excerpts of the runs are in `runs/excerpts/`, for
-R32, R34, R35, R38, R39 and R45. The earlier release runs R34 and R35 (commits 2773e7f
+R32, R34, R35, R38, R39, R45 and R47. The earlier release runs R34 and R35 (commits 2773e7f
 and ebbb344) passed the release bars on the layouts of R32, whose slice R38
 repeats byte for byte. The release runs after R38 passed on its layouts:
 R39 at commit 6e2ced1 in 49 minutes, and R45 at commit 06bcb94, the
 flow-1.1 release, in 121 minutes beside further DRC runs, both on a new machine
 with an empty build folder, with every own check and self-test passing, the
 regenerated records equal to the committed ones and a flow release of 0
-changed files. Commit 25810d7 put the clock tree stage's three loops over
+changed files. Release 1.0's own release run, R47 at commit 782ac56,
+passed in the same way, in 93 minutes (section Releases). Commit 25810d7 put the clock tree stage's three loops over
 candidate clock nets into one procedure; the layouts stayed equal byte for
 byte (run R41).
 
