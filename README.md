@@ -244,6 +244,13 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
+`.ci/run` installs the apt packages it lacks and the test packages into a
+virtual environment of its own, which sees the system's packages, so that it
+also runs where the system Python is externally managed (PEP 668). From
+clean clones of commit 782ac56 it passed in the machine's environment with
+an empty HOME (17 min 47 s) and under `env -i` with an empty HOME, on the
+system's Python 3.13 (17 min 28 s).
+
 It runs the model's unit tests, the technology set-up check, the sign-off
 command's lock, design, bench and mutant checks at both levels, the partition
 through synthesis, floorplan, scan insertion and global placement with its
