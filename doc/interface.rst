@@ -304,7 +304,7 @@ Address  Name                   Domain  Access  Reset            Description
 0x00     ID                     reg     RO      0x524C_5001      Block identifier
 0x01     SCRATCH                reg     RW      0x0000_0000      Free for software
 0x10     STATUS                 core    RO      0x0000_0001      Section 6.2
-0x11     CLEAR                  core    WO      --               Any write clears 0x20 to 0x25
+0x11     CLEAR                  core    WO      --               Any write clears 0x20 to 0x27
                                                                  and STATUS.BATCH_ERROR
 0x12     LUT_INDEX              core    RW      0x0000_0000      Table word index [9:0]
 0x13     LUT_CMD                core    WO      --               Bit 0 writes, bit 1 reads
@@ -323,12 +323,25 @@ Address  Name                   Domain  Access  Reset            Description
 0x23     ROWS_LEFTOVER_PAYLOAD  core    RO      0x0000_0000      Payload rows left over at a batch end
 0x24     ZERO_RUNS              core    RO      0x0000_0000      Zero-length runs on either stream
 0x25     BATCHES                core    RO      0x0000_0000      Batches closed by a flush
+0x26     PAGE_WORDS             core    RO      0x0000_0000      Page words accepted
+0x27     PAGE_STALLS            core    RO      0x0000_0000      Cycles with page_valid high and
+                                                                 page_ready low
 =======  =====================  ======  ======  ===============  =============================
 
 Only the low 10 bits of LUT_INDEX are stored; the others read as zero. The
 counters are 32 bits wide and wrap. Reads of write-only registers return zero.
 A write of CLEAR in the same cycle as a counted event clears the counter, and
 that event is not counted.
+
+PAGE_WORDS and PAGE_STALLS describe the page-write port. PAGE_WORDS counts
+one for every clk_core edge at which page_valid and page_ready are both high,
+and PAGE_STALLS one for every clk_core edge at which page_valid is high and
+page_ready is low. The events are registered beside the port and carried to
+the core registers through register stages, so an event at clk_core edge k
+is added to its counter at edge k + 4. A write of CLEAR clears 0x20 to 0x25
+at the edge c at which it takes effect, and clears PAGE_WORDS and PAGE_STALLS
+at edge c + 4. The two counters therefore hold exactly the events at edges
+after c, as if they had been cleared at the port.
 
 Each row is counted once. The rows of a key run with a code or partition error
 that are paired with payload rows count in ROWS_CODE_ERROR or

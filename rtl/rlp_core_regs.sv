@@ -35,7 +35,9 @@ module rlp_core_regs
   input  logic                   count_leftover_key,
   input  logic                   count_leftover_payload,
   input  logic [1:0]             count_zero_runs,
-  input  logic                   count_batch
+  input  logic                   count_batch,
+  input  logic                   count_page_word,
+  input  logic                   count_page_stall
 );
 
   // ==========================================================================
@@ -54,6 +56,8 @@ module rlp_core_regs
   localparam logic [7:0] ADDRESS_ROWS_LEFTOVER_PAYLOAD = 8'h23;
   localparam logic [7:0] ADDRESS_ZERO_RUNS             = 8'h24;
   localparam logic [7:0] ADDRESS_BATCHES               = 8'h25;
+  localparam logic [7:0] ADDRESS_PAGE_WORDS            = 8'h26;
+  localparam logic [7:0] ADDRESS_PAGE_STALLS           = 8'h27;
 
   logic        table_command;
   logic        register_write;
@@ -138,8 +142,14 @@ module rlp_core_regs
   // Error counters and status
   // ==========================================================================
 
-  localparam int COUNTERS = 6;
+  localparam int COUNTERS = 8;
 
+  // The page events arrive four edges after the port, so their counters
+  // take the clear four edges late to keep events and clear in port order.
+  localparam int PAGE_DELAY = 4;
+
+  logic [PAGE_DELAY-1:0]  page_clear_delay;
+  logic [COUNTERS-1:0]    counter_clear;
   logic [COUNTERS-1:0]    counter_event;
   logic [LENGTH_BITS-1:0] counter_amount [COUNTERS];
   logic [15:0]            counter_low    [COUNTERS];
@@ -149,7 +159,8 @@ module rlp_core_regs
   logic                   batch_error;
 
   // in address order from ROWS_CODE_ERROR
-  assign counter_event     = {count_batch, count_zero_runs != '0, count_leftover_payload,
+  assign counter_event     = {count_page_stall, count_page_word,
+                              count_batch, count_zero_runs != '0, count_leftover_payload,
                               count_leftover_key, count_partition_error, count_code_error};
   assign counter_amount[0] = count_rows;
   assign counter_amount[1] = count_rows;
@@ -157,6 +168,18 @@ module rlp_core_regs
   assign counter_amount[3] = count_rows;
   assign counter_amount[4] = LENGTH_BITS'(count_zero_runs);
   assign counter_amount[5] = LENGTH_BITS'(count_batch);
+  assign counter_amount[6] = LENGTH_BITS'(1);
+  assign counter_amount[7] = LENGTH_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_clear_delay <= '0;
+    end else begin
+      page_clear_delay <= {page_clear_delay[PAGE_DELAY-2:0], clear};
+    end
+  end
+
+  assign counter_clear = {{2{page_clear_delay[PAGE_DELAY-1]}}, {6{clear}}};
 
   // A clear wins over an event in the same cycle. The upper half of each
   // counter takes the carry one cycle late, and a read adds a carry still
@@ -167,7 +190,7 @@ module rlp_core_regs
     assign low_sum = {1'b0, counter_low[counter]} + 17'(counter_amount[counter]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n || clear) begin
+      if (!rst_n || counter_clear[counter]) begin
         counter_low[counter]   <= '0;
         counter_carry[counter] <= 1'b0;
         counter_high[counter]  <= '0;
@@ -215,6 +238,8 @@ module rlp_core_regs
       ADDRESS_ROWS_LEFTOVER_PAYLOAD: read_value = counter_value[3];
       ADDRESS_ZERO_RUNS:             read_value = counter_value[4];
       ADDRESS_BATCHES:               read_value = counter_value[5];
+      ADDRESS_PAGE_WORDS:            read_value = counter_value[6];
+      ADDRESS_PAGE_STALLS:           read_value = counter_value[7];
       default:                       read_value = '0;
     endcase
   end

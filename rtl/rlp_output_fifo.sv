@@ -20,7 +20,11 @@ module rlp_output_fifo
   input  logic                 page_ready,
   output logic [WORD_BITS-1:0] page_data,
   output logic [5:0]           page_partition,
-  output logic                 page_last
+  output logic                 page_last,
+
+  // port events for the page counters
+  output logic                 word_event,
+  output logic                 stall_event
 );
 
   localparam int ENTRY_BITS = WORD_BITS + 7;
@@ -95,6 +99,30 @@ module rlp_output_fifo
     end
 
     assign head[HIGH:LOW] = read_pointer[group] ? entry[1][HIGH:LOW] : entry[0][HIGH:LOW];
+  end
+
+  // Port events
+  // A word was taken where the first read pointer copy differs from its
+  // registered copy, and a stall is a valid cycle without one. Both come
+  // from flops, because page_ready must carry no further load.
+  logic pointer_copy;
+  logic valid_copy;
+  logic word_taken;
+
+  assign word_taken = read_pointer[0] ^ pointer_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_copy <= 1'b0;
+      valid_copy   <= 1'b0;
+      word_event   <= 1'b0;
+      stall_event  <= 1'b0;
+    end else begin
+      pointer_copy <= read_pointer[0];
+      valid_copy   <= |entry_valid;
+      word_event   <= word_taken;
+      stall_event  <= valid_copy & ~word_taken;
+    end
   end
 
   assign full = &entry_valid;

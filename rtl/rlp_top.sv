@@ -450,6 +450,9 @@ module rlp_top
     .fifo_last      (fifo_last)
   );
 
+  logic page_word_event;
+  logic page_stall_event;
+
   rlp_output_fifo u_output_fifo (
     .clk             (clk_core),
     .rst_n           (core_rst_n[RESET_EAST]),
@@ -462,8 +465,26 @@ module rlp_top
     .page_ready      (page_ready),
     .page_data       (page_data),
     .page_partition  (page_partition),
-    .page_last       (page_last)
+    .page_last       (page_last),
+    .word_event      (page_word_event),
+    .stall_event     (page_stall_event)
   );
+
+  // Page events to the core registers
+  // Two stages carry the events across the die. With the event flops in
+  // the FIFO, the core registers see a port event four edges late.
+  logic [1:0] page_word_stage;
+  logic [1:0] page_stall_stage;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n[RESET_REGISTERS]) begin
+      page_word_stage  <= '0;
+      page_stall_stage <= '0;
+    end else begin
+      page_word_stage  <= {page_word_stage[0], page_word_event};
+      page_stall_stage <= {page_stall_stage[0], page_stall_event};
+    end
+  end
 
   // ==========================================================================
   // Register block and bridge
@@ -547,7 +568,9 @@ module rlp_top
     .count_leftover_key     (count_leftover_key),
     .count_leftover_payload (count_leftover_payload),
     .count_zero_runs        (count_zero_runs),
-    .count_batch            (count_batch)
+    .count_batch            (count_batch),
+    .count_page_word        (page_word_stage[1]),
+    .count_page_stall       (page_stall_stage[1])
   );
 
   // ==========================================================================
