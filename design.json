@@ -51,6 +51,7 @@
       "+test=bridge_reset +seed=7",
       "+test=table_stall +seed=8",
       "+test=one_partition +seed=9",
+      "+test=page_counters +seed=10",
       "+test=model_case"
     ]
   },

@@ -179,6 +179,11 @@ def build_case(seed=2024, writers=None):
     for key_runs, payload_runs in batches:
         partitioner.run_batch(key_runs, payload_runs)
 
+    # each word crosses the port once, and stalls are left to the bench
+    for _ in range(sum(len(partitioner.words(partition)) for partition in range(model.PARTITIONS))):
+        partitioner.page.edge(True, True)
+    partitioner.page.settle()
+
     lines = []
     for index, word in sorted(table.items()):
         lines.append(record(RECORD_TABLE, (index << 128) | word))
@@ -192,7 +197,7 @@ def build_case(seed=2024, writers=None):
         for word in partitioner.words(partition):
             body = (int(model.page_last(word)) << 262) | (partition << 256) | word
             lines.append(record(RECORD_WORD, body))
-    for address in (model.STATUS,) + tuple(range(model.ROWS_CODE_ERROR, model.BATCHES + 1)):
+    for address in (model.STATUS,) + tuple(range(model.ROWS_CODE_ERROR, model.BATCHES + 1)) + (model.PAGE_WORDS,):
         value = partitioner.read_register(address)
         lines.append(record(RECORD_REGISTER, (address << 32) | value))
     lines.append(record(RECORD_PIECES, partitioner.pieces))

@@ -2,6 +2,7 @@
 # rlp_model.py: reference model of rlp_top
 # ============================================================================
 
+from collections import deque
 from dataclasses import dataclass, field
 
 # ----------------------------------------------------------------------------
@@ -15,7 +16,7 @@ ENTRIES = 21
 CODE_LIMIT = 21504
 MAX_LENGTH = 65535
 RUN_BITS = 80
-PAGE_WORDS = 8
+WORDS_PER_PAGE = 8
 COUNTER_MASK = 0xFFFF_FFFF
 
 ID_VALUE = 0x524C_5001
@@ -35,6 +36,12 @@ ROWS_LEFTOVER_KEY = 0x22
 ROWS_LEFTOVER_PAYLOAD = 0x23
 ZERO_RUNS = 0x24
 BATCHES = 0x25
+PAGE_WORDS = 0x26
+PAGE_STALLS = 0x27
+
+# clk_core edges from a port event to its count, and from CLEAR to the
+# clear of the page counters
+PAGE_COUNT_DELAY = 4
 
 COUNTER_NAMES = (
     "code_errors",
@@ -107,7 +114,7 @@ def decode_word(word):
 
 def page_last(word):
     _, flush, index = decode_word(word)
-    return flush or index == PAGE_WORDS - 1
+    return flush or index == WORDS_PER_PAGE - 1
 
 
 # ----------------------------------------------------------------------------
@@ -165,8 +172,41 @@ class RunWriter:
     def _close_word(self, flush):
         word = encode_word(self.runs, flush, self.index)
         self.runs = []
-        self.index = 0 if flush else (self.index + 1) % PAGE_WORDS
+        self.index = 0 if flush else (self.index + 1) % WORDS_PER_PAGE
         return word
+
+
+# ----------------------------------------------------------------------------
+# Page-port counters
+# ----------------------------------------------------------------------------
+
+class PageCounters:
+    """PAGE_WORDS and PAGE_STALLS, advanced by one call of edge() per clk_core edge."""
+
+    def __init__(self):
+        self.words = 0
+        self.stalls = 0
+        self._clear_next = False
+        self._pipeline = deque([(False, False, False)] * PAGE_COUNT_DELAY)
+
+    def clear(self):
+        """A CLEAR that takes effect at the next edge."""
+        self._clear_next = True
+
+    def edge(self, valid, ready):
+        word, stall, clear = self._pipeline.popleft()
+        if clear:
+            self.words = 0
+            self.stalls = 0
+        else:
+            self.words = (self.words + word) & COUNTER_MASK
+            self.stalls = (self.stalls + stall) & COUNTER_MASK
+        self._pipeline.append((bool(valid and ready), bool(valid and not ready), self._clear_next))
+        self._clear_next = False
+
+    def settle(self):
+        for _ in range(PAGE_COUNT_DELAY):
+            self.edge(False, False)
 
 
 # ----------------------------------------------------------------------------
@@ -210,6 +250,7 @@ class Partitioner:
     def _reset_core_state(self):
         self.run_writers = [RunWriter() for _ in range(PARTITIONS)]
         self.counters = Counters()
+        self.page = PageCounters()
         self.batch_error = False
         self.lut_index = 0
         self.lut_wdata = [0, 0, 0, 0]
@@ -349,6 +390,10 @@ class Partitioner:
             return self.lut_rdata[LUT_RDATA.index(address)]
         if ROWS_CODE_ERROR <= address <= BATCHES:
             return self.counters.as_tuple()[address - ROWS_CODE_ERROR]
+        if address == PAGE_WORDS:
+            return self.page.words
+        if address == PAGE_STALLS:
+            return self.page.stalls
         return 0
 
     def write_register(self, address, data):
@@ -357,6 +402,7 @@ class Partitioner:
             self.scratch = data
         elif address == CLEAR:
             self.counters = Counters()
+            self.page.clear()
             self.batch_error = False
         elif address == LUT_INDEX:
             self.lut_index = data & 0x3FF

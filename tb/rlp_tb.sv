@@ -41,6 +41,12 @@ module rlp_tb;
   localparam int     COMPETE_ROUNDS    = 32;
   localparam int     TURN_WINDOW       = 2 * WRITERS;
 
+  // PAGE_WORDS and PAGE_STALLS are read once the port has been quiet for
+  // PAGE_SETTLE edges, well past the PAGE_COUNT_DELAY edges of the count.
+  localparam int     PAGE_SETTLE       = 5 * PAGE_COUNT_DELAY;
+  localparam int     LONG_STALL        = 3000;
+  localparam int     CLEAR_TRIALS      = 12;
+
   // A settled backlog gives each partition RING_SLOTS + 2 words, its ring
   // and both packing buffers full. When the port opens, at most
   // MERGE_BUFFER words of a slice are past its drain, and three more in the
@@ -187,6 +193,33 @@ module rlp_tb;
   bit                latency_armed = 1'b0;
   longint            latency_seen_cycle = -1;
 
+  // periodic page_ready, off while ready_high_cycles is 0
+  int                ready_high_cycles = 0;
+  int                ready_low_cycles = 0;
+  int                ready_phase = 0;
+
+  // Port events for PAGE_WORDS and PAGE_STALLS. The totals run from time
+  // zero, and entry k of each history holds the total through edge k. The
+  // counters hold the events at edges after page_count_base.
+  longint            port_words = 0;
+  longint            port_stalls = 0;
+  longint            port_words_through [$];
+  longint            port_stalls_through [$];
+  longint            last_port_event = -1;
+  longint            page_count_base = -1;
+
+  // edges of the last CLEAR access, searched at the next check when no
+  // probe gives the edge
+  bit                clear_window_open = 1'b0;
+  longint            clear_window_first = 0;
+  longint            clear_window_last = 0;
+
+  // written by the CLEAR probe, in the builds that carry it
+  bit                clear_probe_present = 1'b0;
+  longint            clear_probe_first = -1;
+  longint            clear_probe_last = -1;
+  int                clear_probe_edges = 0;
+
   // reset windows in which the ports must be quiet
   longint            core_quiet_from = 0;
   longint            core_quiet_until = -1;
@@ -194,9 +227,11 @@ module rlp_tb;
   longint            reg_quiet_until = -1;
   bit                reg_monitor_on = 1'b0;
 
-  // register accesses, for the bridge run
+  // register accesses, for the bridge run and the CLEAR checks
   real               access_request_time = 0.0;
   real               access_ack_time = 0.0;
+  longint            access_request_cycle = 0;
+  longint            access_ack_cycle = 0;
 
   // table contents loaded by the bench
   int                table_offset = 0;
@@ -339,7 +374,32 @@ module rlp_tb;
   // ==========================================================================
 
   always @(posedge clk_core) begin
-    page_ready <= !ready_hold_low && (ready_percent >= 100 || rng_ready.chance(ready_percent));
+    if (ready_high_cycles > 0) begin
+      page_ready <= !ready_hold_low && ready_phase < ready_high_cycles;
+      ready_phase = (ready_phase + 1) % (ready_high_cycles + ready_low_cycles);
+    end else begin
+      page_ready <= !ready_hold_low && (ready_percent >= 100 || rng_ready.chance(ready_percent));
+    end
+  end
+
+  // port events
+  always @(posedge clk_core) begin
+    if (page_valid === 1'b1 && page_ready === 1'b1) begin
+      port_words++;
+      last_port_event = core_cycle;
+    end else if (page_valid === 1'b1 && page_ready === 1'b0) begin
+      port_stalls++;
+      last_port_event = core_cycle;
+    end
+    port_words_through.push_back(port_words);
+    port_stalls_through.push_back(port_stalls);
+
+    // The core reset clears both counters and the events on their way, and
+    // the port stays quiet until the reset has ended inside the block.
+    if (rst_core_n !== 1'b1) begin
+      page_count_base = core_cycle;
+      clear_window_open = 1'b0;
+    end
   end
 
   function automatic void check_word();
@@ -483,6 +543,7 @@ module rlp_tb;
     reg_addr = address;
     reg_wdata = write ? data : 32'h0;
     access_request_time = $realtime;
+    access_request_cycle = core_cycle;
     started = reg_cycle;
 
     // request
@@ -509,6 +570,7 @@ module rlp_tb;
       return;
     end
     access_ack_time = $realtime;
+    access_ack_cycle = core_cycle;
     rdata = reg_rdata;
     error = reg_error;
     if ($isunknown(reg_rdata) || $isunknown(reg_error)) begin
@@ -675,6 +737,116 @@ module rlp_tb;
         fail($sformatf("%s: %s reads %0d, expected %0d", where, counter_names[slot], data, reference.counters[slot]));
       end
     end
+    check_page_counters(where);
+  endtask
+
+  // ==========================================================================
+  // Page counters
+  // ==========================================================================
+
+  function automatic longint port_events_after(bit stalls, longint cycle);
+    longint total;
+    total = stalls ? port_stalls : port_words;
+    if (cycle < 0) begin
+      return total;
+    end
+    return total - (stalls ? port_stalls_through[cycle] : port_words_through[cycle]);
+  endfunction
+
+  // Any write of CLEAR. Where the build carries the probe, the CLEAR takes
+  // effect at the last edge of its command at the core side. Otherwise the
+  // next check finds the edge of the access that explains both counts.
+  task automatic write_clear(logic [31:0] data);
+    clear_probe_first = -1;
+    clear_probe_last = -1;
+    clear_probe_edges = 0;
+    reg_write(ADDR_CLEAR, data);
+    reference.clear_counters();
+    clear_window_open = 1'b1;
+    clear_window_first = access_request_cycle;
+    clear_window_last = access_ack_cycle;
+    if (!clear_probe_present) begin
+      return;
+    end
+    if (clear_probe_edges == 0) begin
+      fail($sformatf("the probe saw no CLEAR command between edges %0d and %0d", access_request_cycle,
+                     access_ack_cycle));
+    end else if (clear_probe_first < access_request_cycle || clear_probe_last > access_ack_cycle) begin
+      fail($sformatf("CLEAR command at edges %0d to %0d, outside its access from edge %0d to %0d",
+                     clear_probe_first, clear_probe_last, access_request_cycle, access_ack_cycle));
+    end else begin
+      clear_window_open = 1'b0;
+      page_count_base = clear_probe_last;
+    end
+  endtask
+
+  task automatic check_page_counters(string where);
+    logic [31:0] words;
+    logic [31:0] stalls;
+    longint words_before;
+    longint stalls_before;
+    longint found;
+    int waited;
+
+    // settle
+    waited = 0;
+    while (core_cycle - last_port_event < PAGE_SETTLE) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 200000) begin
+        fail($sformatf("%s: the page port never went quiet", where));
+        return;
+      end
+    end
+    words_before = port_words;
+    stalls_before = port_stalls;
+    reg_read(ADDR_PAGE_WORDS, words);
+    reg_read(ADDR_PAGE_STALLS, stalls);
+    if (port_words != words_before || port_stalls != stalls_before) begin
+      fail($sformatf("%s: bench: the page port moved while its counters were read", where));
+    end
+
+    // the edge of a CLEAR that no probe saw
+    if (clear_window_open) begin
+      found = -1;
+      for (longint cycle = clear_window_first; cycle <= clear_window_last && found < 0; cycle++) begin
+        if (words === 32'(port_events_after(1'b0, cycle)) && stalls === 32'(port_events_after(1'b1, cycle))) begin
+          found = cycle;
+        end
+      end
+      clear_window_open = 1'b0;
+      if (found < 0) begin
+        page_count_base = clear_window_last;
+        fail($sformatf("%s: PAGE_WORDS %0d and PAGE_STALLS %0d match no edge of the CLEAR, %0d to %0d", where,
+                       words, stalls, clear_window_first, clear_window_last));
+        $display("  events after the first edge %0d/%0d, after the last %0d/%0d",
+                 port_events_after(1'b0, clear_window_first), port_events_after(1'b1, clear_window_first),
+                 port_events_after(1'b0, clear_window_last), port_events_after(1'b1, clear_window_last));
+        return;
+      end
+      page_count_base = found;
+    end
+
+    if (words !== 32'(port_events_after(1'b0, page_count_base))
+        || stalls !== 32'(port_events_after(1'b1, page_count_base))) begin
+      fail($sformatf("%s: PAGE_WORDS and PAGE_STALLS read %0d and %0d, expected %0d and %0d", where, words, stalls,
+                     32'(port_events_after(1'b0, page_count_base)), 32'(port_events_after(1'b1, page_count_base))));
+    end
+  endtask
+
+  task automatic wait_batches_counted(string where);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    reg_read(ADDR_BATCHES, data);
+    while (data !== reference.counters[BATCHES]) begin
+      polls++;
+      if (polls > 50) begin
+        fail($sformatf("%s: BATCHES stays at %0d, expected %0d", where, data, reference.counters[BATCHES]));
+        return;
+      end
+      reg_read(ADDR_BATCHES, data);
+    end
   endtask
 
   task automatic finish_test();
@@ -686,6 +858,8 @@ module rlp_tb;
     foreach (stimulus.problems[position]) begin
       fail(stimulus.problems[position]);
     end
+    check_page_counters("end of test");
+    $display("INFO test %s: %0d words and %0d stalls at the page port", test_name, port_words, port_stalls);
     $display("INFO test %s: %0d page words checked, %0d key runs and %0d payload runs accepted",
              test_name, transfers, key_accepts, payload_accepts);
     end_run();
@@ -775,6 +949,8 @@ module rlp_tb;
     for (int slot = 0; slot < COUNTERS; slot++) begin
       reg_expect(ADDR_ROWS_CODE_ERROR + 8'(slot), 32'h0, counter_names[slot]);
     end
+    reg_expect(ADDR_PAGE_WORDS, 32'h0, "PAGE_WORDS");
+    reg_expect(ADDR_PAGE_STALLS, 32'h0, "PAGE_STALLS");
   endtask
 
   task automatic check_core_registers_cleared();
@@ -1311,8 +1487,7 @@ module rlp_tb;
     correct_batch_after("merged lengths");
 
     // clear, then count again from zero
-    reg_write(ADDR_CLEAR, 32'h0000_0001);
-    reference.clear_counters();
+    write_clear(32'h0000_0001);
     check_counters("after CLEAR");
     stimulus.send_batch('{key_run(code_a, 2), key_run(CODE_LIMIT + 1, 1), key_run(code_b, 0), key_run(code_c, 7, 1'b1)},
                         '{payload_run(value, 3), payload_run(value, 4, 1'b1)});
@@ -1528,7 +1703,7 @@ module rlp_tb;
 
   task automatic check_register_map();
     logic [31:0] data;
-    logic [7:0]  unlisted [7] = '{8'h02, 8'h0F, 8'h1C, 8'h1F, 8'h26, 8'h80, 8'hFF};
+    logic [7:0]  unlisted [7] = '{8'h02, 8'h0F, 8'h1C, 8'h1F, 8'h28, 8'h80, 8'hFF};
     logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h5555_AAAA, 32'hAAAA_5555, 32'h0000_0000};
     check_reset_values();
 
@@ -1539,6 +1714,10 @@ module rlp_tb;
     reg_expect(ADDR_STATUS, STATUS_RESET, "STATUS after a write");
     reg_write(ADDR_BATCHES, 32'h1234);
     reg_expect(ADDR_BATCHES, 32'h0, "BATCHES after a write");
+    reg_write(ADDR_PAGE_WORDS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_PAGE_WORDS, 32'h0, "PAGE_WORDS after a write");
+    reg_write(ADDR_PAGE_STALLS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_PAGE_STALLS, 32'h0, "PAGE_STALLS after a write");
     reg_write(ADDR_LUT_RDATA0, 32'h1234);
     reg_expect(ADDR_LUT_RDATA0, 32'h0, "LUT_RDATA0 after a write");
     foreach (unlisted[position]) begin
@@ -2064,6 +2243,128 @@ module rlp_tb;
   endtask
 
   // ==========================================================================
+  // Test: page counters
+  // ==========================================================================
+
+  typedef enum int {
+    PORT_OPEN,
+    PORT_HELD,
+    PORT_TOGGLING,
+    PORT_SPARSE
+  } port_pattern_t;
+
+  function automatic void set_port_pattern(port_pattern_t pattern);
+    ready_percent = 100;
+    ready_hold_low = pattern == PORT_HELD;
+    ready_phase = 0;
+    ready_high_cycles = (pattern == PORT_TOGGLING || pattern == PORT_SPARSE) ? 1 : 0;
+    ready_low_cycles = (pattern == PORT_TOGGLING) ? 1 : 3;
+  endfunction
+
+  // A batch of one-row pieces taken whole while the port is held, with its
+  // batch end counted, so that a CLEAR after it meets port events alone.
+  task automatic page_backlog(int pieces_per_partition, string what);
+    set_port_pattern(PORT_HELD);
+    stimulus.distinct_rows_batch(stimulus.valid_partitions, 1,
+                                 pieces_per_partition * stimulus.valid_partitions.size());
+    wait_stalled(100, 8000);
+    if (!streams_idle()) begin
+      fail($sformatf("page counters, %s: the batch does not fit in the block", what));
+    end
+    wait_batches_counted(what);
+  endtask
+
+  task automatic test_page_counters();
+    port_pattern_t first_pattern;
+    port_pattern_t second_pattern;
+    int delay_before;
+    int switch_delay;
+    logic [31:0] clear_data;
+    string source;
+    load_table(8);
+    set_port_pattern(PORT_OPEN);
+
+    // bursts of one to eight words after a stall, each read once it has ended
+    for (int words = 1; words <= 8; words++) begin
+      int partition;
+      partition = stimulus.valid_partitions[rng_test.range(0, stimulus.valid_partitions.size() - 1)];
+      set_port_pattern(PORT_HELD);
+      stimulus.distinct_rows_batch('{partition}, 3, words);
+      wait_stalled(40, 4000);
+      repeat (rng_test.range(0, 20)) @(negedge clk_core);
+      set_port_pattern(PORT_OPEN);
+      wait_drained(4000, "page counters, burst");
+      check_page_counters($sformatf("burst of %0d words", words));
+    end
+
+    // a stall right after every transfer, then page_ready toggling every edge
+    page_backlog(4, "stall after each transfer");
+    set_port_pattern(PORT_SPARSE);
+    wait_drained(20000, "page counters, stall after each transfer");
+    check_counters("stall after each transfer");
+    page_backlog(4, "toggling");
+    set_port_pattern(PORT_TOGGLING);
+    wait_drained(20000, "page counters, toggling");
+    check_counters("toggling with a backlog");
+    for (int batch = 0; batch < 4; batch++) begin
+      stimulus.random_batch(rng_test.range(40, 80), 6, 6, 4, stimulus.valid_codes);
+    end
+    wait_drained(20000, "page counters, toggling with traffic");
+    check_counters("toggling with traffic");
+
+    // long stalls, parted by one open edge
+    page_backlog(4, "long stalls");
+    repeat (LONG_STALL) @(negedge clk_core);
+    ready_hold_low = 1'b0;
+    @(negedge clk_core);
+    ready_hold_low = 1'b1;
+    repeat (LONG_STALL) @(negedge clk_core);
+    set_port_pattern(PORT_OPEN);
+    wait_drained(20000, "page counters, long stalls");
+    check_counters("long stalls");
+
+    // CLEAR while words flow, while the port stalls, and while one turns
+    // into the other
+    for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
+      first_pattern = port_pattern_t'(trial % 4);
+      second_pattern = port_pattern_t'((trial + 1 + trial / 4) % 4);
+      delay_before = rng_test.range(0, 10);
+      switch_delay = rng_test.range(0, 30);
+      clear_data = rng_test.next();
+      page_backlog(6, "CLEAR");
+      set_port_pattern(first_pattern);
+      repeat (delay_before) @(negedge clk_core);
+      fork
+        write_clear(clear_data);
+        begin
+          repeat (switch_delay) @(negedge clk_core);
+          set_port_pattern(second_pattern);
+        end
+      join
+      set_port_pattern(PORT_OPEN);
+      wait_drained(20000, "page counters, CLEAR");
+      check_counters($sformatf("CLEAR trial %0d", trial));
+      if (!clear_probe_present) begin
+        source = "the counts";
+      end else if (clear_probe_edges == 1) begin
+        source = "the probe";
+      end else begin
+        source = $sformatf("the probe, held for %0d edges", clear_probe_edges);
+      end
+      $display("INFO page counters: CLEAR trial %0d, %s to %s, at edge %0d from %s, %0d words and %0d stalls after it",
+               trial, first_pattern.name(), second_pattern.name(), page_count_base, source,
+               port_events_after(1'b0, page_count_base), port_events_after(1'b1, page_count_base));
+    end
+
+    // read-only, and cleared with the port quiet
+    reg_write(ADDR_PAGE_WORDS, 32'hFFFF_FFFF);
+    reg_write(ADDR_PAGE_STALLS, 32'h0000_0000);
+    check_page_counters("after writes to PAGE_WORDS and PAGE_STALLS");
+    write_clear(32'h0);
+    check_counters("CLEAR with the port quiet");
+  endtask
+
+  // ==========================================================================
   // Test: the reference model's case
   // ==========================================================================
 
@@ -2242,6 +2543,7 @@ module rlp_tb;
       "bridge_reset":  test_bridge_reset();
       "table_stall":   test_table_stall();
       "one_partition": test_one_partition();
+      "page_counters": test_page_counters();
       "model_case":    test_model_case();
       default: begin
         fail($sformatf("unknown test %s", test_name));

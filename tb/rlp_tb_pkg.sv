@@ -24,6 +24,8 @@ package rlp_tb_pkg;
   localparam logic [7:0] ADDR_ROWS_LEFTOVER_PAYLOAD = 8'h23;
   localparam logic [7:0] ADDR_ZERO_RUNS             = 8'h24;
   localparam logic [7:0] ADDR_BATCHES               = 8'h25;
+  localparam logic [7:0] ADDR_PAGE_WORDS            = 8'h26;
+  localparam logic [7:0] ADDR_PAGE_STALLS           = 8'h27;
 
   localparam logic [31:0] ID_VALUE     = 32'h524C_5001;
   localparam logic [31:0] STATUS_RESET = 32'h0000_0001;
@@ -31,6 +33,10 @@ package rlp_tb_pkg;
   localparam int PARTITIONS = 64;
   localparam int COUNTERS   = 6;
   localparam int MAX_LENGTH = 65535;
+
+  // clk_core edges from a port event to its count in PAGE_WORDS or
+  // PAGE_STALLS, and from a CLEAR to the clear of those two
+  localparam int PAGE_COUNT_DELAY = 4;
 
   // counter slots, in register order from 0x20
   localparam int CODE_ERRORS      = 0;

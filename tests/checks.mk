@@ -66,22 +66,28 @@ scan_sources = $(call scan_netlist,$(1)) $(if $(filter rlp_top,$(1)),$(call scan
   $(LIBERTY_MODELS) $(CHECK_CELLS) $(CHECK_MACROS) $(2)
 
 # ----------------------------------------------------------------------------
-# Testbench turns
+# Testbench self-test
 # ----------------------------------------------------------------------------
 
 # Each case patches a copy of the RTL so that a staging turn is no longer
-# round-robin, and the testbench must fail on it with the message given.
-# A case with checks 0 runs without the wait checkers inside the slice, as
-# the sign-off bench does, so the checks at the ports must find it.
+# round-robin, or a page counter is wrong, and the testbench must fail on it
+# with the message given. A case with checks 0 runs without the wait
+# checkers inside the slice and without the CLEAR probe, as the sign-off
+# bench does, so the checks at the ports must find it.
 BENCH_SELFTEST := $(CHECKS_BUILD)/bench_selftest
-BENCH_CASES    := round_robin_stuck drain_turn_inverted write_arbiter_fixed
+BENCH_CASES    := round_robin_stuck drain_turn_inverted write_arbiter_fixed \
+                  page_clear_early page_stall_on_transfer
 
-BENCH_CHECKS_round_robin_stuck   := 0
-BENCH_EXPECT_round_robin_stuck   := is not once in every
-BENCH_CHECKS_drain_turn_inverted := 0
-BENCH_EXPECT_drain_turn_inverted := alone: the words of slice
-BENCH_CHECKS_write_arbiter_fixed := 1
-BENCH_EXPECT_write_arbiter_fixed := pending word of ring
+BENCH_CHECKS_round_robin_stuck      := 0
+BENCH_EXPECT_round_robin_stuck      := is not once in every
+BENCH_CHECKS_drain_turn_inverted    := 0
+BENCH_EXPECT_drain_turn_inverted    := alone: the words of slice
+BENCH_CHECKS_write_arbiter_fixed    := 1
+BENCH_EXPECT_write_arbiter_fixed    := pending word of ring
+BENCH_CHECKS_page_clear_early       := 1
+BENCH_EXPECT_page_clear_early       := PAGE_WORDS and PAGE_STALLS read
+BENCH_CHECKS_page_stall_on_transfer := 0
+BENCH_EXPECT_page_stall_on_transfer := PAGE_WORDS and PAGE_STALLS read
 
 .PHONY: bench-selftest $(addprefix bench-selftest-,$(BENCH_CASES))
 
@@ -92,7 +98,7 @@ $(addprefix bench-selftest-,$(BENCH_CASES)): bench-selftest-%: tests/cases/bench
 	@cp $(RTL_FILES) $(BENCH_SELFTEST)/$*/rtl/
 	@patch -s -p1 -d $(BENCH_SELFTEST)/$* < $< || { echo "bench-selftest: $< no longer applies"; exit 1; }
 	@status=0; \
-	BENCH_WAIT_CHECKS=$(BENCH_CHECKS_$*) BENCH_BUILD=$(BENCH_SELFTEST)/$*/tb \
+	BENCH_WAIT_CHECKS=$(BENCH_CHECKS_$*) BENCH_CLEAR_PROBE=$(BENCH_CHECKS_$*) BENCH_BUILD=$(BENCH_SELFTEST)/$*/tb \
 	BENCH_DESIGN="$(addprefix $(BENCH_SELFTEST)/$*/,$(RTL_FILES))" \
 	  tests/run_bench.sh > $(BENCH_SELFTEST)/$*/bench.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "bench-selftest: $* passed, see $(BENCH_SELFTEST)/$*/bench.log"; exit 1; fi; \

@@ -21,6 +21,7 @@ runs=(
   "+test=bridge_reset +seed=7"
   "+test=table_stall +seed=8"
   "+test=one_partition +seed=9"
+  "+test=page_counters +seed=10"
   "+test=model_case"
 )
 
@@ -44,6 +45,13 @@ bench=(tb/macros/*.sv tb/cells/*.sv tb/rlp_tb_pkg.sv tb/rlp_tb.sv)
 # leaves them out as the sign-off bench does.
 if [[ ${BENCH_WAIT_CHECKS:-1} != 0 ]]; then
   bench+=(tb/rlp_wait_bounds.sv)
+fi
+
+# The CLEAR probe reads the bridge's core-side command, which gives the
+# exact edge of each CLEAR. Without it, as in the sign-off bench, the bench
+# accepts any edge of the access that explains both page counters.
+if [[ ${BENCH_CLEAR_PROBE:-1} != 0 ]]; then
+  bench+=(tb/rlp_clear_probe.sv)
 fi
 
 for file in "${design[@]}" "${bench[@]}"; do

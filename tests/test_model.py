@@ -3,6 +3,7 @@
 # ============================================================================
 
 import pathlib
+import random
 import sys
 
 import pytest
@@ -264,6 +265,9 @@ def test_clear_and_read_only_registers(partitioner):
     partitioner.write_register(model.CLEAR, 0)
     assert partitioner.read_register(model.STATUS) == 1
     assert partitioner.counters.as_tuple() == (0,) * 6
+    partitioner.write_register(model.PAGE_WORDS, 7)
+    partitioner.page.settle()
+    assert partitioner.read_register(model.PAGE_WORDS) == 0
 
 
 def test_core_reset_keeps_table_and_clears_the_rest(partitioner):
@@ -289,6 +293,151 @@ def test_register_reset_keeps_core_registers(partitioner):
     partitioner.register_reset()
     assert partitioner.read_register(model.SCRATCH) == 0
     assert partitioner.read_register(model.LUT_INDEX) == 9
+
+
+# ----------------------------------------------------------------------------
+# Page-port counters
+# ----------------------------------------------------------------------------
+
+def drive(counters, trace):
+    """Applies (valid, ready) pairs, one for each edge, and returns (words, stalls) after each."""
+    readings = []
+    for valid, ready in trace:
+        counters.edge(valid, ready)
+        readings.append((counters.words, counters.stalls))
+    return readings
+
+
+def events_between(trace, first, last):
+    """Words and stalls at edges first to last of a trace, both included."""
+    if last < first:
+        return 0, 0
+    words = sum(1 for valid, ready in trace[first:last + 1] if valid and ready)
+    stalls = sum(1 for valid, ready in trace[first:last + 1] if valid and not ready)
+    return words, stalls
+
+
+def mixed_trace(seed, edges):
+    rng = random.Random(seed)
+    return [(rng.random() < 0.8, rng.random() < 0.5) for _ in range(edges)]
+
+
+def test_port_events_are_sorted_by_valid_and_ready():
+    counters = model.PageCounters()
+    drive(counters, [(True, True), (True, False), (False, True), (False, False), (True, False)])
+    counters.settle()
+    assert (counters.words, counters.stalls) == (1, 2)
+
+
+def test_an_event_is_counted_four_edges_late():
+    counters = model.PageCounters()
+    readings = drive(counters, [(True, True)] + [(False, False)] * 5)
+    assert readings == [(0, 0)] * 4 + [(1, 0)] * 2
+    counters = model.PageCounters()
+    readings = drive(counters, [(True, False)] + [(False, True)] * 5)
+    assert readings == [(0, 0)] * 4 + [(0, 1)] * 2
+
+
+def test_burst_that_ends_is_counted_whole():
+    counters = model.PageCounters()
+    trace = [(True, True)] * 37 + [(False, True)] * 3
+    readings = drive(counters, trace)
+    assert readings[-1] == (36, 0)
+    counters.settle()
+    assert (counters.words, counters.stalls) == (37, 0)
+
+
+def test_stall_right_after_a_transfer():
+    counters = model.PageCounters()
+    trace = [(True, True), (True, False), (True, False), (True, True), (True, False), (False, False)]
+    drive(counters, trace)
+    counters.settle()
+    assert (counters.words, counters.stalls) == (2, 3)
+
+
+def test_ready_toggling_every_edge():
+    counters = model.PageCounters()
+    trace = [(True, edge % 2 == 0) for edge in range(101)]
+    readings = drive(counters, trace)
+    for edge, reading in enumerate(readings):
+        assert reading == events_between(trace, 0, edge - model.PAGE_COUNT_DELAY)
+    counters.settle()
+    assert (counters.words, counters.stalls) == (51, 50)
+
+
+def test_long_stall_and_wrap():
+    counters = model.PageCounters()
+    drive(counters, [(True, False)] * 70000)
+    counters.settle()
+    assert counters.stalls == 70000
+    counters.stalls = model.COUNTER_MASK - 1
+    drive(counters, [(True, False)] * 3)
+    counters.settle()
+    assert counters.stalls == 1
+    assert counters.words == 0
+
+
+@pytest.mark.parametrize("clear_edge", [0, 1, 3, 4, 5, 17, 58, 59])
+def test_clear_keeps_exactly_the_events_after_its_edge(clear_edge):
+    trace = mixed_trace(clear_edge, 60)
+    counters = model.PageCounters()
+    readings = []
+    for edge, (valid, ready) in enumerate(trace):
+        if edge == clear_edge:
+            counters.clear()
+        counters.edge(valid, ready)
+        readings.append((counters.words, counters.stalls))
+
+    # the old counts go on until edge c + 4, and from there only events after c count
+    for edge, reading in enumerate(readings):
+        if edge < clear_edge + model.PAGE_COUNT_DELAY:
+            assert reading == events_between(trace, 0, edge - model.PAGE_COUNT_DELAY)
+        else:
+            assert reading == events_between(trace, clear_edge + 1, edge - model.PAGE_COUNT_DELAY)
+    counters.settle()
+    assert (counters.words, counters.stalls) == events_between(trace, clear_edge + 1, len(trace) - 1)
+
+
+def test_clear_during_a_stall_and_during_a_burst():
+    counters = model.PageCounters()
+    drive(counters, [(True, False)] * 10)
+    counters.clear()
+    drive(counters, [(True, False)] * 6 + [(True, True)] * 8)
+    counters.clear()
+    drive(counters, [(True, True)] * 5 + [(True, False)])
+    counters.settle()
+    assert (counters.words, counters.stalls) == (4, 1)
+
+
+def test_clear_reaches_the_page_counters_after_the_others(partitioner):
+    partitioner.run_batch([KeyRun(0, 3, True)], [PayloadRun(1, 1, True)])
+    drive(partitioner.page, [(True, False), (True, True)])
+    partitioner.page.settle()
+    partitioner.write_register(model.CLEAR, 0)
+    assert partitioner.read_register(model.ROWS_LEFTOVER_KEY) == 0
+
+    # edges c to c + 3 leave the old counts, and edge c + 4 clears them
+    for _ in range(model.PAGE_COUNT_DELAY + 1):
+        assert (partitioner.read_register(model.PAGE_WORDS), partitioner.read_register(model.PAGE_STALLS)) == (1, 1)
+        partitioner.page.edge(True, True)
+    assert (partitioner.read_register(model.PAGE_WORDS), partitioner.read_register(model.PAGE_STALLS)) == (0, 0)
+    partitioner.page.settle()
+    assert partitioner.read_register(model.PAGE_WORDS) == model.PAGE_COUNT_DELAY
+
+
+def test_page_counters_are_read_only_and_follow_the_resets(partitioner):
+    drive(partitioner.page, [(True, True), (True, False), (True, False)])
+    partitioner.page.settle()
+    partitioner.write_register(model.PAGE_WORDS, 0x55)
+    partitioner.write_register(model.PAGE_STALLS, 0x55)
+    partitioner.register_reset()
+    assert (partitioner.read_register(model.PAGE_WORDS), partitioner.read_register(model.PAGE_STALLS)) == (1, 2)
+
+    # events still in flight at a core reset are lost with the counts
+    drive(partitioner.page, [(True, True)] * 2)
+    partitioner.core_reset()
+    partitioner.page.settle()
+    assert (partitioner.read_register(model.PAGE_WORDS), partitioner.read_register(model.PAGE_STALLS)) == (0, 0)
 
 
 # ----------------------------------------------------------------------------
