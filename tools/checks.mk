@@ -62,13 +62,14 @@ SCAN_LEVELS := rlp_slice rlp_top
 
 .PHONY: $(addprefix scan-shift-,$(SCAN_LEVELS)) scan-shift-selftest checks-selftest
 
-$(addprefix scan-shift-,$(SCAN_LEVELS)): scan-shift-%: $(BUILD)/%/$(SCAN_STAGE).odb $(LIBERTY_MODELS)
+$(addprefix scan-shift-,$(SCAN_LEVELS)): scan-shift-%: $(LIBERTY_MODELS)
 	@rm -rf $(CHECKS_BUILD)/scan_$* && mkdir -p $(CHECKS_BUILD)/scan_$*
 	@$(call scan_bench,$*,$(CHECKS_BUILD)/scan_$*/scan_shift_tb.sv)
 	$(call sim_run,$(CHECKS_BUILD)/scan_$*/run,scan_shift_tb,$(call scan_sources,$*,$(CHECKS_BUILD)/scan_$*/scan_shift_tb.sv),scan-shift,$*)
 
 # the top's chains run with the four slices' own
-scan-shift-rlp_top: $(BUILD)/rlp_slice/$(SCAN_STAGE).odb
+scan-shift-rlp_slice: $(BUILD)/rlp_slice/$(SCAN_STAGE).odb
+scan-shift-rlp_top: $(BUILD)/rlp_top/$(SCAN_STAGE_rlp_top).odb $(BUILD)/rlp_slice/$(SCAN_STAGE).odb
 
 # Each chain record edit in tests/cases must fail, either when the
 # testbench is written or in the simulation, with the message it expects.
