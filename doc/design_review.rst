@@ -9,10 +9,10 @@ Ampthill-RLP design review
 1 Scope
 =======
 
-The plan of Ampthill-RLP was reviewed before any design work, by reviewers who
-had only the requirements and the plan. They worked concrete cases through it
-step by step, recomputed its budgets, and reported only the faults that they
-could show with a failing case. DR-01 to DR-13 came from that review. DR-14 to
+The plan of Ampthill-RLP was read for faults before any design work, with
+only the requirements and the plan at hand. Concrete cases were worked
+through it step by step and its budgets recomputed, and only the faults that
+a failing case could show were kept. DR-01 to DR-13 came from that reading. DR-14 to
 DR-19 came from a later reading of the corrected plan. DR-20 came from the
 mutants that survived the sign-off command's mutant check in run R15. Every
 fix stands in the Ampthill-RLP specification and, where it is seen at the
@@ -148,3 +148,48 @@ covers it.
 Sign-off checks named above are those of the sign-off command at each level.
 The four-state simulation after reset, the floorplan check script and flat
 timing across the hierarchy are scripts of the project.
+
+3 Release 1.1
+=============
+
+Release 1.1 adds the page-port counters PAGE_WORDS and PAGE_STALLS as a
+functional ECO on the routed top of release 1.0. The plan's section on that
+release was read for failures across the ECO before work began. The
+findings are numbered ECO-01 to ECO-05, apart from the DR numbers above.
+
+.. table:: Table 2. Findings of the release 1.1 plan
+
+   ======  =====================================  ========  ==========================================  ======================
+   ID      Failing case                           Severity  Fix                                         Test or run
+   ======  =====================================  ========  ==========================================  ======================
+   ECO-01  About 66 new flops hung on the         serious   The new flops get leaf clock buffers of     ECO sign-off at SS
+           existing clk_core leaves at the core             their own. After routing, every endpoint    and FF, hold of the
+           registers make those leaves later. A             that misses setup or its hold margin is     old core-register
+           scan hop into an old counter flop                repaired, touched by the ECO or not, and    flops before and after
+           then misses hold on a net that the               the repair cells, fillers and leaf          (ECO run record)
+           ECO never touched, and the router                buffers are excepted by name pattern in
+           moves neighbouring wires as well.                the frozen check.
+   ECO-02  page_ready has no input flop. A new    serious   The events come from flops that             page_counters,
+           flop on it lags page_valid by one                page_ready already drives: the first read
+           edge, missing a burst's last word                pointer copy against a registered copy of   page_ready slack
+           and counting a false one after a                 it, and the FIFO's entry-valid flops.       before and after
+           stall, and a new gate loads the net              page_ready and page_valid get no new
+           of the top's worst setup path.                   load.
+   ECO-03  The clear and read address decodes     serious   The new cones are connected first, and      equiv and structure in
+           are shared with unchanged registers.             only the cells then left without a load     the ECO's sign-off
+           Deleting the old cones after copying             are removed.
+           the new ones leaves those registers
+           undriven.
+   ECO-04  Sign-off compares with scan off and    serious   The ECO stage writes the chain record       scan shift simulation
+           traces no chain. New scan flops                  again from its own database, and the scan   and chain check of the
+           change a chain's length and                      shift simulation, the chain check and       ECO top
+           inversion while the chain record                 flat timing run on the ECO's top.
+           still gives the old ones.
+   ECO-05  With register stages between the       minor     The clear of 0x26 and 0x27 is delayed by    page_counters with the
+           port and the counters, events at and             the events' depth of four edges, which      CLEAR probe (make
+           just before a CLEAR's edge are                   the interface description states, and the   bench)
+           counted after the clear, and the                 testbench finds the CLEAR's edge with a
+           register port cannot show which                  probe on the core side of the bridge.
+           clk_core edge a CLEAR takes.
+   ======  =====================================  ========  ==========================================  ======================
+

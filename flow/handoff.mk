@@ -13,10 +13,10 @@ HANDOFF_CORNERS := SS TT FF
 
 # the top's own LEF and timing views, one corner a session, as the slice's
 .PRECIOUS: $(BUILD)/rlp_top/views_%.stamp
-$(BUILD)/rlp_top/views_%.stamp: $(LAYOUT_SCRIPTS)/views.tcl $(BUILD)/rlp_top/6_final.stamp $(call layout_sdc,rlp_top) FORCE
+$(BUILD)/rlp_top/views_%.stamp: $(LAYOUT_SCRIPTS)/views.tcl $(BUILD)/rlp_top/$(FINAL_rlp_top).stamp $(call layout_sdc,rlp_top) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),corner=$*)
 
-$(BUILD)/rlp_top/rlp_top_%.lib: $(BUILD)/rlp_top/views_%.stamp | $(BUILD)/rlp_top/6_final.odb
+$(BUILD)/rlp_top/rlp_top_%.lib: $(BUILD)/rlp_top/views_%.stamp | $(BUILD)/rlp_top/$(FINAL_rlp_top).odb
 	$(call layout_run,rlp_top,$(LAYOUT_SCRIPTS)/views.tcl,views_$*,CORNER=$*)
 
 $(BUILD)/rlp_top/rlp_top.lef: $(BUILD)/rlp_top/rlp_top_SS.lib ;
@@ -36,21 +36,21 @@ handoff_sdc = $(BUILD)/$(1)/sdc/$(1).$(2).$(3).sdc
 # $(call handoff_sdc_rule,LEVEL,MODE,CORNER)
 define handoff_sdc_rule
 .PRECIOUS: $(BUILD)/$(1)/sdc/$(2).$(3).stamp
-$(BUILD)/$(1)/sdc/$(2).$(3).stamp: $(HANDOFF_SDC_INPUTS) $(BUILD)/$(1)/6_final.stamp FORCE
+$(BUILD)/$(1)/sdc/$(2).$(3).stamp: $(HANDOFF_SDC_INPUTS) $(BUILD)/$(1)/$(FINAL_$(1)).stamp FORCE
 	$$(call content_stamp,$$(filter-out FORCE,$$^),mode=$(2) corner=$(3))
 
-$(call handoff_sdc,$(1),$(2),$(3)): $(BUILD)/$(1)/sdc/$(2).$(3).stamp | $(BUILD)/$(1)/6_final.odb
+$(call handoff_sdc,$(1),$(2),$(3)): $(BUILD)/$(1)/sdc/$(2).$(3).stamp | $(BUILD)/$(1)/$(FINAL_$(1)).odb
 	$$(call layout_run,$(1),$(LAYOUT_SCRIPTS)/resolve_sdc.tcl,sdc/resolve_$(2)_$(3),MODE=$(2) CORNER=$(3) SDC=flow/constraints/$(1).$(2).sdc OUT=$$@ \
-	  LAYOUT_STAMP=$$$$(sha256sum $(BUILD)/$(1)/6_final.stamp | cut -c1-10))
+	  LAYOUT_STAMP=$$$$(sha256sum $(BUILD)/$(1)/$(FINAL_$(1)).stamp | cut -c1-10))
 endef
 
 # $(call handoff_physical_rule,LEVEL)
 define handoff_physical_rule
 .PRECIOUS: $(BUILD)/$(1)/physical.stamp
-$(BUILD)/$(1)/physical.stamp: $(LAYOUT_SCRIPTS)/physical_netlist.tcl $(BUILD)/$(1)/6_final.stamp FORCE
+$(BUILD)/$(1)/physical.stamp: $(LAYOUT_SCRIPTS)/physical_netlist.tcl $(BUILD)/$(1)/$(FINAL_$(1)).stamp FORCE
 	$$(call content_stamp,$$(filter-out FORCE,$$^))
 
-$(BUILD)/$(1)/6_final_physical.v: $(BUILD)/$(1)/physical.stamp | $(BUILD)/$(1)/6_final.odb
+$(BUILD)/$(1)/$(FINAL_$(1))_physical.v: $(BUILD)/$(1)/physical.stamp | $(BUILD)/$(1)/$(FINAL_$(1)).odb
 	$$(call layout_run,$(1),$(LAYOUT_SCRIPTS)/physical_netlist.tcl,physical_netlist)
 endef
 
@@ -64,24 +64,24 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(mode),$(corner))))
 
-handoff_files = $(foreach kind,gds def v spef,$(BUILD)/$(1)/6_final.$(kind)) $(BUILD)/$(1)/6_final_physical.v \
+handoff_files = $(foreach kind,gds def v spef,$(BUILD)/$(1)/$(FINAL_$(1)).$(kind)) $(BUILD)/$(1)/$(FINAL_$(1))_physical.v \
   $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) \
-  $(BUILD)/$(1)/scan_chains.json $(call handoff_sdcs,$(1))
+  $(BUILD)/$(1)/$(CHAINS_$(1)) $(call handoff_sdcs,$(1))
 
 # $(call handoff_copy,LEVEL) copies a level's views under the level's name
 define handoff_copy
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	@for kind in gds def spef; do cp $(BUILD)/$(1)/6_final.$$kind $(HANDOFF)/$(1)/$(1).$$kind; done
-	@cp $(BUILD)/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	@cp $(BUILD)/$(1)/6_final_physical.v $(HANDOFF)/$(1)/$(1).physical.v
-	@cp $(BUILD)/$(1)/scan_chains.json $(HANDOFF)/$(1)/$(1).scan.json
+	@for kind in gds def spef; do cp $(BUILD)/$(1)/$(FINAL_$(1)).$$kind $(HANDOFF)/$(1)/$(1).$$kind; done
+	@cp $(BUILD)/$(1)/$(FINAL_$(1)).v $(HANDOFF)/$(1)/$(1).v
+	@cp $(BUILD)/$(1)/$(FINAL_$(1))_physical.v $(HANDOFF)/$(1)/$(1).physical.v
+	@cp $(BUILD)/$(1)/$(CHAINS_$(1)) $(HANDOFF)/$(1)/$(1).scan.json
 	@cp $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) \
 	  $(call handoff_sdcs,$(1)) $(HANDOFF)/$(1)/
 	@cd $(HANDOFF)/$(1) && sha256sum $(1).* $(1)_* > SHA256SUMS
 endef
 
 .PHONY: handoff
-handoff: gds-rlp_top
+handoff: eco-rlp_top
 	$(MAKE) $(FINAL_VIEWS) $(call handoff_files,rlp_top) $(call handoff_files,rlp_slice)
 	$(call handoff_copy,rlp_slice)
 	$(call handoff_copy,rlp_top)
@@ -112,15 +112,14 @@ handoff_compare = python3 $(LAYOUT_SCRIPTS)/handoff_compare.py --tables $(1) \
 
 handoff-timing:
 	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(addprefix $(HANDOFF_CHECK)/,$(HANDOFF_LEVELS))
-	@for level in $(HANDOFF_LEVELS); do \
-	  for mode in $(HANDOFF_MODES); do \
-	    for corner in $(HANDOFF_CORNERS); do \
-	      table=$(HANDOFF_CHECK)/$$level/$$mode.$$corner; \
-	      $(call handoff_table,$$level,$$corner,flow,flow/constraints/$$level.$$mode.sdc,$(BUILD)/$$level/6_final.spef,$$table.flow.tsv); \
-	      $(call handoff_table,$$level,$$corner,handoff,$(HANDOFF)/$$level/$$level.$$mode.$$corner.sdc,$(HANDOFF)/$$level/$$level.spef,$$table.handoff.tsv); \
-	    done; \
+	@$(foreach level,$(HANDOFF_LEVELS),\
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    table=$(HANDOFF_CHECK)/$(level)/$$mode.$$corner; \
+	    $(call handoff_table,$(level),$$corner,flow,flow/constraints/$(level).$$mode.sdc,$(BUILD)/$(level)/$(FINAL_$(level)).spef,$$table.flow.tsv); \
+	    $(call handoff_table,$(level),$$corner,handoff,$(HANDOFF)/$(level)/$(level).$$mode.$$corner.sdc,$(HANDOFF)/$(level)/$(level).spef,$$table.handoff.tsv); \
 	  done; \
-	done
+	done;) true
 	@$(call handoff_compare,$(HANDOFF_CHECK),$(HANDOFF_LEVELS),$(HANDOFF_MODES),$(HANDOFF_CORNERS)) \
 	  --summary $(HANDOFF_CHECK)/summary.txt
 
@@ -137,7 +136,7 @@ handoff-timing-selftest:
 	@changed=$$(diff $(HANDOFF)/rlp_top/rlp_top.func.SS.sdc $(HANDOFF_BAD_SDC) | grep -c '^>' || true); \
 	if [ "$$changed" != 1 ]; then echo "handoff timing: $(HANDOFF_BAD_CASE) changes $$changed lines, not one"; exit 1; fi
 	@table=$(HANDOFF_BAD)/rlp_top/func.SS; \
-	$(call handoff_table,rlp_top,SS,flow,flow/constraints/rlp_top.func.sdc,$(BUILD)/rlp_top/6_final.spef,$$table.flow.tsv); \
+	$(call handoff_table,rlp_top,SS,flow,flow/constraints/rlp_top.func.sdc,$(BUILD)/rlp_top/$(FINAL_rlp_top).spef,$$table.flow.tsv); \
 	$(call handoff_table,rlp_top,SS,handoff,$(HANDOFF_BAD_SDC),$(HANDOFF)/rlp_top/rlp_top.spef,$$table.handoff.tsv)
 	@if $(call handoff_compare,$(HANDOFF_BAD),rlp_top,func,SS) > $(HANDOFF_BAD)/check.log 2>&1; then \
 	  cat $(HANDOFF_BAD)/check.log; echo "handoff timing: $(HANDOFF_BAD_CASE) passed"; exit 1; \

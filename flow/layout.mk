@@ -10,6 +10,12 @@ THREADS  ?= 4
 OPENROAD ?= openroad
 
 LAYOUT_LEVELS  := rlp_slice rlp_top
+
+# the stage that each level hands on, and its chain record
+FINAL_rlp_slice  := 6_final
+FINAL_rlp_top    := 7_final
+CHAINS_rlp_slice := scan_chains.json
+CHAINS_rlp_top   := 7_final_chains.json
 LAYOUT_SCRIPTS := flow/scripts
 LAYOUT_COMMON  := $(LAYOUT_SCRIPTS)/common.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
 SLICE_VIEWS    := $(BUILD)/rlp_slice/rlp_slice.lef \
@@ -26,7 +32,7 @@ $(TECH_DIR)/rc.tcl: $(TECH_DIR)/tech.tcl ;
 
 # $(call layout_env,LEVEL,RESULTS) is the environment of a stage script.
 layout_env = LEVEL=$(1) RESULTS_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) \
-  SETTINGS=flow/$(1).cfg FLOW_SCRIPTS=$(LAYOUT_SCRIPTS) THREADS=$(THREADS) \
+  SETTINGS=flow/$(1).cfg FLOW_SCRIPTS=$(LAYOUT_SCRIPTS) THREADS=$(THREADS) FINAL=$(FINAL_$(1)) \
   NETLIST=$(BUILD)/$(1)/synth.v SDC=flow/constraints/$(1).func.sdc SLICE_DIR=$(BUILD)/rlp_slice
 
 # $(call layout_run,LEVEL,SCRIPT,LOG,ENVIRONMENT) runs one stage script in a

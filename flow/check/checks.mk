@@ -167,14 +167,13 @@ final-targets: $(addprefix final-targets-,$(ROUTED_LEVELS))
 $(addprefix final-targets-,$(ROUTED_LEVELS)): final-targets-%:
 	@rm -rf $(TARGETS_OUT)/$* && mkdir -p $(TARGETS_OUT)/$*
 	@status=0; \
-	python3 flow/check/final_targets.py --level $* --def $(BUILD)/$*/6_final.def \
-	  --unrouted $(TARGETS_OUT)/$*/6_final.def || status=1; \
-	for file in 2_floorplan.def scan_chains.json; do \
-	  ln -s $(abspath $(BUILD)/$*/$$file) $(TARGETS_OUT)/$*/$$file; \
-	done; \
-	if [ -f $(TARGETS_OUT)/$*/6_final.def ]; then \
+	python3 flow/check/final_targets.py --level $* --def $(BUILD)/$*/$(FINAL_$*).def \
+	  --unrouted $(TARGETS_OUT)/$*/$(FINAL_$*).def || status=1; \
+	ln -s $(abspath $(BUILD)/$*/2_floorplan.def) $(TARGETS_OUT)/$*/2_floorplan.def; \
+	ln -s $(abspath $(BUILD)/$*/$(CHAINS_$*)) $(TARGETS_OUT)/$*/scan_chains.json; \
+	if [ -f $(TARGETS_OUT)/$*/$(FINAL_$*).def ]; then \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SLICE_DIR=$(BUILD)/rlp_slice python3 flow/check/check_layout.py \
-	    --level $* --settings flow/$*.cfg --tech $(TECH_DIR) --results $(TARGETS_OUT)/$* --placed 6_final \
+	    --level $* --settings flow/$*.cfg --tech $(TECH_DIR) --results $(TARGETS_OUT)/$* --placed $(FINAL_$*) \
 	    > $(TARGETS_OUT)/$*/layout.log 2>&1 || status=1; \
 	  grep -h "^FAIL\|passed,\|Error\|Traceback" $(TARGETS_OUT)/$*/layout.log || tail -n 5 $(TARGETS_OUT)/$*/layout.log; \
 	else \

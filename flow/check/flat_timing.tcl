@@ -9,9 +9,10 @@ source [file join [file dirname [info script]] timing.tcl]
 set corner  $::env(CORNER)
 set report  $::env(REPORT)
 set top_dir $::env(TOP_DIR)
+set top_final $top_dir/$::env(FINAL)
 file mkdir [file dirname $report]
 
-foreach file [list $top_dir/6_final.v $top_dir/6_final.spef $slice_views/6_final.v $slice_views/6_final.spef] {
+foreach file [list $top_final.v $top_final.spef $slice_views/6_final.v $slice_views/6_final.spef] {
   if {![file readable $file]} {
     error "$file is missing"
   }
@@ -30,7 +31,7 @@ foreach lib [concat $tech(libs_$corner) $tech(libs_slvt_$corner) $::env(MACRO_LI
   read_liberty $lib
 }
 read_verilog $slice_views/6_final.v
-read_verilog $top_dir/6_final.v
+read_verilog $top_final.v
 link_design -hier $level
 
 # The hierarchical link gives each copy a module of its own, named after
@@ -54,7 +55,7 @@ if {[llength $slices] == 0} {
 # parasitics. They are read before the SDC, whose port references are
 # picked on the wires in the session, and again after its port loads.
 proc read_parasitics {} {
-  read_spef $::top_dir/6_final.spef
+  read_spef $::top_final.spef
   foreach slice $::slices {
     read_spef -path [get_full_name $slice] $::slice_views/6_final.spef
   }

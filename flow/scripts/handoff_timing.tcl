@@ -13,7 +13,7 @@ foreach file [list $::env(SDC) $spef] {
     error "$file is missing"
   }
 }
-load_stage $results/6_final.odb $corner
+load_stage $results/$::env(FINAL).odb $corner
 
 # The parasitics are read before the constraints, whose port budgets
 # measure the clock arrival, and again after them, because the timer keeps

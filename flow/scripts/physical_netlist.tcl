@@ -4,11 +4,12 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 
-load_stage $results/6_final.odb
+set final $::env(FINAL)
+load_stage $results/$final.odb
 
 # Fillers and taps stay in, each with its supply pins, so that the chip's
 # LVS can take the netlist as it stands.
-set netlist $results/6_final_physical.v
+set netlist $results/${final}_physical.v
 write_verilog -include_pwr_gnd $netlist
 
 # every placed instance in the netlist, on both supplies

@@ -10,10 +10,11 @@ set source   [file normalize $::env(SDC)]
 set output   $::env(OUT)
 set root     [file normalize [pwd]]
 set script   [file normalize [info script]]
-set database $results/6_final.odb
+set final    $::env(FINAL)
+set database $results/$final.odb
 
 load_stage $database $corner
-read_spef $results/6_final.spef
+read_spef $results/$final.spef
 
 # ----------------------------------------------------------------------------
 # Recording
@@ -288,7 +289,7 @@ uplevel #0 [list source $source]
 foreach file [lreverse $handoff::visited] {
   handoff::comments_to $file [expr {[llength $handoff::text($file)] + 1}]
 }
-read_spef $results/6_final.spef
+read_spef $results/$final.spef
 
 # ----------------------------------------------------------------------------
 # Output

@@ -5,7 +5,8 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 set corner $::env(CORNER)
-load_stage $results/6_final.odb $corner
+set final  $::env(FINAL)
+load_stage $results/$final.odb $corner
 
 # One corner a session, because a session with several corners loaded
 # writes the slow clock-to-output into every view. The SDC leaves out the
@@ -15,7 +16,7 @@ set ::writing_views    1
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 release_scan_controls
-read_spef $results/6_final.spef
+read_spef $results/$final.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 if {$corner eq "SS"} {
