@@ -100,7 +100,7 @@ signoff:
 	$(MAKE) gds-rlp_top && $(MAKE) eco-rlp_top || status=1; \
 	$(SIGNOFF) run signoff/rlp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rlp_top || status=1; \
 	$(MAKE) -k reset-x scan-shift-rlp_slice scan-shift-rlp_top routed-checks || status=1; \
-	$(MAKE) -k checks-selftest routed-checks-selftest check-layout-selftest bench-selftest || status=1; \
+	$(MAKE) -k checks-selftest routed-checks-selftest check-layout-selftest bench-selftest eco-selftest || status=1; \
 	$(MAKE) handoff && $(MAKE) -k handoff-timing handoff-timing-selftest || status=1; \
 	$(MAKE) flow-release || status=1; \
 	exit $$status
