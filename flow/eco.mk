@@ -59,7 +59,7 @@ $(ECO_DIR)/7_final_chains.json $(ECO_DIR)/7_final_removed.txt: $(ECO_DIR)/7_fina
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: eco-rlp_top eco-netlist-rlp_top eco-selftest
+.PHONY: eco-rlp_top eco-netlist-rlp_top eco-selftest eco-compare
 
 # Like the top's own stages, the ECO runs on the slice's final views.
 eco-rlp_top: views-rlp_slice
@@ -83,3 +83,16 @@ eco-selftest: $(ECO_DIR)/7_1_netlist.odb
 	grep -h "response_rdata\[0\].*_rewired is driven by" $(ECO_BAD)/check.log \
 	  || { cat $(ECO_BAD)/check.log; echo "eco check: $(ECO_BAD_CASE) failed for another reason"; exit 1; }; \
 	echo "eco check: the bad input fails as expected"
+
+# Margins before and after the ECO, on release 1.0's final database and on
+# the ECO's, for the run record.
+ECO_COMPARE := $(BUILD)/checks/eco_compare
+
+eco-compare: $(ECO_DIR)/7_final.odb
+	@rm -rf $(ECO_COMPARE) && mkdir -p $(ECO_COMPARE)
+	@for stage in 6_final 7_final; do \
+	  $(call layout_env,rlp_top,$(ECO_DIR)) DATABASE=$(ECO_DIR)/$$stage.odb NEW_REGISTERS=$(ECO_DIR)/7_1_edit.tcl \
+	    $(PNR) -exit -no_splash flow/check/eco_compare.tcl > $(ECO_COMPARE)/$$stage.log 2>&1 \
+	    || { grep -h "^Error" $(ECO_COMPARE)/$$stage.log || tail -n 20 $(ECO_COMPARE)/$$stage.log; exit 1; }; \
+	  echo "$$stage:"; grep -h "ps\|flops of" $(ECO_COMPARE)/$$stage.log; \
+	done
