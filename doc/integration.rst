@@ -344,3 +344,39 @@ notes were first written.
                                          31.9 ps of each other at SS, TT and FF,
                                          against 40 ps (run R38)
    ====================================  ==========================================
+
+10 Changes in release 1.1
+=========================
+
+Release 1.1 adds two read-only counters of the page-write port to the core
+registers, PAGE_WORDS (0x26) and PAGE_STALLS (0x27), and a write of CLEAR now
+clears them with 0x20 to 0x25 (interface description, section 6.1). The
+counters see a port event four clk_core edges after the port, and take the
+clear four edges late as well. The ports, the pins, the outline and the LEF
+are those of release 1.0, and the slices are the same layouts byte for byte.
+The top's layout is release 1.0's routed layout with a functional ECO, so
+every other placed cell of release 1.0 keeps its place. The following table
+lists what changed for integration.
+
+.. table:: Table 9. Changes of the hand-off views in release 1.1
+
+   ===================  ========================================================
+   View                 Change
+   ===================  ========================================================
+   Register map         0x26 PAGE_WORDS and 0x27 PAGE_STALLS added, CLEAR
+                        clears 0x20 to 0x27
+   GDS, DEF, netlists   New top layout by ECO: 1,202 cells added, 390 removed,
+                        none moved (run R48)
+   SPEF, Liberty, SDC   Written again from the ECO's layout. The block's worst
+                        internal setup path is now a new read path of the core
+                        registers, and the port budgets are unchanged
+   Scan view            The 78 new flops are scan flops on the clk_core chains,
+                        which now hold 2,151, 2,077 and 2,077 flops, and the
+                        inversion of the second and third chain changed. The
+                        clk_reg chain is unchanged at 117
+   ===================  ========================================================
+
+Chip test patterns and the chain description must be taken from the release
+1.1 scan view, since patterns made for release 1.0 shift into the wrong flops
+after the first ECO flop of each chain.
+

@@ -77,6 +77,7 @@ in the last column.
    "R46", "6c9ab81", "both", "layouts and records in the working build: DEF and GDS equal R45's", "--", "--", "--", "--", "--", "--", "correlation.rst, stage_margins.rst"
    "R47", "782ac56", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.0", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R47.txt"
    "R47", "782ac56", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.0", "+58.8", "0", "+5.6", "0", "0", "4,009", "excerpts/rlp_top_R47.txt"
+   "R48", "fa2de45", "rlp_top", "ECO of release 1.1, then sign-off with --record in the working build: PASS", "+41.3", "0", "+5.6", "0", "0", "4,103", "eco.rst, excerpts/rlp_top_R48.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -195,6 +196,10 @@ excerpts; every own check and self-test passed, the hand-off SDC timed both
 levels as the flow's constraints do at every mode and corner, the
 regenerated records equalled the committed ones (the clone's work tree was
 clean after the run), and the flow release counted 0 files changed. It took
-93 minutes, the first 18 of them beside two CI runs. The area is the cell area that sign-off
+93 minutes, the first 18 of them beside two CI runs. R48 is ``make
+eco-rlp_top`` in the working build of commit fa2de45, with every ECO stage
+run again at 4 layout threads, followed by ``signoff run
+signoff/rlp_top.toml --record``: the top of release 1.1 passed every check,
+the frozen check against release 1.0's top among them (``eco.rst``). The area is the cell area that sign-off
 reports (the top's standard cells alone from R25 on, its four slice macros
 included before).

@@ -15,16 +15,16 @@ rlp_slice,timed_endpoints,39086
 rlp_slice,wire_length_um,260751
 rlp_top,bench_key_latency_cycles,5
 rlp_top,bench_pieces_per_cycle,0.9995
-rlp_top,cell_area_um2,4009.15
+rlp_top,cell_area_um2,4102.81
 rlp_top,core_area_um2,92027.7
 rlp_top,die_area_um2,93432.4
 rlp_top,excepted_endpoints,320
 rlp_top,exceptions,10
-rlp_top,hold_slack_ns,0.005584
+rlp_top,hold_slack_ns,0.005607
 rlp_top,max_delays_ns,10.909
 rlp_top,period_ns,0.909
-rlp_top,power_mw,112.342
-rlp_top,setup_slack_ns,0.058766
-rlp_top,synth_cells,14012
-rlp_top,timed_endpoints,27964
-rlp_top,wire_length_um,296468
+rlp_top,power_mw,112.519
+rlp_top,setup_slack_ns,0.041308
+rlp_top,synth_cells,14462
+rlp_top,timed_endpoints,28276
+rlp_top,wire_length_um,312897

@@ -8,58 +8,59 @@ still as runs, into one of 48 partitions on one 256-bit page-write port. No
 run is ever expanded into rows. The block is one top level, `rlp_top`, with
 four copies of one hardened partition, `rlp_slice`, and twelve SRAMs.
 
-This is release 1.0 of the block: commit 782ac56, released by run R47,
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
-with the specification's lock compared, which passed at both levels. Every
-figure of the target table below comes from R47, apart from those marked as
-from an earlier run, with the run named.
+Release 1.1 adds two counters of the page-write port, PAGE_WORDS and
+PAGE_STALLS, to the core registers, as a functional ECO on the routed top of
+release 1.0: the slices are release 1.0's layouts byte for byte, and every
+placed cell of release 1.0's top that the ECO did not remove keeps its place.
+Both levels passed the sign-off command on the ECO's layouts, the top in run
+R48 and the slice, whose layout and RTL are unchanged, in run R47 (section
+Release 1.1). Release 1.0 is commit 782ac56, released by run R47.
 
 ![rlp_top, routed](doc/images/rlp_top.png)
 
-The picture is the routed top level (`make pictures`, layout of run R38,
-which the release runs R39, R45 and R47 built again): the
-lookup SRAMs and the register block in the west column, the four partitions
-two by two around the central channel, and the page-write port on the east
-edge.
+The picture is the routed top level of release 1.1 (`make pictures`, layout
+of run R48): the lookup SRAMs and the register block in the west column, the
+four partitions two by two around the central channel, and the page-write
+port on the east edge.
 
 ## Targets and results
 
 The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV and hold
 also at FF. The following table gives each target with its measured result and
-the run behind it; runs are listed in `runs/README.rst`. Run R47 is the
+the run behind it; runs are listed in `runs/README.rst`. Where a row names two
+runs, the first is the slice's and the second the top's. Run R47 is the
 release run of release 1.0, `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of commit 782ac56 with the specification's lock compared. Its
-layouts are those of run R38 (`make signoff SIGNOFF_FLAGS=--record` at commit
-1fd7182, which wrote `runs/signoff.csv`): its record check found every main
-figure as R38 wrote it, and the records it wrote again equal the committed
-ones. Two rows come from R38 and its probes, as marked.
+clean checkout of commit 782ac56, and its slice is release 1.1's slice. Run
+R48 is the ECO's sign-off of release 1.1's top with `--record`, which wrote
+the top's rows of `runs/signoff.csv`. Rows naming R47 alone are figures of
+the top that the ECO leaves unchanged or that R48 did not measure again.
 
 | Target | Specification | rlp_slice | rlp_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R47 |
-| Core clock, setup at SS | 0.909 ns, slack >= 0 | +51.9 ps | +58.8 ps | R47 |
-| Hold, worst corner | slack >= 0 | +5.2 ps | +5.6 ps | R47 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R47, R48 |
+| Core clock, setup at SS | 0.909 ns, slack >= 0 | +51.9 ps | +41.3 ps | R47, R48 |
+| Hold, worst corner | slack >= 0 | +5.2 ps | +5.6 ps | R47, R48 |
 | Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R47 |
 | Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +47.7 ps, hold +6.0 ps | R47 |
 | Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -31.9 ps (SS) | R47 |
 | Port slack, flow against sign-off | the same reference register | inputs within 0.1 ps | inputs within 1.3 ps; outputs see below | R38 (earlier run) |
 | Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R47 |
 | Key-run latency | <= 7 cycles | -- | 5 | bench latency, R47 |
-| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R47 |
-| Power, workload at SS | estimate | 19.7 mW | 112.3 mW (slices included) | R47 |
+| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R47, R48 |
+| Power, workload at SS | estimate | 19.7 mW | 112.5 mW (slices included) | R47, R48 |
 | Die area | goal 14,800 and 94,400 um2 | 14,658 um2 | 93,432 um2 | R47 |
-| Hold delay cells | -- | 107 | 528 | R47 |
+| Hold delay cells | -- | 107 | 579 | R47, R48 |
 | Router markers after routing | none | 0 | 0 | R47 |
 | SLVT share | <= 28% | 1.3% | 3.3% | R47 |
 | Starting utilization | 54% | 54.00% | -- | R47 |
 | Plain channel width | <= 12 um | -- | 11.93 um | R47 |
 | Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R47 |
-| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (0.05% apart), 1 clk_reg | R47 |
+| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (3.6% apart), 1 clk_reg | R47, R48 |
 | RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.11% mean, 8.57% worst | 0.78% mean, 8.25% worst | R47 |
 | Stage margins | no endpoint meeting its margin fails | 0 of 19,544 fail | 0 of 13,984 fail | R47 |
 | Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R47 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R47 |
-| Placed instances | about 108,000 planned | 22,149 | 22,975 own | R38 (earlier run) |
+| Placed instances | about 108,000 planned | 22,149 | 23,787 own | R38, R48 |
 
 The placed count of the whole block is 111,571 (four slices and the top's
 own cells), against the 108,000 that the plan estimated; it was 138,419 before
@@ -98,6 +99,35 @@ R42 (06bcb94, log lost with an earlier machine before its excerpts were
 made); R43 (06bcb94, no lock beside the clone, so its lock check gave N/A);
 and R45 (06bcb94).
 
+## Release 1.1
+
+Release 1.1 adds PAGE_WORDS (0x26) and PAGE_STALLS (0x27) to the core
+registers (interface description, section 6.1; integration notes, section
+10). The events are taken from flops that page_ready already drives, so
+page_ready and page_valid carry the loads of release 1.0, and reach the
+counters four clk_core edges after the port, with the counters' clear
+delayed as much. The model and the testbench count both registers, and a
+new testbench run covers bursts that end, stalls after transfers, page_ready
+toggling every cycle, long stalls and CLEAR during traffic and stalls. The
+findings ECO-01 to ECO-05 of the release's plan stand in the review table
+with their tests.
+
+The change is a functional ECO on release 1.0's routed top (`runs/eco.rst`).
+The ECO stage copies the fan-in cones of the 78 new registers and of the
+bridge's response register from the new RTL's netlist, removes the 390
+cells left without a load, places the new cells with every start cell
+locked, gives the new scan flops nine leaf clock buffers of their own and
+splices them into the three clk_core chains, routes incrementally, repairs
+every endpoint and fills. Run R48 (`make eco-rlp_top`, then the whole
+sign-off command on the top with `--record`, in the working build at commit
+fa2de45) passed every check of the top, among them the frozen check
+against release 1.0's final DEF, which kept ports, pins, pin order,
+outline, placement and clock tree with the ECO's cells, the new registers
+and the removed cells excepted by name (1,202 cells added, 390 removed, none resized
+or moved, 3,092 nets rerouted). The top's worst
+setup path at SS is now a new read path of the core registers, at +41.3 ps
+against release 1.0's +58.8 ps on page_ready, whose path keeps its slack.
+
 ## What is closed and what is open
 
 Both levels pass the sign-off command in run R38, `make signoff
@@ -123,8 +153,11 @@ passed in the same way, in 93 minutes (section Releases). Commit 25810d7 put the
 candidate clock nets into one procedure; the layouts stayed equal byte for
 byte (run R41).
 
-The RTL is frozen at commit 709ffe6, the last change to rtl/. A later RTL
-change needs a reason from a report, a review or a failing test.
+The RTL of release 1.0 was frozen at commit 709ffe6. Release 1.1 changes it
+once, at commit aa108cc, for the page-port counters that the accelerator
+needs to measure how far the NoC bridge holds the page-write port back, and
+no other change rides with it. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 The work after run R35 closed this point:
 
@@ -256,8 +289,10 @@ command's lock, design, bench and mutant checks at both levels, the partition
 through synthesis, floorplan, scan insertion and global placement with its
 checks and an equivalence proof, and the early sign-off of both levels.
 
-`make signoff` rebuilds every level from the RTL to GDS, runs the sign-off
-command on the partition and then on the top, runs the project's own checks
+`make signoff` rebuilds every level from the RTL to GDS, the top from
+release 1.0's RTL, takes the top through the ECO of release 1.1
+(`runs/eco.rst`), runs the sign-off command on the partition and then on
+the top, runs the project's own checks
 and their bad-input self-tests, builds the hand-off views and checks their
 timing, and collects the flow release. `SIGNOFF_FLAGS` goes to the sign-off
 command: after a change that moves the main figures, `make signoff
@@ -275,7 +310,12 @@ technology set-up, its cell lists, RC tables, margin table and correlation
 record with the tools' versions under `build/flow-release/`
 (`doc/flow_release.rst`). `make bench` runs every testbench run in the
 simulator, and `make bench-selftest` runs it on three unfair turn-takings
-that it must fail.
+and two wrong page counters that it must fail.
+
+The top's base netlist is synthesized from release 1.0's RTL, which the
+synthesis rule takes from commit 782ac56 with `git archive`, so `make
+signoff` needs a clone that holds that commit (`tools/README.rst`). `make
+ci` does not.
 
 The build folder `build/` may be a link to a larger disk. Every stage writes
 a content stamp, so a stage is redone only when the content of its inputs
