@@ -86,7 +86,9 @@ all corners.
 
 The routed netlist leaves out the fillers and taps. The physical netlist keeps
 them, each with its VDD and VSS pins: 626,949 fillers and 5,099 taps in
-rlp_top, and 201,358 fillers and 1,359 taps in rlp_slice. The layouts hold no
+rlp_top in release 1.0, and 201,358 fillers and 1,359 taps in rlp_slice.
+Release 1.1's ECO took out 4,392 of the top's fillers and added 1,228 of its
+own, named eco_fill_*. The layouts hold no
 decap cells, because the finishing stage fills the rows with FILLER cells
 only. rlp_slice is a module in both netlists of rlp_top, so LVS of the block's
 GDS also needs the partition's physical netlist.
@@ -114,14 +116,15 @@ case analysis and exception, are carried over in their sections, and the
 header of each file names the files it was generated from. The driving cell
 and load of section 5 are set in every SDC view. The following table gives the
 mean clock arrival at each level's registers, the clock's insertion delay, on
-the final layouts of run R38 (the slice's equal to those of R32).
+the final layouts of run R48 (release 1.1) and R38 (the slice's equal to
+those of R32).
 
 .. table:: Table 2. Mean register arrival of the clocks
 
    =========  ========  ========  ========  ========
    Level      Clock     SS (ps)   TT (ps)   FF (ps)
    =========  ========  ========  ========  ========
-   rlp_top    clk_core  280.4     210.9     173.4
+   rlp_top    clk_core  281.2     211.6     173.9
    rlp_top    clk_reg   108.8     78.0      61.4
    rlp_slice  clk_core  188.2     140.3     114.2
    =========  ========  ========  ========  ========
@@ -275,8 +278,9 @@ inverts its data an odd or even number of times. The scan view gives the order,
 length and inversion of each chain and which top chain is on clk_reg. Only the
 functional and shift modes are timed. Capture cycles in test mode are not timed
 as a mode of their own. Each slice has six chains of 1,167 flops and two of
-1,168; the top has clk_core chains of 2,075, 2,076 and 2,076 flops and a
-clk_reg chain of 117 (run R13, scan shift simulation R14).
+1,168; the top has clk_core chains of 2,151, 2,077 and 2,077 flops and a
+clk_reg chain of 117 (release 1.1, run R48; 2,075, 2,076 and 2,076 in
+release 1.0, run R13).
 
 8 Power
 =======
@@ -332,17 +336,18 @@ notes were first written.
                                          M9 supply straps of run R24f
    WRITERS and instance counts           WRITERS is 12; 111,571 placed instances
                                          (trial synthesis record, run R38)
-   Timing at SS and FF, both modes       Signed off, both levels in run R38
-   Flat timing across the hierarchy      Met at SS, TT and FF (run R38)
+   Timing at SS and FF, both modes       Signed off, both levels in run R38,
+                                         the top of release 1.1 in run R48
+   Flat timing across the hierarchy      Met at SS, TT and FF (runs R38, R48)
    Total power and static IR drop        Estimates; slice 19.7 mW and 0.25%,
-                                         top 112.3 mW and 1.49% (run R38)
+                                         top 112.5 mW and 1.49% (run R48)
    Bump pitch and pad size               50 um per supply, 16 um pads (section 8)
    Scan chain lengths                    Section 7
    Correlation and stage-margin records  Met on both levels (run R38)
    Slice-edge clocking                   Met: the registers on the two sides of
                                          each slice edge are clocked within
-                                         31.9 ps of each other at SS, TT and FF,
-                                         against 40 ps (run R38)
+                                         32.6 ps of each other at SS, TT and FF,
+                                         against 40 ps (run R48)
    ====================================  ==========================================
 
 10 Changes in release 1.1
