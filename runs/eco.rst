@@ -115,6 +115,8 @@ path is given where it is the level's worst path.
    Hold of the 470 core-register flops of 1.0,  +30.6, +8.0 ps         +34.4, +10.7 ps
    SS and FF (layout tool), endpoints below 0   0 of 935               0 of 935
    Setup of the same flops, SS (layout tool)    +116.2 ps              +104.2 ps
+   Flat timing, worst setup and hold            +47.7, +6.0 ps         +12.6, +6.0 ps
+   Slice-edge clock offset, worst               -31.9 ps               -32.6 ps
    Static IR drop, VSS and VDD                  1.49%, 1.48%           1.49%, 1.48%
    Power, workload at SS                        112.3 mW               112.5 mW
    Synthesized cells (sign-off's synth_cells)   14,012                 14,462

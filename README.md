@@ -41,8 +41,8 @@ the top that the ECO leaves unchanged or that R48 did not measure again.
 | Core clock, setup at SS | 0.909 ns, slack >= 0 | +51.9 ps | +41.3 ps | R47, R48 |
 | Hold, worst corner | slack >= 0 | +5.2 ps | +5.6 ps | R47, R48 |
 | Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R47 |
-| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +47.7 ps, hold +6.0 ps | R47 |
-| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -31.9 ps (SS) | R47 |
+| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +12.6 ps, hold +6.0 ps | R48 |
+| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -32.6 ps (SS) | R48 |
 | Port slack, flow against sign-off | the same reference register | inputs within 0.1 ps | inputs within 1.3 ps; outputs see below | R38 (earlier run) |
 | Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R47 |
 | Key-run latency | <= 7 cycles | -- | 5 | bench latency, R47 |
