@@ -78,6 +78,8 @@ in the last column.
    "R47", "782ac56", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.0", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R47.txt"
    "R47", "782ac56", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.0", "+58.8", "0", "+5.6", "0", "0", "4,009", "excerpts/rlp_top_R47.txt"
    "R48", "fa2de45", "rlp_top", "ECO of release 1.1, then sign-off with --record in the working build: PASS", "+41.3", "0", "+5.6", "0", "0", "4,103", "eco.rst, excerpts/rlp_top_R48.txt"
+   "R49", "fa99f8d", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.1", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R49.txt"
+   "R49", "fa99f8d", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.1", "+41.3", "0", "+5.6", "0", "0", "4,103", "eco.rst, excerpts/rlp_top_R49.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -200,6 +202,15 @@ clean after the run), and the flow release counted 0 files changed. It took
 eco-rlp_top`` in the working build of commit fa2de45, with every ECO stage
 run again at 4 layout threads, followed by ``signoff run
 signoff/rlp_top.toml --record``: the top of release 1.1 passed every check,
-the frozen check against release 1.0's top among them (``eco.rst``). The area is the cell area that sign-off
+the frozen check against release 1.0's top among them (``eco.rst``). Its
+first scan shift simulation of the ECO top failed for want of models of the
+resized clock gates, which commit 424e2e0 added; the simulation then passed.
+R49 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit
+fa99f8d, release 1.1, with an empty build folder and the specification's
+lock beside it: both levels passed with the release bars, the lock and the
+record check, every own check and self-test passed, the regenerated records
+equalled the committed ones, the flow release counted 0 files changed, and
+its ECO layout equals R48's byte for byte. It took 77 minutes, the first 19
+of them beside a CI run, with 12 sign-off jobs. The area is the cell area that sign-off
 reports (the top's standard cells alone from R25 on, its four slice macros
 included before).

@@ -12,14 +12,15 @@ Release 1.1 adds two counters of the page-write port, PAGE_WORDS and
 PAGE_STALLS, to the core registers, as a functional ECO on the routed top of
 release 1.0: the slices are release 1.0's layouts byte for byte, and every
 placed cell of release 1.0's top that the ECO did not remove keeps its place.
-Both levels passed the sign-off command on the ECO's layouts, the top in run
-R48 and the slice, whose layout and RTL are unchanged, in run R47 (section
-Release 1.1). Release 1.0 is commit 782ac56, released by run R47.
+This is release 1.1 of the block: commit fa99f8d, released by run R49,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
+with the specification's lock compared, which passed at both levels
+(section Releases). Release 1.0 is commit 782ac56, released by run R47.
 
 ![rlp_top, routed](doc/images/rlp_top.png)
 
 The picture is the routed top level of release 1.1 (`make pictures`, layout
-of run R48): the lookup SRAMs and the register block in the west column, the
+of run R48, which R49 built again byte for byte): the lookup SRAMs and the register block in the west column, the
 four partitions two by two around the central channel, and the page-write
 port on the east edge.
 
@@ -27,40 +28,40 @@ port on the east edge.
 
 The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV and hold
 also at FF. The following table gives each target with its measured result and
-the run behind it; runs are listed in `runs/README.rst`. Where a row names two
-runs, the first is the slice's and the second the top's. Run R47 is the
-release run of release 1.0, `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of commit 782ac56, and its slice is release 1.1's slice. Run
-R48 is the ECO's sign-off of release 1.1's top with `--record`, which wrote
-the top's rows of `runs/signoff.csv`. Rows naming R47 alone are figures of
-the top that the ECO leaves unchanged or that R48 did not measure again.
+the run behind it; runs are listed in `runs/README.rst`. Run R49 is the
+release run of release 1.1 at commit fa99f8d. Its layouts are those of run
+R48 byte for byte, the ECO's sign-off of the top with `--record`, which wrote
+the top's rows of `runs/signoff.csv`, and its record check found every main
+figure as R48 wrote it. The slice is release 1.0's layout, whose release run
+is R47. Rows naming R47 give figures that the ECO leaves unchanged and that
+R49's reports do not print again.
 
 | Target | Specification | rlp_slice | rlp_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R47, R48 |
-| Core clock, setup at SS | 0.909 ns, slack >= 0 | +51.9 ps | +41.3 ps | R47, R48 |
-| Hold, worst corner | slack >= 0 | +5.2 ps | +5.6 ps | R47, R48 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R49 |
+| Core clock, setup at SS | 0.909 ns, slack >= 0 | +51.9 ps | +41.3 ps | R49 |
+| Hold, worst corner | slack >= 0 | +5.2 ps | +5.6 ps | R49 |
 | Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R47 |
-| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +12.6 ps, hold +6.0 ps | R48 |
-| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -32.6 ps (SS) | R48 |
+| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +12.6 ps, hold +6.0 ps | R48, R49 |
+| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -32.6 ps (SS) | R48, R49 |
 | Port slack, flow against sign-off | the same reference register | inputs within 0.1 ps | inputs within 1.3 ps; outputs see below | R38 (earlier run) |
 | Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R47 |
 | Key-run latency | <= 7 cycles | -- | 5 | bench latency, R47 |
-| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R47, R48 |
-| Power, workload at SS | estimate | 19.7 mW | 112.5 mW (slices included) | R47, R48 |
+| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R49 |
+| Power, workload at SS | estimate | 19.7 mW | 112.5 mW (slices included) | R49 |
 | Die area | goal 14,800 and 94,400 um2 | 14,658 um2 | 93,432 um2 | R47 |
-| Hold delay cells | -- | 107 | 579 | R47, R48 |
+| Hold delay cells | -- | 107 | 579 | R49 |
 | Router markers after routing | none | 0 | 0 | R47 |
-| SLVT share | <= 28% | 1.3% | 3.3% | R47 |
+| SLVT share | <= 28% | 1.3% | 3.6% | R47, R48 |
 | Starting utilization | 54% | 54.00% | -- | R47 |
 | Plain channel width | <= 12 um | -- | 11.93 um | R47 |
 | Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R47 |
-| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (3.6% apart), 1 clk_reg | R47, R48 |
-| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.11% mean, 8.57% worst | 0.78% mean, 8.25% worst | R47 |
+| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (3.6% apart), 1 clk_reg | R49 |
+| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.11% mean, 8.57% worst | 0.78% mean, 8.25% worst (the flow's stages of release 1.0's top) | R49 |
 | Stage margins | no endpoint meeting its margin fails | 0 of 19,544 fail | 0 of 13,984 fail | R47 |
 | Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R47 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R47 |
-| Placed instances | about 108,000 planned | 22,149 | 23,787 own | R38, R48 |
+| Placed instances | about 108,000 planned | 22,149 | 23,787 own | R38, R49 |
 
 The placed count of the whole block is 111,571 (four slices and the top's
 own cells), against the 108,000 that the plan estimated; it was 138,419 before
@@ -80,9 +81,24 @@ well, but no document, script or check depends on one.
 
 | Release | Commit | Release run | What it holds |
 |---|---|---|---|
+| v1.1 | fa99f8d | R49 | the block with the page-port counters, by functional ECO on release 1.0's top: both levels signed off, hand-off views, flow release collected with 0 files changed |
 | v1.0 | 782ac56 | R47 | the block: both levels signed off, hand-off views, flow release collected with 0 files changed |
 | flow-1.0 | ebbb344 | R35 | the technology set-up and its records, collected with 0 files changed |
 | flow-1.1 | 06bcb94 | R42, R45 | the same, after the top's corner modes and the clock tree script's procedure for candidate clock nets |
+
+Release 1.1 of the block is commit fa99f8d. Its release run R49, `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of it with the
+specification's lock compared and an empty build folder, passed at both levels under the release bars, with the lock and record
+checks passing, in 77 minutes. Every own check and self-test passed, among
+them the scan shift simulation, flat timing and the chain check on the
+ECO top, the hand-off SDC timed both levels as the flow's constraints do at
+every mode and corner, the regenerated records equal the committed ones
+(the clone's work tree was clean after the run), and the flow release
+counted 0 files changed. Its ECO layout equals that of R48 byte for byte,
+and its base layouts equal release 1.0's. The excerpts of both reports are
+`runs/excerpts/rlp_slice_R49.txt` and `runs/excerpts/rlp_top_R49.txt`, and
+the ECO's frozen figures and the comparison with release 1.0 are in
+`runs/eco.rst`.
 
 Release 1.0 of the block is commit 782ac56. Its release run R47, `make
 signoff SIGNOFF_FLAGS=--release` from a clean checkout of it with the
@@ -269,6 +285,26 @@ These points are open:
   at the top most of the area over the slices, whose layouts the slice's
   own runs check, and over the lookup SRAMs.
 - Power and IR figures rest on the SRAMs' abstract models and are estimates.
+- Release 1.1's ECO leaves less setup room at the top: +41.3 ps in sign-off
+  and +12.6 ps in the layout tool at SS, on a new read path from a page
+  counter's carry flop to the bridge's response register, against the
+  route stage's 5 ps margin (`runs/eco.rst`, section 4).
+- The sign-off testbench cannot see at which clk_core edge a CLEAR takes
+  effect, since it may not reach inside the design. It accepts the first
+  edge within the access that explains both page counters, so a clear one
+  edge early or late inside that access passes sign-off. Only the simulator
+  runs (`make bench`), with a probe on the core side of the bridge, check
+  the exact edge, and `make bench-selftest` shows that they fail on a clear
+  one edge early.
+- The ECO's router moved the wires of 718 nets whose pins did not change, 21
+  of them clock nets. The frozen check keeps the clock tree's cells, places
+  and sinks, not its wires, and the old core-register flops are clocked up
+  to 10.4 ps later than in release 1.0 at SS, measured on the final
+  databases in the layout tool; their hold margin rose (`runs/eco.rst`).
+- Of the ECO stage's own guards, only the cone check was run on a bad input
+  (`make eco-selftest`). Its checks that no start cell moved and that the
+  traced chains are whole and balanced were not, and the frozen check and
+  the scan shift simulation test the same properties on their own.
 
 
 ## Using the repository
