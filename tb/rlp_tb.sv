@@ -47,6 +47,12 @@ module rlp_tb;
   localparam int     LONG_STALL        = 3000;
   localparam int     CLEAR_TRIALS      = 12;
 
+  // The long page counter run reads both counters at 0xFFFF, their low
+  // halves full, and again once they have carried into bit 16. The stream
+  // is topped up whenever fewer than STREAM_QUEUE key runs wait.
+  localparam longint LOW_HALF_FULL     = 65535;
+  localparam int     STREAM_QUEUE      = 256;
+
   // A settled backlog gives each partition RING_SLOTS + 2 words, its ring
   // and both packing buffers full. When the port opens, at most
   // MERGE_BUFFER words of a slice are past its drain, and three more in the
@@ -2365,6 +2371,72 @@ module rlp_tb;
   endtask
 
   // ==========================================================================
+  // Test: page counters past 16 bits
+  // ==========================================================================
+
+  task automatic report_page_counts(string where);
+    $display("INFO page counters, %s: %0d words (%h) and %0d stalls (%h) since edge %0d", where,
+             port_events_after(1'b0, page_count_base), 32'(port_events_after(1'b0, page_count_base)),
+             port_events_after(1'b1, page_count_base), 32'(port_events_after(1'b1, page_count_base)),
+             page_count_base);
+  endtask
+
+  task automatic test_page_counters_long();
+    longint produced;
+    int count;
+    load_table(8);
+    set_port_pattern(PORT_OPEN);
+
+    // long stall
+    page_backlog(2, "long stall");
+    if (port_events_after(1'b1, page_count_base) >= LOW_HALF_FULL) begin
+      fail("bench: the backlog alone filled PAGE_STALLS");
+    end
+
+    // page_ready follows the hold one edge late, so the hold is released
+    // one stall short of the target.
+    while (port_events_after(1'b1, page_count_base) < LOW_HALF_FULL - 1) begin
+      @(negedge clk_core);
+    end
+    set_port_pattern(PORT_OPEN);
+    wait_drained(20000, "page counters, long stall");
+
+    // Long stream. Every batch gives one-row pieces to distinct partitions,
+    // so its flush closes each piece in a word of its own.
+    produced = port_events_after(1'b0, page_count_base) + reference.outstanding();
+    while (produced < LOW_HALF_FULL) begin
+      if (stimulus.key_queue.size() < STREAM_QUEUE) begin
+        count = stimulus.valid_partitions.size();
+        if (LOW_HALF_FULL - produced < count) begin
+          count = int'(LOW_HALF_FULL - produced);
+        end
+        stimulus.distinct_rows_batch(stimulus.valid_partitions, 1, count);
+      end else begin
+        @(negedge clk_core);
+      end
+      produced = port_events_after(1'b0, page_count_base) + reference.outstanding();
+    end
+    wait_drained(20000, "page counters, long stream");
+    check_counters("low halves full");
+    report_page_counts("low halves full");
+
+    // carry into bit 16
+    page_backlog(2, "carry");
+    set_port_pattern(PORT_OPEN);
+    wait_drained(20000, "page counters, carry");
+    check_counters("carried into bit 16");
+    report_page_counts("carried into bit 16");
+    if (port_events_after(1'b0, page_count_base) <= LOW_HALF_FULL
+        || port_events_after(1'b1, page_count_base) <= LOW_HALF_FULL) begin
+      fail("bench: the page counters never reached bit 16");
+    end
+
+    // both halves cleared
+    write_clear(32'h0);
+    check_counters("CLEAR past bit 16");
+  endtask
+
+  // ==========================================================================
   // Test: the reference model's case
   // ==========================================================================
 
@@ -2518,10 +2590,11 @@ module rlp_tb;
              REG_PERIOD_NS);
 
     case (test_name)
-      "workload":      watchdog_ns = 120000;
-      "bridge_reset":  watchdog_ns = 120000;
-      "reg_reset":     watchdog_ns = 100000;
-      default:         watchdog_ns = 80000;
+      "workload":           watchdog_ns = 120000;
+      "bridge_reset":       watchdog_ns = 120000;
+      "reg_reset":          watchdog_ns = 100000;
+      "page_counters_long": watchdog_ns = 200000;
+      default:              watchdog_ns = 80000;
     endcase
     fork
       begin
@@ -2533,18 +2606,19 @@ module rlp_tb;
 
     initial_reset();
     case (test_name)
-      "workload":      test_workload();
-      "latency":       test_latency();
-      "batch_ends":    test_batch_ends();
-      "backpressure":  test_backpressure();
-      "errors":        test_errors();
-      "core_reset":    test_core_reset();
-      "reg_reset":     test_reg_reset();
-      "bridge_reset":  test_bridge_reset();
-      "table_stall":   test_table_stall();
-      "one_partition": test_one_partition();
-      "page_counters": test_page_counters();
-      "model_case":    test_model_case();
+      "workload":           test_workload();
+      "latency":            test_latency();
+      "batch_ends":         test_batch_ends();
+      "backpressure":       test_backpressure();
+      "errors":             test_errors();
+      "core_reset":         test_core_reset();
+      "reg_reset":          test_reg_reset();
+      "bridge_reset":       test_bridge_reset();
+      "table_stall":        test_table_stall();
+      "one_partition":      test_one_partition();
+      "page_counters":      test_page_counters();
+      "page_counters_long": test_page_counters_long();
+      "model_case":         test_model_case();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();

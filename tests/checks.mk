@@ -77,10 +77,12 @@ scan_sources = $(call scan_netlist,$(1)) $(if $(filter rlp_top,$(1)),$(call scan
 # round-robin, or a page counter is wrong, and the testbench must fail on it
 # with the message given. A case with checks 0 runs without the wait
 # checkers inside the slice and without the CLEAR probe, as the sign-off
-# bench does, so the checks at the ports must find it.
+# bench does, so the checks at the ports must find it. A stuck upper bit of
+# a page counter shows only in the long page counter run, which is not part
+# of the sign-off bench.
 BENCH_SELFTEST := $(CHECKS_BUILD)/bench_selftest
 BENCH_CASES    := round_robin_stuck drain_turn_inverted write_arbiter_fixed \
-                  page_clear_early page_stall_on_transfer
+                  page_clear_early page_stall_on_transfer page_count_stuck_high
 
 BENCH_CHECKS_round_robin_stuck      := 0
 BENCH_EXPECT_round_robin_stuck      := is not once in every
@@ -92,6 +94,8 @@ BENCH_CHECKS_page_clear_early       := 1
 BENCH_EXPECT_page_clear_early       := PAGE_WORDS and PAGE_STALLS read
 BENCH_CHECKS_page_stall_on_transfer := 0
 BENCH_EXPECT_page_stall_on_transfer := PAGE_WORDS and PAGE_STALLS read
+BENCH_CHECKS_page_count_stuck_high  := 0
+BENCH_EXPECT_page_count_stuck_high  := carried into bit 16: PAGE_WORDS and PAGE_STALLS read
 
 .PHONY: bench-selftest $(addprefix bench-selftest-,$(BENCH_CASES))
 

@@ -22,6 +22,7 @@ runs=(
   "+test=table_stall +seed=8"
   "+test=one_partition +seed=9"
   "+test=page_counters +seed=10"
+  "+test=page_counters_long +seed=11"
   "+test=model_case"
 )
 
@@ -105,11 +106,11 @@ for arguments in "${runs[@]}"; do
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | paste -sd ' ' - || true)
   if [[ $status -eq 0 && $last == "BENCH PASS" ]] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
     passed=$((passed + 1))
-    printf 'PASS  %-28s %6.1f s  %s\n' "$name" "$seconds" "$figures"
+    printf 'PASS  %-32s %6.1f s  %s\n' "$name" "$seconds" "$figures"
   else
     failed=$((failed + 1))
     reason=$(grep -m 1 'ERROR\|BENCH FAIL\|%Error' "$log" || echo "$last")
-    printf 'FAIL  %-28s %6.1f s  %s\n' "$name" "$seconds" "$reason"
+    printf 'FAIL  %-32s %6.1f s  %s\n' "$name" "$seconds" "$reason"
   fi
 done
 
