@@ -11,6 +11,7 @@ commit its scripts and RTL came from. Slack figures are at SS with 5% derate
 and 27 ps setup uncertainty unless the stage column says otherwise; hold is
 the worst over the corners. A record of the run, where one exists, is named
 in the last column.
+The runs up to release 1.1 are told in order in the run history (``history.rst``).
 
 .. csv-table:: Table 1. Runs
    :header: "Run", "Commit", "Level", "Stage reached", "WNS (ps)", "TNS", "Hold (ps)", "Overflow", "DRC", "Area (um2)", "Record"
