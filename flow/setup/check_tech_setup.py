@@ -17,6 +17,9 @@ BAD_ROWS = {
     "unknown don't-use pattern": "dont_use,XYZ*_ASAP7*,matches nothing",
     "unknown filler": "filler,FILLERx3_ASAP7_75t_R,no such fill cell",
     "clock buffer in RVT": "clock_buffer,BUFx12_ASAP7_75t_R,clock cells must be LVT",
+    "unknown spare cell": "spare,NAND2x9_ASAP7_75t_R,no such drive strength,2",
+    "spare without a count": "spare,NOR3x1_ASAP7_75t_R,spare gate,",
+    "spare cell listed twice": "spare,NAND2x1_ASAP7_75t_R,spare gate,1",
 }
 
 # Each bad context replaces one committed row, or drops it when the new row

@@ -21,8 +21,9 @@ SIGNAL_LAYERS = ["M2", "M3", "M4", "M5"]
 CLOCK_LAYERS = ["M4", "M5"]
 LIBERTY_ROLES = ["tie_high", "tie_low", "clock_buffer", "clock_inverter", "hold"]
 LAYOUT_ROLES = ["filler", "tap"]
+SPARE_ROLE = "spare"
 PATTERN_ROLES = ["dont_use", "synth_dont_use"]
-ALL_ROLES = PATTERN_ROLES + LIBERTY_ROLES + LAYOUT_ROLES
+ALL_ROLES = PATTERN_ROLES + LIBERTY_ROLES + LAYOUT_ROLES + [SPARE_ROLE]
 
 
 class SetupError(Exception):
@@ -83,16 +84,26 @@ def liberty_lists(platform):
 
 def read_roles(path):
     roles = {role: [] for role in ALL_ROLES}
+    counts = {}
     with open(path, newline="") as handle:
         for line, row in enumerate(csv.DictReader(handle), start=2):
             role = row["role"].strip()
             cells = row["cells"].strip()
+            count = (row.get("count") or "").strip()
             if role not in roles:
                 raise SetupError(f"{path}:{line}: unknown role '{role}'")
-            if not cells or not row["reason"].strip():
+            if not cells or not (row["reason"] or "").strip():
                 raise SetupError(f"{path}:{line}: every row needs a cell and a reason")
+            if (role == SPARE_ROLE) != bool(count):
+                raise SetupError(f"{path}:{line}: a count is given for spare cells, and only for them")
+            if role == SPARE_ROLE:
+                if not count.isdigit() or int(count) < 1:
+                    raise SetupError(f"{path}:{line}: spare count '{count}' is not a positive number")
+                if cells in counts:
+                    raise SetupError(f"{path}:{line}: spare cell {cells} is listed twice")
+                counts[cells] = int(count)
             roles[role].append(cells)
-    return roles
+    return roles, counts
 
 
 def pick(role, patterns, available):
@@ -330,7 +341,7 @@ def main():
     every_cell = in_lef | set().union(*per_corner.values())
 
     # roles
-    roles = read_roles(args.cells)
+    roles, spare_counts = read_roles(args.cells)
     picked = {}
     for role in PATTERN_ROLES:
         picked[role] = pick(role, roles[role], every_cell)
@@ -343,6 +354,17 @@ def main():
     for role in ["tie_high", "tie_low", "tap"]:
         if len(picked[role]) != 1:
             raise SetupError(f"{role}: name exactly one cell")
+    # Spare cells are placed by name, so each row is one cell of both the
+    # Liberty and the LEF inventory, and the mix holds scan flops.
+    picked[SPARE_ROLE] = pick(SPARE_ROLE, roles[SPARE_ROLE], in_liberty & in_lef)
+    if len(picked[SPARE_ROLE]) != len(roles[SPARE_ROLE]):
+        raise SetupError(f"{SPARE_ROLE}: name exactly one cell a row")
+    if not any(name.startswith("SDFH") for name in picked[SPARE_ROLE]):
+        raise SetupError(f"{SPARE_ROLE}: the mix holds no scan flop")
+    for name in picked[SPARE_ROLE]:
+        if name in picked["filler"] + picked["tap"] + picked["tie_high"] + picked["tie_low"]:
+            raise SetupError(f"{SPARE_ROLE}: {name} is a filler, tap or tie cell")
+    spares = [(name, spare_counts[name]) for name in picked[SPARE_ROLE]]
     synth_dont_use = picked["dont_use"] + [name for name in picked["synth_dont_use"] if name not in picked["dont_use"]]
 
     # RC and margins
@@ -364,6 +386,7 @@ def main():
     write(out / "clock_cells.txt", picked["clock_buffer"] + picked["clock_inverter"])
     write(out / "hold_cells.txt", picked["hold"])
     write(out / "filler_cells.txt", picked["filler"])
+    write(out / "spare_cells.txt", [f"{name} {count}" for name, count in spares])
     write(out / "tap_cells.txt", picked["tap"])
     write(out / "slvt_cells.txt", repair_cells)
 
@@ -398,6 +421,7 @@ def main():
     lines.append(f"set tech(hold) {tcl_list(picked['hold'])}")
     lines.append(f"set tech(filler) {tcl_list(picked['filler'])}")
     lines.append(f"set tech(tap) {picked['tap'][0]}")
+    lines.append(f"set tech(spare) {tcl_list(f'{{{name} {count}}}' for name, count in spares)}")
     # Beside this file, wherever the build folder lies, so that tech.tcl and
     # the stamps that hold its checksum are the same in every build folder
     lines.append("set tech(rc) [file join [file dirname [file normalize [info script]]] rc.tcl]")
