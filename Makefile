@@ -12,7 +12,6 @@ include flow/setup/setup.mk
 include tools/tools.mk
 include flow/layout.mk
 include flow/backend.mk
-include flow/eco.mk
 include flow/check/checks.mk
 include flow/handoff.mk
 include tests/checks.mk
@@ -56,9 +55,9 @@ ci-function:
 ci-flow: ci-place-rlp_slice check-layout-selftest check-stages-selftest final-targets-selftest
 	$(MAKE) equiv-rlp_slice NETLIST=$(BUILD)/rlp_slice/3_2_stitch.v
 
-ci-early: ci-place-rlp_slice $(BUILD)/rlp_top/eco/synth.v
+ci-early: ci-place-rlp_slice $(BUILD)/rlp_top/synth.v
 	$(SIGNOFF) run signoff/rlp_slice.toml --early $(BUILD)/rlp_slice/3_2_stitch.def --out $(CI_OUT)/rlp_slice_early
-	$(SIGNOFF) run signoff/rlp_top.toml --early $(BUILD)/rlp_top/eco/synth.v --out $(CI_OUT)/rlp_top_early
+	$(SIGNOFF) run signoff/rlp_top.toml --early $(BUILD)/rlp_top/synth.v --out $(CI_OUT)/rlp_top_early
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -97,26 +96,13 @@ signoff:
 	@status=0; \
 	$(MAKE) gds-rlp_slice views-rlp_slice || status=1; \
 	$(SIGNOFF) run signoff/rlp_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rlp_slice || status=1; \
-	$(MAKE) gds-rlp_top && $(MAKE) eco-rlp_top || status=1; \
+	$(MAKE) gds-rlp_top || status=1; \
 	$(SIGNOFF) run signoff/rlp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rlp_top || status=1; \
 	$(MAKE) -k reset-x scan-shift-rlp_slice scan-shift-rlp_top routed-checks || status=1; \
-	$(MAKE) -k checks-selftest routed-checks-selftest check-layout-selftest bench-selftest eco-selftest || status=1; \
+	$(MAKE) -k checks-selftest routed-checks-selftest check-layout-selftest bench-selftest || status=1; \
 	$(MAKE) handoff && $(MAKE) -k handoff-timing handoff-timing-selftest || status=1; \
 	$(MAKE) flow-release || status=1; \
 	exit $$status
-
-# ----------------------------------------------------------------------------
-# Frozen-check exceptions
-# ----------------------------------------------------------------------------
-
-# The top's sign-off compares the ECO's layout with release 1.0's under
-# [frozen]; regenerate the exceptions after a change of the ECO.
-.PHONY: frozen-list
-frozen-list: $(BUILD)/rlp_top/7_final.odb
-	python3 flow/scripts/frozen_list.py --start $(BUILD)/rlp_top/6_final.def --final $(BUILD)/rlp_top/7_final.def \
-	  --base-netlist $(BUILD)/rlp_top/synth.v --new-netlist $(BUILD)/rlp_top/eco/synth.v \
-	  --out signoff/rlp_top.frozen.toml
-	@git diff --quiet -- signoff/rlp_top.frozen.toml || echo "frozen-list: signoff/rlp_top.frozen.toml changed, commit it"
 
 # ----------------------------------------------------------------------------
 # Supply bumps

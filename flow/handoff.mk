@@ -81,7 +81,7 @@ define handoff_copy
 endef
 
 .PHONY: handoff
-handoff: eco-rlp_top
+handoff: gds-rlp_top
 	$(MAKE) $(FINAL_VIEWS) $(call handoff_files,rlp_top) $(call handoff_files,rlp_slice)
 	$(call handoff_copy,rlp_slice)
 	$(call handoff_copy,rlp_top)

@@ -13,9 +13,9 @@ LAYOUT_LEVELS  := rlp_slice rlp_top
 
 # the stage that each level hands on, and its chain record
 FINAL_rlp_slice  := 6_final
-FINAL_rlp_top    := 7_final
+FINAL_rlp_top    := 6_final
 CHAINS_rlp_slice := scan_chains.json
-CHAINS_rlp_top   := 7_final_chains.json
+CHAINS_rlp_top   := scan_chains.json
 LAYOUT_SCRIPTS := flow/scripts
 LAYOUT_COMMON  := $(LAYOUT_SCRIPTS)/common.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
 SLICE_VIEWS    := $(BUILD)/rlp_slice/rlp_slice.lef \

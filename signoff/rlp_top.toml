@@ -2,21 +2,13 @@
 # rlp_top.toml: sign-off configuration of the top level
 # ============================================================================
 
-include = ["signoff/rlp_top.limits.toml", "signoff/rlp_top.bumps.toml", "signoff/rlp_top.frozen.toml"]
+include = ["signoff/rlp_top.limits.toml", "signoff/rlp_top.bumps.toml"]
 design  = "design.json"
 
-# Release 1.1 is a functional ECO on the routed top of release 1.0, and the
-# synthesized netlist is that of the changed RTL.
 [files]
-synth = "build/rlp_top/eco/synth.v"
-def   = "build/rlp_top/7_final.def"
-gds   = "build/rlp_top/7_final.gds"
-
-# The exceptions and their reasons are written from both layouts by
-# make frozen-list into signoff/rlp_top.frozen.toml.
-[frozen]
-start = "build/rlp_top/6_final.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+synth = "build/rlp_top/synth.v"
+def   = "build/rlp_top/6_final.def"
+gds   = "build/rlp_top/6_final.gds"
 
 # modes
 [[mode]]

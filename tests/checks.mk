@@ -25,7 +25,7 @@ $(LIBERTY_MODELS): tests/liberty_models.py $(TECH_DIR)/tech.tcl $(CHECK_CELLS)
 # ----------------------------------------------------------------------------
 
 RESET_X_BENCH    := tests/reset_x_tb.sv
-RESET_X_NETLISTS ?= $(BUILD)/rlp_top/eco/synth.v $(BUILD)/rlp_slice/synth.v
+RESET_X_NETLISTS ?= $(BUILD)/rlp_top/synth.v $(BUILD)/rlp_slice/synth.v
 
 RESET_X_RTL_SOURCES     = $(RTL_FILES) $(CHECK_MACROS) tb/cells/ICGx1_ASAP7_75t_L.sv $(RESET_X_BENCH)
 RESET_X_NETLIST_SOURCES = $(RESET_X_NETLISTS) $(LIBERTY_MODELS) $(CHECK_CELLS) $(CHECK_MACROS) $(RESET_X_BENCH)
@@ -51,8 +51,8 @@ $(RESET_X_MUTANT)/patched.stamp: $(RTL_FILES) $(RESET_X_CASE)
 
 SCAN_CASES := $(sort $(wildcard tests/cases/scan_*.json))
 
-# The top's chains run through its final netlist, since the ECO stitched
-# flops into them after the stitch stage.
+# The top's chains run through its final netlist, so that the shift also
+# passes the hold cells and resized clock gates of the later stages.
 SCAN_STAGE_rlp_slice := $(SCAN_STAGE)
 SCAN_STAGE_rlp_top   := $(FINAL_rlp_top)
 
