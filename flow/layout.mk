@@ -77,7 +77,9 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval \
 $(foreach level,$(LAYOUT_LEVELS),$(eval \
   $(call layout_stage,$(level),3_1_global,global_place.tcl,2_4_scan,$(call layout_sdc,$(level)))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval \
-  $(call layout_stage,$(level),3_2_stitch,scan_stitch.tcl,3_1_global)))
+  $(call layout_stage,$(level),3_1_spares,spares.tcl,3_1_global,flow/backend.cfg)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval \
+  $(call layout_stage,$(level),3_2_stitch,scan_stitch.tcl,3_1_spares)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval \
   $(call layout_stage,$(level),3_place,place.tcl,3_2_stitch)))
 

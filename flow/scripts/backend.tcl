@@ -166,15 +166,20 @@ proc count_markers {file} {
 }
 
 proc report_stage {stage corners} {
-  set cells 0
-  set slvt  0
-  set delay 0
+  set cells  0
+  set slvt   0
+  set delay  0
+  set spares 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] getType] ne "CORE"} {
       continue
     }
     incr cells
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      continue
+    }
     if {[string match *_ASAP7_75t_SL $master]} {
       incr slvt
     }
@@ -200,7 +205,8 @@ proc report_stage {stage corners} {
     puts ""
     puts [format "standard cells     %7d" $cells]
     puts [format "SLVT cells         %7d (%.1f%%, limit %d%%)" $slvt [expr {100.0 * $slvt / $cells}] $::slvt_share_limit]
-    puts [format "delay cells        %7d" $delay]
+    puts [format "delay cells        %7d (spares apart)" $delay]
+    puts [format "spare cells        %7d" $spares]
     report_design_area
     report_clock_latency
     report_clock_skew

@@ -100,6 +100,16 @@ clock_tree_synthesis \
   -max_skew       $clock_max_skew
 estimate_parasitics -placement
 
+# spare flops stay as they are from here on
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "clock tree: $spare_flops spare flops set dont_touch"
+
 # ----------------------------------------------------------------------------
 # SRAMs on the register tree
 # ----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 
-load_stage $results/3_1_global.odb
+load_stage $results/3_1_spares.odb
 read_constraints $::env(SDC)
 set block [ord::get_db_block]
 set die   [$block getDieArea]
