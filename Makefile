@@ -84,8 +84,9 @@ pictures: doc/images/rlp_top.png doc/images/rlp_slice.png
 # ----------------------------------------------------------------------------
 
 # Every level from the RTL to GDS, the sign-off command on each, the
-# project's own checks, the hand-off views with their timing check and the
-# flow release. Each step runs even when an earlier one failed, and the
+# project's own checks with the spare report, the hand-off views with their
+# timing check and the flow release. Each step runs even when an earlier one
+# failed, and the
 # target fails if any did. SIGNOFF_FLAGS goes to the sign-off command:
 # --record writes the main figures to runs/signoff.csv, to be committed,
 # after a change that moves them, and --release applies the release bars.
@@ -98,8 +99,8 @@ signoff:
 	$(SIGNOFF) run signoff/rlp_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rlp_slice || status=1; \
 	$(MAKE) gds-rlp_top || status=1; \
 	$(SIGNOFF) run signoff/rlp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rlp_top || status=1; \
-	$(MAKE) -k reset-x scan-shift-rlp_slice scan-shift-rlp_top routed-checks || status=1; \
-	$(MAKE) -k checks-selftest routed-checks-selftest check-layout-selftest bench-selftest || status=1; \
+	$(MAKE) -k reset-x scan-shift-rlp_slice scan-shift-rlp_top routed-checks spare-report || status=1; \
+	$(MAKE) -k checks-selftest routed-checks-selftest check-layout-selftest bench-selftest spare-report-selftest || status=1; \
 	$(MAKE) handoff && $(MAKE) -k handoff-timing handoff-timing-selftest || status=1; \
 	$(MAKE) flow-release || status=1; \
 	exit $$status

@@ -196,6 +196,66 @@ final-targets-selftest:
 	echo "final targets: the bad input fails every expected target"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+SPARES_OUT            := $(ROUTED_OUT)/spares
+SPARE_REACH_rlp_slice := 25
+SPARE_REACH_rlp_top   := 30
+SPARE_LEFS_rlp_slice  := $(MACRO_LEFS)
+SPARE_LEFS_rlp_top    := $(MACRO_LEFS) $(BUILD)/rlp_slice/rlp_slice.lef
+
+# $(call spare_report,LEVEL,DEF,CHAINS,OUT) reports the spare cells of LEVEL
+# in DEF, with the tie-low cell of the set-up.
+spare_report = python3 flow/check/spare_report.py --level $(1) --def $(2) \
+  --lef-list $(TECH_DIR)/lefs.txt --lefs $(SPARE_LEFS_$(1)) --spares $(TECH_DIR)/spare_cells.txt \
+  --tie-cell "$$(awk '$$2 == "L" {print $$1}' $(TECH_DIR)/tie_cells.txt)" \
+  --chains $(3) --reach-um $(SPARE_REACH_$(1)) --out $(4)
+
+.PHONY: spare-report $(addprefix spare-report-,$(ROUTED_LEVELS)) spare-report-selftest
+
+spare-report: $(addprefix spare-report-,$(ROUTED_LEVELS))
+
+$(addprefix spare-report-,$(ROUTED_LEVELS)): spare-report-%:
+	@$(call spare_report,$*,$(BUILD)/$*/$(FINAL_$*).def,$(BUILD)/$*/$(CHAINS_$*),$(BUILD)/$*/spare_report.txt)
+
+# Each bad input is an edit of a copy of the slice's final DEF or chain
+# record, and must fail with its own FAIL line. The unedited copies must
+# pass first, or a report that always fails would pass the self-test.
+SPARE_SELFTEST := $(SPARES_OUT)/selftest
+SPARE_DEF      := $(BUILD)/rlp_slice/$(FINAL_rlp_slice).def
+SPARE_CHAINS   := $(BUILD)/rlp_slice/$(CHAINS_rlp_slice)
+
+SPARE_GATE_CASE    := tests/cases/spare_gate_off_tie.py
+SPARE_FLOP_CASE    := tests/cases/spare_flop_unchained.sed
+SPARE_CLUSTER_CASE := tests/cases/spare_cluster_moved.py
+
+# $(call spare_bad_run,NAME,DEF,CHAINS,PATTERN,CASE) reports the slice from
+# the bad input of CASE, which must fail on a line that matches PATTERN.
+define spare_bad_run
+	@cmp -s $(2) $(SPARE_DEF) && cmp -s $(3) $(SPARE_CHAINS) && { echo "spare report: $(5) changed nothing"; exit 1; }; \
+	status=0; \
+	$(call spare_report,rlp_slice,$(2),$(3),$(SPARE_SELFTEST)/$(1).txt) > $(SPARE_SELFTEST)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(SPARE_SELFTEST)/$(1).log; echo "spare report: $(5) gave exit status $$status, not 1"; exit 1; fi; \
+	grep -E "$(4)" $(SPARE_SELFTEST)/$(1).log \
+	  || { cat $(SPARE_SELFTEST)/$(1).log; echo "spare report: $(5) failed for another reason"; exit 1; }; \
+	echo "spare report: $(5) fails as expected"
+endef
+
+spare-report-selftest:
+	@rm -rf $(SPARE_SELFTEST) && mkdir -p $(SPARE_SELFTEST)
+	@$(call spare_report,rlp_slice,$(SPARE_DEF),$(SPARE_CHAINS),$(SPARE_SELFTEST)/unedited.txt) \
+	  > $(SPARE_SELFTEST)/unedited.log 2>&1 \
+	  || { cat $(SPARE_SELFTEST)/unedited.log; echo "spare report: the unedited slice fails"; exit 1; }
+	@echo "spare report: the unedited slice passes"
+	@python3 $(SPARE_GATE_CASE) $(SPARE_DEF) $(SPARE_SELFTEST)/gate_off_tie.def
+	$(call spare_bad_run,gate_off_tie,$(SPARE_SELFTEST)/gate_off_tie.def,$(SPARE_CHAINS),^FAIL SP-01/gate +spare_g00_[^ ]+ +input [^ ]+ on spare_g01_tie,$(SPARE_GATE_CASE))
+	@sed -f $(SPARE_FLOP_CASE) $(SPARE_CHAINS) > $(SPARE_SELFTEST)/flop_unchained.json
+	$(call spare_bad_run,flop_unchained,$(SPARE_DEF),$(SPARE_SELFTEST)/flop_unchained.json,^FAIL SP-01/flop +spare_g00_SDFHx1_0 +.*on 0 chains of the record,$(SPARE_FLOP_CASE))
+	@python3 $(SPARE_CLUSTER_CASE) $(SPARE_DEF) $(SPARE_SELFTEST)/cluster_moved.def
+	$(call spare_bad_run,cluster_moved,$(SPARE_SELFTEST)/cluster_moved.def,$(SPARE_CHAINS),^FAIL reach +[0-9.]+ um,$(SPARE_CLUSTER_CASE))
+
+# ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
