@@ -81,6 +81,13 @@ The runs up to release 1.1 are told in order in the run history (``history.rst``
    "R48", "fa2de45", "rlp_top", "ECO of release 1.1, then sign-off with --record in the working build: PASS", "+41.3", "0", "+5.6", "0", "0", "4,103", "eco.rst, excerpts/rlp_top_R48.txt"
    "R49", "fa99f8d", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.1", "+51.9", "0", "+5.2", "0", "0", "4,765", "excerpts/rlp_slice_R49.txt"
    "R49", "fa99f8d", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.1", "+41.3", "0", "+5.6", "0", "0", "4,103", "eco.rst, excerpts/rlp_top_R49.txt"
+   "R50", "uncommitted", "both", "GDS with spare clusters over the placed cells: top reach 94.0 um", "+40.7", "0", "+6.1", "0", "0", "--", "spares.rst"
+   "R51", "uncommitted", "both", "GDS with clusters beside pins and fixed sites: top reach 63.5 um", "+32.5", "0", "+6.1", "0", "0", "--", "spares.rst"
+   "R52", "db34301", "both", "GDS with clusters over every row point: spare report passes", "+28.9", "0", "+6.1", "0", "0", "--", "spares.rst"
+   "R53", "db34301", "rlp_slice", "make signoff SIGNOFF_FLAGS=--record in the working build: PASS, slice correlation failed", "+29.2", "0", "+5.0", "0", "0", "4,849", "spares.rst"
+   "R53", "db34301", "rlp_top", "make signoff SIGNOFF_FLAGS=--record in the working build: PASS", "+71.4", "0", "+4.0", "0", "0", "4,250", "spares.rst, excerpts/rlp_top_R53.txt"
+   "R55", "a2d7cee", "rlp_slice", "make signoff SIGNOFF_FLAGS=--record in the working build: PASS, every own check", "+46.5", "0", "+6.0", "0", "0", "4,868", "spares.rst, excerpts/rlp_slice_R55.txt"
+   "R55", "a2d7cee", "rlp_top", "make signoff SIGNOFF_FLAGS=--record in the working build: PASS, every own check", "+72.3", "0", "+5.8", "0", "0", "4,238", "spares.rst, excerpts/rlp_top_R55.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -215,3 +222,13 @@ its ECO layout equals R48's byte for byte. It took 77 minutes, the first 19
 of them beside a CI run, with 12 sign-off jobs. The area is the cell area that sign-off
 reports (the top's standard cells alone from R25 on, its four slice macros
 included before).
+
+R50 to R55 are release 1.2 (``spares.rst``). R50 to R52 are layouts of both
+levels in the working build, whose WNS and hold columns give the slice's
+final report. R50 and R51 ran on trial versions of the spare stage that
+were not committed. R53 signed off both levels, but the slice's RC correlation
+missed its bounds on the input paths into the FIFO entries, which the
+routed hold repair had changed. Commit a2d7cee repairs the slice's hold at
+global routing instead, and R55 then passed both levels with every own check
+and self-test, and wrote the records of release 1.2. The number R54 was not
+used.
