@@ -193,3 +193,43 @@ findings are numbered ECO-01 to ECO-05, apart from the DR numbers above.
            clk_core edge a CLEAR takes.
    ======  =====================================  ========  ==========================================  ======================
 
+
+4 Release 1.2
+=============
+
+Release 1.2 lays out both levels again from release 1.1's RTL with spare cells
+designed in (specification, section 11). The findings on the plan of that
+release are numbered SP-01 to SP-03, each with the test or run that shows
+its fix.
+
+.. table:: Table 3. Findings of the release 1.2 plan
+
+   =====  =====================================  ========  ==========================================  ======================
+   ID     Failing case                           Severity  Fix                                         Test or run
+   =====  =====================================  ========  ==========================================  ======================
+   SP-01  Spare flops are stitched into the      serious   One rule for each kind. A spare gate keeps  The spare report on
+          chains, so their SI, QN, clock and               every input on its cluster's tie net, its   both final DEFs (make
+          SE pins are connected, yet a report              output open and its master unchanged. A     spare-report), and its
+          that asked every spare input to be               spare flop has D tied, its clock pin on     self-test on three
+          tied and every output open would                 its domain's tree, SE on scan_en, and SI    bad inputs (make
+          fail on every correct layout, and                and QN as the chain record gives them.      spare-report-selftest)
+          repair on a long scan hop can resize             Spare flops become dont_touch once the
+          a spare flop that is not dont_touch.             clock tree is built, and a flop sized up
+                                                           before that keeps its function.
+   SP-02  Spares are created after global        moderate  Each spare flop's clock pin is connected    Chain check and scan
+          placement, before the stitch and                 at creation to its domain's ungated root    shift simulation at
+          before any clock leaf exists. An                 net (clk_core, or clk_reg beside the        both levels, and
+          open clock pin stops the stitch,                 register block), and the tree builder       shift-mode hold at
+          which chains only flops on a chained             balances it as an ungated sink.             sign-off
+          clock, and hanging the flops on
+          leaves after the tree is built
+          repeats ECO-01.
+   SP-03  Each cluster's hold delay cell would   minor     Hold cells are counted without the spares,  Run record of release
+          be counted as a hold repair cell,                the share is reported beside the starting   1.2, table of release
+          the top's reach of 30 um over strips             utilization, and the specification states   1.1 against release
+          20 to 24 um wide may need more than              why the spares are there.                   1.2
+          2% of its cell area, and the rule
+          that every cell serves the function
+          can be read against unconnected
+          cells.
+   =====  =====================================  ========  ==========================================  ======================

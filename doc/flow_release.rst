@@ -34,6 +34,10 @@ Flow release 1.1 differs from flow release 1.0 in the top's corner modes after t
 and in the clock tree script's procedure for candidate clock nets, and in
 the records and figures of section 5 that these layouts gave.
 
+Flow release 1.2 adds the spare cell list to the cell roles (section 4), which
+every later block inherits with the set-up, and its records are those of
+release 1.2's layouts, which carry spare cells.
+
 2 Contents
 ==========
 
@@ -53,7 +57,7 @@ The following table lists the folders of the release.
    generated/          What the released script writes on this platform:
                        tech.tcl, rc.tcl (per-layer RC), the cell lists
                        (dont_use, dont_use_synth, tie, clock, hold, filler,
-                       tap and SLVT cells), margins.txt, and the library and
+                       tap, spare and SLVT cells), margins.txt, and the library and
                        LEF lists of each corner
    records/            The stage-margin record, the RC correlation record and
                        the record of the per-layer RC set-up
@@ -76,7 +80,8 @@ setup.mk from its Makefile. ``make tech`` then writes the block's
 build/tech/, which must equal generated/ file for file on the same platform,
 but for the line of tech.tcl that gives the path of the block's own rc.tcl.
 ``make tech-check`` must pass: it shows that the set-up refuses a cell or
-pattern that the platform lacks, a clock cell in RVT, and a wire context with
+pattern that the platform lacks, a clock cell in RVT, a spare cell without a
+count or listed twice, and a wire context with
 a pattern that the extraction rules lack or with spacing shares that do not
 add up to one.
 
@@ -152,6 +157,8 @@ them on this platform.
                           don't-use list for hold repair only
    filler          7      DECAPx1 to DECAPx10, FILLER and FILLERxp5, RVT
    tap             1      TAPCELL, RVT
+   spare           15     The mix of one spare cluster, each cell with its
+                          count (specification, table 14)
    SLVT            169    Freed for setup repair only
    ==============  =====  ======================================================
 
@@ -168,7 +175,10 @@ run names only; they were committed again from that build, and the release
 runs R42 and R45 of commit 06bcb94 wrote them again unchanged. Commit 6c9ab81
 changed a comment in the layout scripts; its working build (run R46) gave
 the same layouts byte for byte and the same figures, and the records were
-committed again with the run names of that build. The following table gives the correlation of path delays between the
+committed again with the run names of that build. Flow release 1.2's
+records were written by run R55, ``make signoff SIGNOFF_FLAGS=--record`` in
+the working build of commit a2d7cee, on release 1.2's layouts with spare
+cells. The following table gives the correlation of path delays between the
 global-route estimate and extraction, over the 500 worst setup paths of each
 level at SS.
 
@@ -177,11 +187,15 @@ level at SS.
    =========  ==========  ===========  ===================  ======
    Level      Mean error  Worst error  Limits               Run
    =========  ==========  ===========  ===================  ======
-   rlp_slice  2.11%       8.57%        5% mean, 10% worst   R38
-   rlp_top    0.78%       8.25%        5% mean, 10% worst   R38
+   rlp_slice  1.58%       6.55%        5% mean, 10% worst   R55
+   rlp_top    0.86%       5.07%        5% mean, 10% worst   R55
    =========  ==========  ===========  ===================  ======
 
-Both levels meet the limits, with little room at worst. Until run R25 the
+Both levels meet the limits. Release 1.0 and 1.1 met them with 8.57% and
+8.25% at worst (run R38). In release 1.2 the slice missed them once (7.10%
+and 39.64%, run R53), when the routed repair put hold cells on its input
+paths into the FIFO entries, and the slice now repairs hold to 4 ps at
+global routing (release 1.2 run record, section 3). Until run R25 the
 slice missed the worst-path limit (29.05%): its short input paths had nets
 running along the die's bottom edge, in the strip between the die and the
 core, without neighbours, where the set-up's per-layer capacitance, measured
@@ -205,18 +219,18 @@ such endpoint must also meet setup in the final database at SS.
    =========  =====  ======  ==============  =======  ===========================
    Level      Stage  Margin  Meeting         Failing  Lowest final slack (ps)
    =========  =====  ======  ==============  =======  ===========================
-   rlp_slice  cts    30      19,544 of       0        47.7
-                             19,544
-   rlp_slice  grt    15      19,544 of       0        47.7
-                             19,544
-   rlp_slice  route  5       19,544 of       0        47.7
-                             19,544
-   rlp_top    cts    30      13,984 of       0        55.8
-                             13,984
-   rlp_top    grt    15      13,984 of       0        55.8
-                             13,984
-   rlp_top    route  5       13,984 of       0        55.8
-                             13,984
+   rlp_slice  cts    30      19,590 of       0        43.6
+                             19,590
+   rlp_slice  grt    15      19,590 of       0        43.6
+                             19,590
+   rlp_slice  route  5       19,590 of       0        43.6
+                             19,590
+   rlp_top    cts    30      14,236 of       0        51.4
+                             14,236
+   rlp_top    grt    15      14,236 of       0        51.4
+                             14,236
+   rlp_top    route  5       14,236 of       0        51.4
+                             14,236
    =========  =====  ======  ==============  =======  ===========================
 
 The estimates after the clock tree now take the extraction rules as well as

@@ -277,10 +277,11 @@ The chains are built from scan flops with only an inverted output, and a chain
 inverts its data an odd or even number of times. The scan view gives the order,
 length and inversion of each chain and which top chain is on clk_reg. Only the
 functional and shift modes are timed. Capture cycles in test mode are not timed
-as a mode of their own. Each slice has six chains of 1,167 flops and two of
-1,168; the top has clk_core chains of 2,151, 2,077 and 2,077 flops and a
-clk_reg chain of 117 (release 1.1, run R48; 2,075, 2,076 and 2,076 in
-release 1.0, run R13).
+as a mode of their own. Each slice has eight chains of 1,173 flops, and the
+top has three clk_core chains of 2,133 flops and a clk_reg chain of 119, the
+spare flops included (release 1.2, run R55). Release 1.1 had six slice chains
+of 1,167 flops and two of 1,168, and top chains of 2,151, 2,077, 2,077 and
+117 (run R48).
 
 8 Power
 =======
@@ -384,4 +385,39 @@ lists what changed for integration.
 Chip test patterns and the chain description must be taken from the release
 1.1 scan view, since patterns made for release 1.0 shift into the wrong flops
 after the first ECO flop of each chain.
+
+11 Changes in release 1.2
+=========================
+
+Release 1.2 carries spare cells in both levels (specification, section 11), so
+that a later fix can be made in the metal layers alone. Both levels were laid
+out again from release 1.1's RTL, and the top is built from the RTL through
+the whole flow with no ECO stage. The function, the register map, the ports,
+the pins and both outlines are those of release 1.1, and both hand-off LEFs
+equal release 1.1's byte for byte (release 1.2 run record, section 3). The
+following table lists what changed for integration.
+
+.. table:: Table 10. Changes of the hand-off views in release 1.2
+
+   ===================  ========================================================
+   View                 Change
+   ===================  ========================================================
+   GDS, DEF, netlists   New layouts of both levels with 23 spare clusters in
+                        each slice and 48 at the top, of 30 cells each with
+                        the tie cell, named spare_<cluster>_<cell>_<n>
+   SPEF, Liberty, SDC   Written again from the new layouts. The register map
+                        and the port budgets are those of release 1.1
+   Scan view            Every slice chain holds 1,173 flops and inverts, where
+                        release 1.1 had six of 1,167 that invert and two of
+                        1,168 that do not. The top's clk_core chains hold 2,133
+                        flops each and the clk_reg chain 119, and all four
+                        invert. The spare flops are in these counts
+   ===================  ========================================================
+
+The spare list is the set of instances named spare_* in the final netlists.
+Each cluster holds the mix of the specification's table 14, and the spare
+report (build/<level>/spare_report.txt, written by make spare-report) lists
+the clusters with their counts. The spare flops shift with their chains, so
+chip test patterns and the chain description must be taken from the release
+1.2 scan view.
 

@@ -774,3 +774,76 @@ have 22,149 per slice and 22,975 at the top, 111,571 in all (run R38).
   (section 4.4). The outline follows the first synthesis.
 - SRAM models. The SRAM timing and power views are abstract models with one set
   of figures. Timing, power and IR figures that depend on them are estimates.
+
+11 Spare cells
+==============
+
+Both levels carry spare cells from release 1.2 on, so that a later fix can be
+made in the metal layers alone, after the base layers are frozen. A spare
+serves no function until such a fix connects it. Every spare is named
+spare_<cluster>_<cell>_<n> (for example spare_g03_NAND2x1_0).
+
+The spares stand in clusters, each of one fixed mix of 30 cells taken from the
+kit in the flavours that the flow already uses. The mix is the spare cell list
+of the technology set-up (role spare of cells.csv, written to spare_cells.txt
+by the set-up script), beside the don't-use, tie, clock, hold and filler lists,
+so that a later block inherits it. The following table gives the mix of one
+cluster.
+
+.. table:: Table 14. Mix of one spare cluster
+
+   ====================  =====  ==================================
+   Cell                  Count  Use
+   ====================  =====  ==================================
+   INVx1, RVT            4      inverter
+   INVx4, LVT            1      inverter of high drive
+   BUFx2, LVT            2      buffer
+   BUFx4, RVT            1      buffer of high drive
+   NAND2x1, RVT          4      gate
+   NOR2x1, RVT           3      gate
+   AND2x2, RVT           2      gate
+   OR2x2, RVT            2      gate
+   AOI22x1, RVT          2      complex gate
+   OAI22x1, RVT          2      complex gate
+   XOR2x2, RVT           1      gate
+   XNOR2x2, RVT          1      gate
+   MAJx2, RVT            1      majority for carries
+   HB1xp67, RVT          1      hold delay cell
+   SDFHx1, LVT           2      scan flop
+   TIELOx1, RVT          1      tie-low of the cluster
+   ====================  =====  ==================================
+
+Every standard cell of a slice lies within 25 um (Manhattan distance, centre to
+the centre of the cluster's spares) of a cluster, and every standard cell of
+the top within 30 um. The clusters are placed after global placement. At the
+top, clusters stand first beside the register block, the core registers and
+bridge, the aligner, both pairs of merge buffers and the output FIFO. Further
+clusters are then placed greedily until every point of the rows lies within
+23 um of a cluster in a slice and 28 um at the top, so that the cells that the
+clock tree and the repairs add later, in rows that placement left empty, are
+covered too. The rest of each bound is for legalization.
+
+Every input of a spare gate is tied low by its cluster's TIELOx1, on a net
+named spare_<cluster>_tie, and its output is left open. Spare gates, tie cells
+and tie nets are dont_touch, so that no repair resizes, moves or removes them.
+
+The two spare flops of a cluster have D tied low, SE on scan_en, and their
+clock pin on the ungated root net of their domain from the moment they are
+created: clk_core, or clk_reg for the top's cluster beside the register block.
+The chain stitch then finds them on a chained clock, and the tree builder
+balances them as ungated sinks. They are stitched into the level's chains like
+any other flop and count in the chains' balance, so that a fix that uses one
+rewires only its D and QN and leaves its chain whole. Spare flops are not
+dont_touch until the clock tree is built, because the tree builder refuses
+such a sink, and placement's repair may size them up meanwhile. They are
+dont_touch from then on. With D tied they add shift paths only.
+
+Starting utilization keeps its definition, the synthesized standard cells with
+their scan flops and the macros over the core area, so the slice stays at
+54.00% and neither outline moves. The spares' share of each level's standard
+cell area is reported beside it by the spare report (make spare-report), which
+also checks each kind by its own rule. The share is 1.58% in a slice and 3.78%
+at the top (run R55). The top's share is above the 1 to 3% first estimated,
+because its 30 um reach must also cover rows in strips that hold few cells,
+such as the east column and the channels between the lookup SRAMs. Hold delay cells are counted without the
+spare HB1xp67 cells.

@@ -6,50 +6,52 @@ column and the payload column of a table as two AXI4-Stream run streams,
 looks up each key code in a 1,024-word table, and writes every row's payload,
 still as runs, into one of 48 partitions on one 256-bit page-write port. No
 run is expanded into rows. The block is one top level, `rlp_top`, with four
-copies of one hardened partition, `rlp_slice`, and twelve SRAMs. Release 1.1
-adds two counters of the page-write port, PAGE_WORDS and PAGE_STALLS, to the
-core registers.
+copies of one hardened partition, `rlp_slice`, and twelve SRAMs. Release 1.2
+adds spare cells to both levels, so that a later fix can be made in the
+metal layers alone, by laying both levels out again from release 1.1's RTL.
 
 <img src="doc/images/rlp_top.png" alt="rlp_top, routed" width="400">
 
-The picture shows the routed top of release 1.1 (run R48, built again byte
-for byte by R49), with the lookup SRAMs and register block in the west column,
-the four partitions around the central channel and the page port on the east.
+The picture shows the routed top of release 1.2 (run R55), with the lookup
+SRAMs and register block in the west column, the four partitions around the
+central channel and the page port on the east.
 
 ## 1 Targets and results
 
 The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV and hold
 also at FF. The following table gives each target with its result and the run
-from the Run register. The top of release run R49 is run R48's layout, and the
-slice is that of release 1.0 (run R47). Rows naming R47 give figures that the
-ECO of release 1.1 leaves unchanged and that R49's reports do not repeat.
+from the Run register. Run R55 is the sign-off of release 1.2's layouts in the
+working build. Rows naming earlier runs give figures that no later run
+measured again and that the respin does not change.
 
 | Target | Specification | rlp_slice | rlp_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R49 |
-| Core clock, setup at SS | 0.909 ns, slack >= 0 | +51.9 ps | +41.3 ps | R49 |
-| Hold, worst corner | slack >= 0 | +5.2 ps | +5.6 ps | R49 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R55 |
+| Core clock, setup at SS | 0.909 ns, slack >= 0 | +46.5 ps | +72.3 ps | R55 |
+| Hold, worst corner | slack >= 0 | +6.0 ps | +5.8 ps | R55 |
 | Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R47 |
-| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +12.6 ps, hold +6.0 ps | R48, R49 |
-| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | -32.6 ps (SS) | R48, R49 |
+| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +46.3 ps, hold +6.3 ps | R55 |
+| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | 18.0 ps (SS) | R55 |
 | Port slack, flow against sign-off | the same reference register | inputs within 0.1 ps | inputs within 1.3 ps, outputs open (section 3) | R38 (earlier run) |
 | Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R47 |
 | Key-run latency | <= 7 cycles | -- | 5 | bench latency, R47 |
-| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R49 |
-| Power, workload at SS | estimate | 19.7 mW | 112.5 mW (slices included) | R49 |
+| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R55 |
+| Power, workload at SS | estimate | 19.8 mW | 112.9 mW (slices included) | R55 |
 | Die area | goal 14,800 and 94,400 um2 | 14,658 um2 | 93,432 um2 | R47 |
-| Hold delay cells | -- | 107 | 579 | R49 |
-| Router markers after routing | none | 0 | 0 | R47 |
-| SLVT share | <= 28% | 1.3% | 3.6% | R47, R48 |
+| Hold delay cells, spares apart | -- | 430 | 277 | R55 |
+| Router markers after routing | none | 0 | 0 | R55 |
+| SLVT share | <= 28% | 0.3% | 2.8% | R55 |
 | Starting utilization | 54% | 54.00% | -- | R47 |
 | Plain channel width | <= 12 um | -- | 11.93 um | R47 |
 | Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R47 |
-| Scan chains | 8 per slice within 5%; 3 + 1 at the top | 8 chains, 0.09% apart | 3 clk_core (3.6% apart), 1 clk_reg | R49 |
-| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.11% mean, 8.57% worst | 0.78% mean, 8.25% worst (the flow's stages of release 1.0's top) | R49 |
-| Stage margins | no endpoint meeting its margin fails | 0 of 19,544 fail | 0 of 13,984 fail | R47 |
-| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R47 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R47 |
-| Placed instances | about 108,000 planned | 22,149 | 23,787 own | R38, R49 |
+| Scan chains, spare flops included | 8 per slice within 5%; 3 + 1 at the top | 8 chains of 1,173 | 3 clk_core of 2,133, 1 clk_reg of 119 | R55 |
+| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 1.58% mean, 6.55% worst | 0.86% mean, 5.07% worst | R55 |
+| Stage margins | no endpoint meeting its margin fails | 0 of 19,590 fail | 0 of 14,236 fail | R55 |
+| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R55 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R55 |
+| Placed instances | about 108,000 planned | 23,256, of them 690 spares | 24,685 own, of them 1,440 spares | R55 |
+| Spare reach to a cluster | 25 um slice, 30 um top | 23.1 um | 27.3 um | R55 |
+| Spare share of cell area | about 1 to 3% | 1.58% | 3.78% | R55 |
 
 ## 2 Releases
 
@@ -68,20 +70,23 @@ Every release run was `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit with the specification's lock compared, and passed both
 levels under the release bars with every own check and equal records. Run
 history, sections 5 and 6 tells the earlier release runs and their caveats.
-Release 1.2, with spare cells in both levels, is in progress.
+Release 1.2, with spare cells in both levels (Release 1.2: spare cells by a
+full respin), passed both levels in run R55 in the working build, and its
+release run from a clean checkout is still to come.
 
 ## 3 Open points
 
 - Sign-off reads every output budget 28 to 37 ps more generously than the
   layout tool (run R36). Flat timing takes the cautious reading in its place
   (R17 to R38: one port reference for all timers, section 5).
-- The correlation bound is met with little room, at 8.57% in the slice and
-  8.25% at the top (run R49), both on short input paths.
-- The slice-edge offset is not centred. The input edges read -31.9 ps and the
-  output edges +4 to +8 ps in run R32, and -32.6 ps at worst in run R48.
-- The block has 111,571 placed instances (run R38) against the planned
-  108,000, with WRITERS at its lowest accepted value of 12 (Run history,
-  section 1).
+- The block has 117,709 placed instances with its 4,200 spares (run R55)
+  against the planned 108,000, with WRITERS at its lowest accepted value of
+  12 (Run history, section 1).
+- The spares take 3.78% of the top's standard-cell area, above the plan's
+  estimate of 1 to 3%, and the slice's hold delay cells rose from 107 to 430
+  with the hold margin at global routing (run R55).
+- No metal-only change has been made with the spares, and the spare report
+  cannot see dont_touch, which a DEF does not carry.
 - Mutants that no port or stated bound can show survive at both levels, within
   the mutant bars (Run record: wait bounds of the staging turns, table 4).
 - The sign-off deck checks a draw of DRC windows in each run, and no own DRC
@@ -89,14 +94,10 @@ Release 1.2, with spare cells in both levels, is in progress.
   on release 1.0's top (2 to 5, runs R40 and R44), and Run history, section 7
   gives the areas that the draws left unreached.
 - Power and IR figures rest on the SRAMs' abstract models and are estimates.
-- Release 1.1's top has less setup room, +41.3 ps in sign-off and +12.6 ps in
-  flat timing at SS (run R48), against the route stage's 5 ps margin
-  (Release 1.1: page-port counters by ECO, section 4).
 - The sign-off testbench cannot see at which clk_core edge a CLEAR takes
   effect. Only the simulator runs of `make bench` check the exact edge.
-- The ECO's router moved the wires of 718 nets whose pins did not change, 21
-  of them clock nets (run R48), and the frozen check does not cover clock
-  wires. Of the ECO stage's guards only the cone check was run on a bad input.
+- The simulator's long page counter run reaches bit 16 of PAGE_WORDS and
+  PAGE_STALLS, but bits 17 to 31 stuck at 0 would still survive.
 
 ## 4 Using the repository
 
@@ -119,6 +120,7 @@ The main make targets are listed in the following table.
 | `make flow-release` | the technology set-up, its records and the tools' versions under `build/flow-release/` (Ampthill-RLP flow release, section 2) |
 | `make bench` | every testbench run in the simulator |
 | `make bench-selftest` | the testbench on three unfair turn-takings and three wrong page counters, which it must fail |
+| `make spare-report` | the spare cells of both final layouts by type, their share, their reach and the rule of each kind, into `build/<level>/spare_report.txt` |
 | `make pictures` | the layout pictures in `doc/images/` |
 
 CI runs the test command on every landing through [`.ci/run`](.ci/run):
@@ -143,7 +145,8 @@ empty, release 1.0 from 782ac56 and release 1.1 from fa99f8d:
 
 Release 1.1's top was made by a functional ECO on release 1.0's routed top
 and is rebuilt from its own commit only. That build takes release 1.0's RTL
-from commit 782ac56, which the clone must hold.
+from commit 782ac56, which the clone must hold. From release 1.2 on, both
+levels are laid out from the RTL through the whole flow again.
 
 The build folder `build/` may be a link to a larger disk. A stage is redone
 only when the content stamp of its inputs changes.
