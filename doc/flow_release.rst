@@ -36,7 +36,8 @@ the records and figures of section 5 that these layouts gave.
 
 Flow release 1.2 adds the spare cell list to the cell roles (section 4), which
 every later block inherits with the set-up, and its records are those of
-release 1.2's layouts, which carry spare cells.
+release 1.2's layouts, which carry spare cells. ``flow-1.2`` is commit
+5004e2e, whose release run R56 collected it with 0 files changed.
 
 2 Contents
 ==========

@@ -88,6 +88,8 @@ The runs up to release 1.1 are told in order in the run history (``history.rst``
    "R53", "db34301", "rlp_top", "make signoff SIGNOFF_FLAGS=--record in the working build: PASS", "+71.4", "0", "+4.0", "0", "0", "4,250", "spares.rst, excerpts/rlp_top_R53.txt"
    "R55", "a2d7cee", "rlp_slice", "make signoff SIGNOFF_FLAGS=--record in the working build: PASS, every own check", "+46.5", "0", "+6.0", "0", "0", "4,868", "spares.rst, excerpts/rlp_slice_R55.txt"
    "R55", "a2d7cee", "rlp_top", "make signoff SIGNOFF_FLAGS=--record in the working build: PASS, every own check", "+72.3", "0", "+5.8", "0", "0", "4,238", "spares.rst, excerpts/rlp_top_R55.txt"
+   "R56", "5004e2e", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.2", "+46.5", "0", "+6.0", "0", "0", "4,868", "spares.rst, excerpts/rlp_slice_R56.txt"
+   "R56", "5004e2e", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.2", "+72.3", "0", "+5.8", "0", "0", "4,238", "spares.rst, excerpts/rlp_top_R56.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -231,4 +233,11 @@ missed its bounds on the input paths into the FIFO entries, which the
 routed hold repair had changed. Commit a2d7cee repairs the slice's hold at
 global routing instead, and R55 then passed both levels with every own check
 and self-test, and wrote the records of release 1.2. The number R54 was not
-used.
+used. R56 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 5004e2e, release 1.2, with an empty build folder and the
+specification's lock beside it: both levels passed with the release bars,
+the lock and the record check, every own check and self-test passed, the
+regenerated records equalled the committed ones, the flow release counted
+0 files changed, and both final layouts equal R55's byte for byte (DEF and
+GDS). It took 89 minutes with 12 sign-off jobs, and a CI run of the same
+commit passed beside it in 874 s.

@@ -9,10 +9,12 @@ run is expanded into rows. The block is one top level, `rlp_top`, with four
 copies of one hardened partition, `rlp_slice`, and twelve SRAMs. Release 1.2
 adds spare cells to both levels, so that a later fix can be made in the
 metal layers alone, by laying both levels out again from release 1.1's RTL.
+Release 1.2 is the current release: commit 5004e2e, release run R56.
 
 <img src="doc/images/rlp_top.png" alt="rlp_top, routed" width="400">
 
-The picture shows the routed top of release 1.2 (run R55), with the lookup
+The picture shows the routed top of release 1.2 (run R55, built again byte
+for byte by R56), with the lookup
 SRAMs and register block in the west column, the four partitions around the
 central channel and the page port on the east.
 
@@ -21,8 +23,9 @@ central channel and the page port on the east.
 The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV and hold
 also at FF. The following table gives each target with its result and the run
 from the Run register. Run R55 is the sign-off of release 1.2's layouts in the
-working build. Rows naming earlier runs give figures that no later run
-measured again and that the respin does not change.
+working build, and its release run R56 rebuilt them byte for byte from a
+clean checkout with the same figures. Rows naming earlier runs give figures
+that no later run measured again and that the respin does not change.
 
 | Target | Specification | rlp_slice | rlp_top | Run |
 |---|---|---|---|---|
@@ -61,18 +64,22 @@ or check depends on a tag, although tags of the same names may be set.
 
 | Release | Commit | Release run | What it holds |
 |---|---|---|---|
+| v1.2 | 5004e2e | R56 | the block with spare cells in both levels, by a full-layer respin from release 1.1's RTL: both levels signed off, spare report, hand-off views, flow release collected with 0 files changed |
 | v1.1 | fa99f8d | R49 | the block with the page-port counters, by functional ECO on release 1.0's top: both levels signed off, hand-off views, flow release collected with 0 files changed |
 | v1.0 | 782ac56 | R47 | the block: both levels signed off, hand-off views, flow release collected with 0 files changed |
 | flow-1.0 | ebbb344 | R35 | the technology set-up and its records, collected with 0 files changed |
 | flow-1.1 | 06bcb94 | R42, R45 | the same, after the top's corner modes and the clock tree script's procedure for candidate clock nets |
+| flow-1.2 | 5004e2e | R56 | the same, with the spare cell list and the records of release 1.2's layouts |
 
 Every release run was `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit with the specification's lock compared, and passed both
 levels under the release bars with every own check and equal records. Run
 history, sections 5 and 6 tells the earlier release runs and their caveats.
-Release 1.2, with spare cells in both levels (Release 1.2: spare cells by a
-full respin), passed both levels in run R55 in the working build, and its
-release run from a clean checkout is still to come.
+Release 1.2 differs from release 1.1 in its spare cells (23 clusters in each
+slice, 48 at the top, 4,200 cells in all), in a top laid out from the RTL
+rather than by ECO, and in the slice's hold repair at global routing. The
+function, register map, ports, pins, outlines and hand-off LEFs are those of
+release 1.1 (Release 1.2: spare cells by a full respin, sections 3 and 4).
 
 ## 3 Open points
 
