@@ -14,9 +14,9 @@ Release 1.2 is the current release: commit 5004e2e, release run R56.
 <img src="doc/images/rlp_top.png" alt="rlp_top, routed" width="400">
 
 The picture shows the routed top of release 1.2 (run R55, built again byte
-for byte by R56), with the lookup
-SRAMs and register block in the west column, the four partitions around the
-central channel and the page port on the east.
+for byte by R56), with the lookup SRAMs and register block in the west
+column, the four partitions around the central channel and the page port on
+the east.
 
 ## 1 Targets and results
 
