@@ -153,8 +153,6 @@ correlation figures for the top were those of release 1.0's flow stages.
 - The spare report checks connections and reach, but a DEF carries no
   dont_touch, so it cannot show that a spare lost it. The spare flops' and
   tie nets' dont_touch rests on the stage scripts alone.
-- The report takes the top's regblock cluster to be on clk_reg by a table
-  of its own, not from the layout settings.
 - No metal-only change was made with the spares, so their use in one is
   not shown.
 - The slice's hold delay cells rose from 107 to 430 with the global-route

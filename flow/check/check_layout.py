@@ -56,7 +56,7 @@ ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E":
 SETTINGS = ["core_utilization", "utilization_margin", "core_margin", "macro_places", "slice_places",
             "lookup_places", "macro_halo", "pin_groups", "pin_layers", "grid_pin_layer", "signal_layers",
             "scan_chains", "chain_balance", "sync_first_stage", "slvt_share_limit", "plain_channel",
-            "macro_lefs"]
+            "macro_lefs", "scan_enable", "spare_clock", "spare_clusters"]
 
 
 class Report:

@@ -207,7 +207,8 @@ SPARE_LEFS_rlp_top    := $(MACRO_LEFS) $(BUILD)/rlp_slice/rlp_slice.lef
 
 # $(call spare_report,LEVEL,DEF,CHAINS,OUT) reports the spare cells of LEVEL
 # in DEF, with the tie-low cell of the set-up.
-spare_report = python3 flow/check/spare_report.py --level $(1) --def $(2) \
+spare_report = PLATFORM_DIR=$(PLATFORM_DIR) SLICE_DIR=$(BUILD)/rlp_slice \
+  python3 flow/check/spare_report.py --level $(1) --def $(2) --settings flow/$(1).cfg --tech $(TECH_DIR) \
   --lef-list $(TECH_DIR)/lefs.txt --lefs $(SPARE_LEFS_$(1)) --spares $(TECH_DIR)/spare_cells.txt \
   --tie-cell "$$(awk '$$2 == "L" {print $$1}' $(TECH_DIR)/tie_cells.txt)" \
   --chains $(3) --reach-um $(SPARE_REACH_$(1)) --out $(4)

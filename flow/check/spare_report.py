@@ -10,15 +10,10 @@ import sys
 import tempfile
 from pathlib import Path
 
-from check_layout import Netlist, bbox, read_def, read_lef
+from check_layout import Netlist, bbox, read_def, read_lef, read_settings, tcl_split
 from final_targets import strip_routes
 
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
-
-# the top's register block runs on the register clock
-CLUSTER_CLOCKS = {("rlp_top", "regblock"): "clk_reg"}
-DEFAULT_CLOCK = "clk_core"
-SCAN_ENABLE = "scan_en"
 
 CLOCK_PATH = re.compile(r"(BUF|INV|CKINV)")
 ENABLE_PATH = re.compile(r"(BUF|INV)")
@@ -237,10 +232,12 @@ def open_output(netlist, name, pin):
     return net is None or netlist.design["nets"][net] == [(name, pin)]
 
 
+def spare_start(netlist, name, spare):
+    return netlist.design["components"][name], f"spare_{spare['cluster']}_tie", []
+
+
 def check_tie(netlist, name, spare, tie_cell):
-    component = netlist.design["components"][name]
-    tie_net = f"spare_{spare['cluster']}_tie"
-    problems = []
+    component, tie_net, problems = spare_start(netlist, name, spare)
     if component["master"] != tie_cell:
         problems.append(f"is {component['master']}, not {tie_cell}")
     outputs = [pin for pin, direction in netlist.macros[tie_cell]["pins"].items() if direction == "OUTPUT"]
@@ -252,9 +249,7 @@ def check_tie(netlist, name, spare, tie_cell):
 
 
 def check_gate(netlist, name, spare, master):
-    component = netlist.design["components"][name]
-    tie_net = f"spare_{spare['cluster']}_tie"
-    problems = []
+    component, tie_net, problems = spare_start(netlist, name, spare)
     if component["master"] != master:
         problems.append(f"is {component['master']}, not {master}")
     pins = netlist.macros[component["master"]]["pins"]
@@ -272,10 +267,8 @@ def check_gate(netlist, name, spare, master):
     return problems
 
 
-def check_flop(netlist, name, spare, master, clock, position):
-    component = netlist.design["components"][name]
-    tie_net = f"spare_{spare['cluster']}_tie"
-    problems = []
+def check_flop(netlist, name, spare, master, clock, enable, position):
+    component, tie_net, problems = spare_start(netlist, name, spare)
 
     # Placement's repair may size a spare flop up before the tree is built,
     # which keeps its function and pins.
@@ -291,10 +284,10 @@ def check_flop(netlist, name, spare, master, clock, position):
 
     # Scan enable passes an even number of inverters, or the flop captures while shifting.
     source, inversions, stop = trace_back(netlist, netlist.net_of.get((name, "SE")), ENABLE_PATH)
-    if source != ("PIN", SCAN_ENABLE):
-        problems.append(f"SE reaches {reached(source, stop)}, not port {SCAN_ENABLE}")
+    if source != ("PIN", enable):
+        problems.append(f"SE reaches {reached(source, stop)}, not port {enable}")
     elif inversions % 2:
-        problems.append(f"SE passes {inversions} inverters from {SCAN_ENABLE}")
+        problems.append(f"SE passes {inversions} inverters from {enable}")
 
     places = position.get(name, [])
     if len(places) != 1:
@@ -335,6 +328,9 @@ def main():
     parser.add_argument("--chains", type=Path, required=True, help="chain record of the DEF")
     parser.add_argument("--reach-um", type=float, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--settings", type=Path, action="append", required=True,
+                        help="layout settings, for the clusters' clocks and the scan enable")
+    parser.add_argument("--tech", type=Path, required=True, help="technology set-up folder")
     args = parser.parse_args()
 
     if args.out.exists():
@@ -351,6 +347,18 @@ def main():
         fail(f"{tie_base} is both the tie cell and a spare kind")
     design = read_design(args.def_file, macros)
     position = read_chains(args.chains)
+
+    # clocks of the named clusters, and of the others
+    settings = read_settings(args.settings, args.tech)
+    for name in ("scan_enable", "spare_clock", "spare_clusters"):
+        if name not in settings:
+            fail(f"the layout settings give no {name}")
+    clocks = {}
+    for entry in tcl_split(settings["spare_clusters"]):
+        fields = tcl_split(entry)
+        if len(fields) != 3:
+            fail(f"spare cluster setting '{entry}' is not a name, cells and a clock")
+        clocks[fields[0]] = fields[2]
 
     report = Report()
     report.line("level", args.level)
@@ -413,9 +421,9 @@ def main():
         if spare["base"] == tie_base:
             kinds["SP-01/tie"].append((name, check_tie(netlist, name, spare, args.tie_cell)))
         elif spare["base"].startswith("SDFH"):
-            clock = CLUSTER_CLOCKS.get((args.level, spare["cluster"]), DEFAULT_CLOCK)
-            kinds["SP-01/flop"].append(
-                (name, check_flop(netlist, name, spare, mix[spare["base"]][0], clock, position)))
+            clock = clocks.get(spare["cluster"], settings["spare_clock"])
+            kinds["SP-01/flop"].append((name, check_flop(netlist, name, spare, mix[spare["base"]][0], clock,
+                                                         settings["scan_enable"], position)))
         else:
             kinds["SP-01/gate"].append((name, check_gate(netlist, name, spare, mix[spare["base"]][0])))
     rules = {"SP-01/tie": "drive their cluster's tie net",
