@@ -77,7 +77,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval \
 $(foreach level,$(LAYOUT_LEVELS),$(eval \
   $(call layout_stage,$(level),3_1_global,global_place.tcl,2_4_scan,$(call layout_sdc,$(level)))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval \
-  $(call layout_stage,$(level),3_1_spares,spares.tcl,3_1_global,flow/backend.cfg)))
+  $(call layout_stage,$(level),3_1_spares,spares.tcl,3_1_global)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval \
   $(call layout_stage,$(level),3_2_stitch,scan_stitch.tcl,3_1_spares)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval \

@@ -3,10 +3,8 @@
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/common.tcl
-source [file join [file dirname $::env(FLOW_SCRIPTS)] backend.cfg]
 
 load_stage $results/3_1_global.odb
-read_constraints $::env(SDC)
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -64,8 +62,8 @@ proc nearest_cell {x y} {
 # Cluster sites
 # ----------------------------------------------------------------------------
 
-# Each site stands on a placed cell, so that it lies in a row and off the
-# macros. Named clusters sit at the middle of their module's cells.
+# A named cluster stands on the placed cell nearest to the middle of its
+# module's cells, so that it lies in a row and off the macros.
 set sites {}
 foreach cluster $spare_clusters {
   lassign $cluster name patterns clock
