@@ -90,7 +90,7 @@ The runs up to release 1.1 are told in order in the run history (``history.rst``
    "R55", "a2d7cee", "rlp_top", "make signoff SIGNOFF_FLAGS=--record in the working build: PASS, every own check", "+72.3", "0", "+5.8", "0", "0", "4,238", "spares.rst, excerpts/rlp_top_R55.txt"
    "R56", "5004e2e", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.2", "+46.5", "0", "+6.0", "0", "0", "4,868", "spares.rst, excerpts/rlp_slice_R56.txt"
    "R56", "5004e2e", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.2", "+72.3", "0", "+5.8", "0", "0", "4,238", "spares.rst, excerpts/rlp_top_R56.txt"
-   "R57", "see text", "both", "layouts and records in the working build after dead lines left the spare stage: DEF, GDS, netlists and SPEF equal R56's", "--", "--", "--", "--", "--", "--", "correlation.rst, stage_margins.rst"
+   "R57", "b4c017d", "both", "layouts and records in the working build after dead lines left the spare stage: DEF, GDS, netlists and SPEF equal R56's", "--", "--", "--", "--", "--", "--", "correlation.rst, stage_margins.rst"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -243,10 +243,9 @@ regenerated records equalled the committed ones, the flow release counted
 GDS). It took 89 minutes with 12 sign-off jobs, and a CI run of the same
 commit passed beside it in 874 s.
 
-R57 is the working build of the commit after 8d855b4, in which the spare
-stage no longer reads the backend settings or the constraints, which it did
-not use, and so no longer reruns from placement when a backend setting
-changes. Both levels were laid out again and their final DEF, GDS, netlists
+R57 is the working build of the commit that took the backend settings and
+the constraints, which it did not use, out of the spare stage, so that the
+stage no longer reruns from placement when a backend setting changes. Both levels were laid out again and their final DEF, GDS, netlists
 and SPEF equal R56's byte for byte. The correlation and stage-margin records
 were written again from it, and differ from release 1.2's only in their run
 names.
