@@ -14,6 +14,7 @@ include flow/layout.mk
 include flow/backend.mk
 include flow/check/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tests/checks.mk
 include tools/checks.mk
 
