@@ -114,3 +114,48 @@ $(addprefix bench-selftest-,$(BENCH_CASES)): bench-selftest-%: tests/cases/bench
 	grep -qF "$(BENCH_EXPECT_$*)" $(BENCH_SELFTEST)/$*/tb/logs/*.log \
 	  || { tail -n 20 $(BENCH_SELFTEST)/$*/bench.log; echo "bench-selftest: $* failed for another reason"; exit 1; }; \
 	echo "bench-selftest: $* fails as expected"
+
+# ----------------------------------------------------------------------------
+# ECO testbench self-test
+# ----------------------------------------------------------------------------
+
+# Each case patches a copy of the ECO's patched copy (make eco-copy) so that
+# ROW_ERROR or ID is wrong, or a counter's bit 24 sticks at 0, and the ECO's
+# testbench, run by the copy's own run_bench.sh, must fail on it with the
+# message given. A case with checks 0 runs without the wait checkers, the
+# probes and the counter access, as the sign-off bench does, so the checks
+# at the ports must find it. A stuck bit 24 shows only in the counter wrap
+# run, which starts from a state set through the simulator and so needs the
+# counter access.
+ECO_BENCH_SELFTEST := $(BUILD)/eco/selftest
+ECO_BENCH_CASES    := row_error_kept_by_clear row_error_on_leftover row_error_event_over_clear \
+                      id_unchanged count_bit24_stuck
+
+ECO_BENCH_CHECKS_row_error_kept_by_clear    := 0
+ECO_BENCH_EXPECT_row_error_kept_by_clear    := row error, after a CLEAR of code errors: STATUS reads 00000005, expected 00000001 (ROW_ERROR reads 1, expected 0)
+ECO_BENCH_CHECKS_row_error_on_leftover      := 0
+ECO_BENCH_EXPECT_row_error_on_leftover      := row error, key rows left over: STATUS reads 00000007, expected 00000003 (ROW_ERROR reads 1, expected 0)
+ECO_BENCH_CHECKS_row_error_event_over_clear := 0
+ECO_BENCH_EXPECT_row_error_event_over_clear := ROW_ERROR is set exactly when the row counts
+ECO_BENCH_CHECKS_id_unchanged               := 0
+ECO_BENCH_EXPECT_id_unchanged               := ID (00) reads 524c5001, expected 524c5002
+ECO_BENCH_CHECKS_count_bit24_stuck          := 1
+ECO_BENCH_EXPECT_count_bit24_stuck          := counter wrap, BATCHES past bit 24: BATCHES reads
+
+.PHONY: bench-eco-selftest $(addprefix bench-eco-selftest-,$(ECO_BENCH_CASES))
+
+bench-eco-selftest: $(addprefix bench-eco-selftest-,$(ECO_BENCH_CASES))
+
+$(addprefix bench-eco-selftest-,$(ECO_BENCH_CASES)): bench-eco-selftest-%: tests/cases/eco_bench_%.patch $(ECO_COPY)/patched.stamp
+	@rm -rf $(ECO_BENCH_SELFTEST)/$* && mkdir -p $(ECO_BENCH_SELFTEST)/$*/src
+	@cp -R $(ECO_COPY)/. $(ECO_BENCH_SELFTEST)/$*/src/
+	@patch -s -p1 -d $(ECO_BENCH_SELFTEST)/$*/src < $< || { echo "bench-eco-selftest: $< no longer applies"; exit 1; }
+	@status=0; \
+	BENCH_WAIT_CHECKS=$(ECO_BENCH_CHECKS_$*) BENCH_CLEAR_PROBE=$(ECO_BENCH_CHECKS_$*) \
+	BENCH_STATE_ACCESS=$(ECO_BENCH_CHECKS_$*) BENCH_BUILD=$(abspath $(ECO_BENCH_SELFTEST)/$*/tb) \
+	  $(ECO_BENCH_SELFTEST)/$*/src/tests/run_bench.sh > $(ECO_BENCH_SELFTEST)/$*/bench.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "bench-eco-selftest: $* passed, see $(ECO_BENCH_SELFTEST)/$*/bench.log"; exit 1; fi; \
+	grep '^FAIL' $(ECO_BENCH_SELFTEST)/$*/bench.log | cut -c 1-160 || true; \
+	grep -qF "$(ECO_BENCH_EXPECT_$*)" $(ECO_BENCH_SELFTEST)/$*/tb/logs/*.log \
+	  || { tail -n 20 $(ECO_BENCH_SELFTEST)/$*/bench.log; echo "bench-eco-selftest: $* failed for another reason"; exit 1; }; \
+	echo "bench-eco-selftest: $* fails as expected"
