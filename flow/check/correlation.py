@@ -70,7 +70,7 @@ def compare(level, folder, limit, csv_dir):
     worst = max(paths, key=lambda path: path["error_pct"])
     return {
         "level": level,
-        "run": run_name(folder / "6_final.stamp", "correlation"),
+        "run": run_name(folder / "final.stamp", "correlation"),
         "paths": len(paths),
         "through_pins": sum(1 for path in paths if path["match"] == "pins"),
         "mean": sum(errors) / len(errors),

@@ -10,7 +10,7 @@ import sys
 import tempfile
 from pathlib import Path
 
-from check_layout import Netlist, bbox, read_def, read_lef, read_settings, tcl_split
+from check_layout import Netlist, bbox, plain, read_def, read_lef, read_settings, tcl_split
 from final_targets import strip_routes
 
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
@@ -20,9 +20,14 @@ ENABLE_PATH = re.compile(r"(BUF|INV)")
 SCAN_PATH = re.compile(r"(BUF|INV|HB)")
 
 
-def fail(message):
-    print(f"spare report: {message}", file=sys.stderr)
+def fail(*messages):
+    for message in messages:
+        print(f"spare report: {message}", file=sys.stderr)
     sys.exit(2)
+
+
+def counted(number, noun):
+    return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
 
 
 def base_name(master):
@@ -88,7 +93,8 @@ def read_spares(path, macros):
 
 def read_design(path, macros):
     text = read_text(path, "DEF")
-    for pattern, what in ((r"^UNITS DISTANCE MICRONS \d+", "units"), (r"^DIEAREA ", "die area")):
+    for pattern, what in ((r"^DESIGN \S+ ;", "design name"), (r"^UNITS DISTANCE MICRONS \d+", "units"),
+                          (r"^DIEAREA ", "die area")):
         if not re.search(pattern, text, re.MULTILINE):
             fail(f"{path} has no {what}")
     counts = {}
@@ -104,6 +110,7 @@ def read_design(path, macros):
         unrouted.write_text(strip_routes(text))
         design = read_def(unrouted)
 
+    design["name"] = re.search(r"^DESIGN (\S+) ;", text, re.MULTILINE).group(1)
     for name, key in (("COMPONENTS", "components"), ("PINS", "pins"), ("NETS", "nets")):
         if len(design[key]) != counts[name]:
             fail(f"{path}: {counts[name]} {name.lower()} declared, {len(design[key])} read")
@@ -133,6 +140,69 @@ def read_chains(path):
     except (json.JSONDecodeError, KeyError, TypeError) as error:
         fail(f"{path} is not a chain record: {error}")
     return position
+
+
+def read_patch(path, design, spares, mix, tie_base, macros):
+    shapes = {"net": 2, "spare": 5, "move": 5}
+    used, moves, refused, named = {}, [], [], set()
+    for number, line in enumerate(read_text(path, "patch").splitlines(), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        where = f"{path}:{number}"
+        if words[0] not in shapes or len(words) != shapes[words[0]]:
+            refused.append(f"{where}: '{line.strip()}' is not a net, spare or move row")
+            continue
+        if words[0] == "net":
+            continue
+        if words[0] == "spare":
+            name, master, pin, net = words[1:]
+        else:
+            name, pin = words[1:3]
+        component = design["components"].get(name)
+
+        if words[0] == "spare" and name not in spares:
+            refused.append(f"{where}: spare row names {name}, which is not a spare")
+        elif words[0] == "spare" and spares[name]["base"] == tie_base:
+            refused.append(f"{where}: spare row names {name}, the tie cell of its cluster")
+        elif words[0] == "spare" and not same_kind(master, mix[spares[name]["base"]][0], spares[name]["base"]):
+            refused.append(f"{where}: spare row gives {name} as {master}, not a {spares[name]['base']}")
+        elif words[0] == "move" and (name in spares or name.startswith("spare_")):
+            refused.append(f"{where}: move row names {name}, which is a spare")
+        elif component is None:
+            refused.append(f"{where}: {words[0]} row names {name}, which the DEF does not hold")
+        elif pin not in macros[component["master"]]["pins"]:
+            refused.append(f"{where}: {name} has no pin {pin}")
+        elif (name, pin) in named:
+            refused.append(f"{where}: {name} {pin} is named twice")
+        elif words[0] == "spare":
+            used.setdefault(name, {"master": master, "pins": {}})["pins"][pin] = net
+            if used[name]["master"] != master:
+                refused.append(f"{where}: {name} is given as {used[name]['master']} and {master}")
+        else:
+            moves.append((name, pin, words[3], words[4]))
+        named.add((name, pin))
+    if refused:
+        fail(*refused, f"{len(refused)} rows of {path} refused")
+    return used, moves
+
+
+def read_dont_touch(path):
+    header, marked = {}, {"instance": set(), "net": set()}
+    for number, line in enumerate(read_text(path, "dont_touch list").splitlines(), 1):
+        words = line.split()
+        if len(words) != 2 or words[0] not in ("database", "design", "instances", "nets", "instance", "net"):
+            fail(f"{path}:{number}: '{line.strip()}' is not a line of a dont_touch list")
+        if words[0] in ("instances", "nets") and not words[1].isdigit():
+            fail(f"{path}:{number}: '{line.strip()}' gives no count")
+        if words[0] in marked:
+            marked[words[0]].add(plain(words[1]))
+        else:
+            header[words[0]] = words[1]
+    for key in ("database", "design", "instances", "nets"):
+        if key not in header:
+            fail(f"{path} gives no {key}")
+    return header, marked
 
 
 # ----------------------------------------------------------------------------
@@ -188,6 +258,34 @@ def standard_cells(design, macros):
             continue
         cells[name] = master
     return cells
+
+
+def size_of(master, wanted):
+    return base_name(master).rstrip("0123456789") == base_name(wanted).rstrip("0123456789")
+
+
+def same_kind(master, wanted, base):
+    return size_of(master, wanted) if base.startswith("SDFH") else master == wanted
+
+
+def check_dont_touch(report, header, marked, design, spares):
+    held = (header["design"], int(header["instances"]), int(header["nets"]))
+    wanted = (design["name"], len(design["components"]), len(design["nets"]))
+    if held != wanted:
+        report.check("dont_touch", False, "database", f"{header['database']} holds {held[0]} with {held[1]} "
+                     f"instances and {held[2]} nets, the DEF {wanted[0]} with {wanted[1]} and {wanted[2]}")
+        return
+
+    tie_nets = sorted({f"spare_{spare['cluster']}_tie" for spare in spares.values()})
+    cells = [name for name in sorted(spares) if name not in marked["instance"]]
+    nets = [net for net in tie_nets if net not in marked["net"]]
+    report.check("dont_touch", bool(spares) and not cells and not nets,
+                 f"{counted(len(spares), 'cell')}, {counted(len(tie_nets), 'net')}",
+                 f"{len(spares) - len(cells)} spare cells and {len(tie_nets) - len(nets)} tie nets are dont_touch")
+    for name in cells:
+        report.check("dont_touch", False, name, "spare cell without dont_touch", instance=True)
+    for net in nets:
+        report.check("dont_touch", False, net, "tie net without dont_touch", instance=True)
 
 
 def area(master, macros):
@@ -248,8 +346,9 @@ def check_tie(netlist, name, spare, tie_cell):
     return problems
 
 
-def check_gate(netlist, name, spare, master):
+def check_gate(netlist, name, spare, master, named=None):
     component, tie_net, problems = spare_start(netlist, name, spare)
+    named = named or {}
     if component["master"] != master:
         problems.append(f"is {component['master']}, not {master}")
     pins = netlist.macros[component["master"]]["pins"]
@@ -259,36 +358,48 @@ def check_gate(netlist, name, spare, master):
         problems.append(f"{component['master']} has {len(inputs)} inputs and {len(outputs)} outputs in the LEF")
     for pin in inputs:
         net = netlist.net_of.get((name, pin))
-        if net != tie_net:
-            problems.append(f"input {pin} on {net or 'no net'}, not {tie_net}")
+        if net != named.get(pin, tie_net):
+            problems.append(f"input {pin} on {net or 'no net'}, not {named.get(pin, tie_net)}")
     for pin in outputs:
-        if not open_output(netlist, name, pin):
-            problems.append(f"output {pin} drives {netlist.net_of[(name, pin)]}")
+        net = netlist.net_of.get((name, pin))
+        if pin in named and net != named[pin]:
+            problems.append(f"output {pin} on {net or 'no net'}, not {named[pin]}")
+        elif pin not in named and not open_output(netlist, name, pin):
+            problems.append(f"output {pin} drives {net}")
     return problems
 
 
-def check_flop(netlist, name, spare, master, clock, enable, position):
+def check_flop(netlist, name, spare, master, clock, enable, position, named=None):
     component, tie_net, problems = spare_start(netlist, name, spare)
+    named = named or {}
 
     # Placement's repair may size a spare flop up before the tree is built,
     # which keeps its function and pins.
-    if base_name(component["master"]).rstrip("0123456789") != base_name(master).rstrip("0123456789"):
+    if not size_of(component["master"], master):
         problems.append(f"is {component['master']}, not a size of {master}")
-    if netlist.net_of.get((name, "D")) != tie_net:
+    for pin, wanted in sorted(named.items()):
+        net = netlist.net_of.get((name, pin))
+        if net != wanted:
+            problems.append(f"{pin} on {net or 'no net'}, not {wanted}")
+    if "D" not in named and netlist.net_of.get((name, "D")) != tie_net:
         problems.append(f"D on {netlist.net_of.get((name, 'D')) or 'no net'}, not {tie_net}")
 
     # clock tree, with no clock gate on the way
-    source, _, stop = trace_back(netlist, netlist.net_of.get((name, "CLK")), CLOCK_PATH)
-    if source != ("PIN", clock):
-        problems.append(f"CLK reaches {reached(source, stop)}, not port {clock}")
+    if "CLK" not in named:
+        source, _, stop = trace_back(netlist, netlist.net_of.get((name, "CLK")), CLOCK_PATH)
+        if source != ("PIN", clock):
+            problems.append(f"CLK reaches {reached(source, stop)}, not port {clock}")
 
     # Scan enable passes an even number of inverters, or the flop captures while shifting.
-    source, inversions, stop = trace_back(netlist, netlist.net_of.get((name, "SE")), ENABLE_PATH)
-    if source != ("PIN", enable):
-        problems.append(f"SE reaches {reached(source, stop)}, not port {enable}")
-    elif inversions % 2:
-        problems.append(f"SE passes {inversions} inverters from {enable}")
+    if "SE" not in named:
+        source, inversions, stop = trace_back(netlist, netlist.net_of.get((name, "SE")), ENABLE_PATH)
+        if source != ("PIN", enable):
+            problems.append(f"SE reaches {reached(source, stop)}, not port {enable}")
+        elif inversions % 2:
+            problems.append(f"SE passes {inversions} inverters from {enable}")
 
+    if "SI" in named and "QN" in named:
+        return problems
     places = position.get(name, [])
     if len(places) != 1:
         problems.append(f"on {len(places)} chains of the record")
@@ -298,18 +409,21 @@ def check_flop(netlist, name, spare, master, clock, enable, position):
     if chain["clock"] != clock:
         problems.append(f"on a {chain['clock']} chain, not {clock}")
 
-    source, _, _ = trace_back(netlist, netlist.net_of.get((name, "SI")), SCAN_PATH)
-    expected = ("PIN", chain["scan_in"]) if index == 0 else (cells[index - 1], "QN")
-    if source != expected:
-        problems.append(f"SI from {' '.join(source) if source else 'no single driver'}, "
-                        f"not {' '.join(expected)}")
+    if "SI" not in named:
+        source, _, _ = trace_back(netlist, netlist.net_of.get((name, "SI")), SCAN_PATH)
+        expected = ("PIN", chain["scan_in"]) if index == 0 else (cells[index - 1], "QN")
+        if source != expected:
+            problems.append(f"SI from {' '.join(source) if source else 'no single driver'}, "
+                            f"not {' '.join(expected)}")
 
-    following = netlist.net_of.get((name, "QN"))
-    stages = [stage[:2] for stage in netlist.next_stage(following, chain["scan_out"])] if following else []
-    expected = ("PIN", chain["scan_out"]) if index == len(cells) - 1 else (cells[index + 1], "SI")
-    if stages != [expected]:
-        found = ", ".join(" ".join(stage) for stage in stages) or "nothing"
-        problems.append(f"QN drives {found}, not {' '.join(expected)}")
+    # Loads that a fix adds on QN are not scan stages, and are left out.
+    if "QN" not in named:
+        following = netlist.net_of.get((name, "QN"))
+        stages = [stage[:2] for stage in netlist.next_stage(following, chain["scan_out"])] if following else []
+        expected = ("PIN", chain["scan_out"]) if index == len(cells) - 1 else (cells[index + 1], "SI")
+        if stages != [expected]:
+            found = ", ".join(" ".join(stage) for stage in stages) or "nothing"
+            problems.append(f"QN drives {found}, not {' '.join(expected)}")
     return problems
 
 
@@ -331,6 +445,8 @@ def main():
     parser.add_argument("--settings", type=Path, action="append", required=True,
                         help="layout settings, for the clusters' clocks and the scan enable")
     parser.add_argument("--tech", type=Path, required=True, help="technology set-up folder")
+    parser.add_argument("--patch", type=Path, help="metal patch whose spare rows use spares")
+    parser.add_argument("--dont-touch", type=Path, help="dont_touch list of the level's database")
     args = parser.parse_args()
 
     if args.out.exists():
@@ -365,9 +481,15 @@ def main():
     report.line("DEF", args.def_file)
     report.line("chain record", args.chains)
     report.line("spare cell list", args.spares)
+    spares, strays = find_spares(design, set(mix) | {tie_base})
+    used, moves = read_patch(args.patch, design, spares, mix, tie_base, macros) if args.patch else ({}, [])
+    if args.patch:
+        report.line("patch", args.patch)
+    if args.dont_touch:
+        header, marked = read_dont_touch(args.dont_touch)
+        report.line("database", header["database"])
 
     # Spares by master
-    spares, strays = find_spares(design, set(mix) | {tie_base})
     placed = {}
     for name in spares:
         master = design["components"][name]["master"]
@@ -379,6 +501,22 @@ def main():
     for master in sorted(set(listed) | set(placed)):
         report.line(master, listed.get(master, 0), placed.get(master, 0))
     report.line("total", sum(listed.values()), sum(placed.values()))
+
+    # Used and remaining
+    if args.patch:
+        held, taken = {}, {}
+        for name, spare in spares.items():
+            if spare["base"] != tie_base:
+                key = (spare["cluster"], spare["base"])
+                held[key] = held.get(key, 0) + 1
+                taken[key] = taken.get(key, 0) + (name in used)
+        touched = {cluster for (cluster, _), count in taken.items() if count}
+        report.section()
+        report.line("cluster", "kind", "used", "remaining")
+        for key in sorted(key for key in held if taken[key]):
+            report.line(*key, taken[key], held[key] - taken[key])
+        report.line("total", f"{len(touched)} of {len({cluster for cluster, _ in held})} clusters",
+                    len(used), sum(held.values()) - len(used))
 
     report.section()
     check_mix(report, spares, strays, mix, tie_base)
@@ -415,26 +553,52 @@ def main():
 
     # Rules of each kind
     netlist = Netlist(design, macros)
-    kinds = {"SP-01/tie": [], "SP-01/gate": [], "SP-01/flop": []}
+    kinds = {"SP-01/tie": [], "SP-01/gate": [], "SP-01/flop": [], "patch/gate": [], "patch/flop": []}
     for name in sorted(spares):
         spare = spares[name]
+        named = used[name]["pins"] if name in used else None
         if spare["base"] == tie_base:
             kinds["SP-01/tie"].append((name, check_tie(netlist, name, spare, args.tie_cell)))
         elif spare["base"].startswith("SDFH"):
             clock = clocks.get(spare["cluster"], settings["spare_clock"])
-            kinds["SP-01/flop"].append((name, check_flop(netlist, name, spare, mix[spare["base"]][0], clock,
-                                                         settings["scan_enable"], position)))
+            problems = check_flop(netlist, name, spare, mix[spare["base"]][0], clock,
+                                  settings["scan_enable"], position, named)
+            master = design["components"][name]["master"]
+            if name in used and master != used[name]["master"]:
+                problems.insert(0, f"is {master}, not {used[name]['master']} of its rows")
+            kinds["patch/flop" if name in used else "SP-01/flop"].append((name, problems))
         else:
-            kinds["SP-01/gate"].append((name, check_gate(netlist, name, spare, mix[spare["base"]][0])))
+            problems = check_gate(netlist, name, spare, mix[spare["base"]][0], named)
+            kinds["patch/gate" if name in used else "SP-01/gate"].append((name, problems))
     rules = {"SP-01/tie": "drive their cluster's tie net",
              "SP-01/gate": "have every input tied and the output open",
-             "SP-01/flop": "are tied, clocked, enabled and chained as recorded"}
+             "SP-01/flop": "are tied, clocked, enabled and chained as recorded",
+             "patch/gate": "have their rows' connections, the other inputs tied and outputs open",
+             "patch/flop": "have their rows' connections and keep the flop rule on the other pins"}
     for kind, results in kinds.items():
+        patched = kind.startswith("patch/")
+        if patched and not args.patch:
+            continue
         broken = [(name, problems) for name, problems in results if problems]
-        report.check(kind, bool(results) and not broken, f"{len(results)} cells",
+        report.check(kind, (bool(results) or patched) and not broken, counted(len(results), "cell"),
                      f"{len(results) - len(broken)} {rules[kind]}")
         for name, problems in broken:
             report.check(kind, False, name, ", ".join(problems), instance=True)
+
+    # Moved pins of other cells
+    if args.patch:
+        wrong = [(name, pin, new) for name, pin, _, new in moves if netlist.net_of.get((name, pin)) != new]
+        report.check("patch/move", not wrong, counted(len(moves), "pin"),
+                     f"{len(moves) - len(wrong)} on their new nets")
+        for name, pin, new in wrong:
+            report.check("patch/move", False, f"{name} {pin}",
+                         f"on {netlist.net_of.get((name, pin)) or 'no net'}, not {new}", instance=True)
+
+    # dont_touch
+    if args.dont_touch:
+        check_dont_touch(report, header, marked, design, spares)
+    else:
+        report.line("     dont_touch", "not checked", "no database was given, and a DEF does not carry dont_touch")
 
     report.section()
     report.line(f"{args.level}: {report.failed} of {report.checks} checks failed" if report.failed

@@ -159,7 +159,7 @@ def main():
         if not (folder / "final.endpoints.tsv").is_file():
             missing.append(level)
             continue
-        runs[level] = run_name(folder / "6_final.stamp", "stage margins")
+        runs[level] = run_name(folder / "final.stamp", "stage margins")
         results += check_level(level, folder, margins)
 
     args.record.write_text(record(results, runs, missing))
