@@ -105,9 +105,9 @@ signoff:
 	$(MAKE) eco-rlp_top synth-rlp_top_eco || status=1; \
 	$(SIGNOFF) run signoff/rlp_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rlp_top_eco || status=1; \
 	$(MAKE) -k reset-x scan-shift-rlp_slice scan-shift-rlp_top routed-checks spare-report mask-list bench-eco || status=1; \
-	$(MAKE) -k checks-selftest routed-checks-selftest check-layout-selftest bench-selftest \
+	$(MAKE) -k checks-selftest routed-checks-selftest check-layout-selftest \
 	  spare-report-selftest mask-list-selftest metal-eco-selftest || status=1; \
-	$(MAKE) -k -j 3 bench-eco-selftest || status=1; \
+	$(MAKE) -k -j 3 bench-selftest bench-eco-selftest || status=1; \
 	$(MAKE) handoff && $(MAKE) -k handoff-timing handoff-timing-selftest || status=1; \
 	$(MAKE) flow-release || status=1; \
 	exit $$status

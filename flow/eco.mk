@@ -111,8 +111,16 @@ metal-eco-selftest: $(ECO_DIR)/6_final.odb
 ECO_ENDPOINTS := spare_coreregs_SDFHx1_1/D u_bridge_core.response_rdata[2]$$_DFFE_PP_/D \
                  u_reg_block.reg_rdata[0]$$_DFFE_PP_/D u_reg_block.reg_rdata[1]$$_DFFE_PP_/D
 
+# drivers of the tapped nets: the aligner's row events, the reset or CLEAR,
+# the 0x10 decode, the read enable, the bit 2 product and the decodes of
+# the register block
+ECO_THROUGH := u_aligner.count_code_error$$_DFF_P_/QN u_aligner.count_partition_error$$_DFF_P_/QN \
+               rebuffer4545/Y _18970_/Y remap7914/Y _19022_/Y _18776_/Y _18772_/Y _16901_/Y \
+               _18774_/Y _16905_/Y _18790_/Y spare_coreregs_SDFHx1_1/QN
+
 metal_estimate = $(call layout_env,rlp_top,$(ECO_DIR)) SDC=flow/constraints/rlp_top.func.sdc \
-  DATABASE=$(1) REPORT=$(2) ENDPOINTS='$(ECO_ENDPOINTS)' $(PNR) -exit -no_splash flow/check/metal_estimate.tcl
+  DATABASE=$(1) REPORT=$(2) $(if $(3),SPEF=$(3)) ENDPOINTS='$(ECO_ENDPOINTS)' THROUGH='$(ECO_THROUGH)' \
+  $(PNR) -exit -no_splash flow/check/metal_estimate.tcl
 
 .PHONY: metal-estimate
 metal-estimate: $(ECO_DIR)/7_1_patch.odb
@@ -125,3 +133,13 @@ metal-estimate: $(ECO_DIR)/7_1_patch.odb
 	@$(call metal_estimate,$(ECO_DIR)/7_1_estimate.odb,$(ECO_DIR)/7_1_estimate.rpt) > $(ECO_DIR)/7_1_estimate.log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/7_1_estimate.log; exit 1; }
 	@paste $(ECO_DIR)/7_1_estimate_base.rpt $(ECO_DIR)/7_1_estimate.rpt
+
+# The same endpoints and nets on the routed layouts of release 1.2 and 1.3,
+# each with its own extraction.
+.PHONY: metal-timing
+metal-timing: $(ECO_DIR)/7_metal.odb
+	@$(call metal_estimate,$(ECO_DIR)/6_final.odb,$(ECO_DIR)/7_metal_timing_base.rpt,$(ECO_DIR)/6_final.spef) \
+	  > $(ECO_DIR)/7_metal_timing_base.log 2>&1 || { tail -n 20 $(ECO_DIR)/7_metal_timing_base.log; exit 1; }
+	@$(call metal_estimate,$(ECO_DIR)/7_metal.odb,$(ECO_DIR)/7_metal_timing.rpt,$(ECO_DIR)/7_metal.spef) \
+	  > $(ECO_DIR)/7_metal_timing.log 2>&1 || { tail -n 20 $(ECO_DIR)/7_metal_timing.log; exit 1; }
+	@paste $(ECO_DIR)/7_metal_timing_base.rpt $(ECO_DIR)/7_metal_timing.rpt
