@@ -233,3 +233,55 @@ its fix.
           can be read against unconnected
           cells.
    =====  =====================================  ========  ==========================================  ======================
+
+5 Release 1.3
+=============
+
+Release 1.3 adds STATUS.ROW_ERROR and the new ID by a metal-only ECO on
+release 1.2's spares (specification, section 12). Its plan was read by two
+readings that hunted failures across the ECO. The findings are numbered ME-01
+to ME-08, each with the test or run that shows its fix.
+
+.. table:: Table 4. Findings of the release 1.3 plan
+
+   =====  =====================================  ========  ==========================================  ======================
+   ID     Failing case                           Severity  Fix                                         Test or run
+   =====  =====================================  ========  ==========================================  ======================
+   ME-01  The frozen check counts a via's        serious   [frozen] keeps V4 to M9 and not M1. The     Frozen check of the
+          shapes on every layer it joins, and              hand-off's mask list compares the merged    ECO level with and
+          ASAP7's VIA12 draws an M1 pad, so                shapes of the two GDS files and shows M1    without M1 (run
+          every new via to a pin reports a                 unchanged.                                  R58); make mask-list
+          change on M1. An exception by net                                                            and its self-test
+          name would hide the same nets'
+          changes on V4 to M9.
+   ME-02  Patch nets routed whole on M2 to M4    serious   Every existing net keeps its wires. Only    Frozen layers V4 to
+          lose their upper wires, and held                 the new branches are routed, from each new  M9 and LVS at
+          wires on a pin that leaves a net                 pin to the nearest M2 to M4 segment of its  sign-off; slack of
+          short it in LVS.                                 net in the base DEF. A pin that leaves a    the changed paths
+                                                           net loses the cut of its via only.          before and after
+                                                                                                       (run record)
+   ME-03  The 0x10 decode may be folded into     serious   The patch uses nets of the base netlist,    Table 15 of the
+          BATCH_ERROR's term, so the logic                 and its gates were counted against the      specification; equiv
+          may exceed the nearby cluster's                  mix of the two clusters beside the core     and rtl at sign-off;
+          mix.                                             registers and the register block.           bench reads of STATUS
+                                                                                                       and ID
+   ME-04  Both changes alter the next state of   moderate  The patch has rows for a spare's pin, a     The release patch
+          existing registers, so an existing               moved pin of an existing cell and a new     passes the stage;
+          cell's pin must move, and nets                   net. The stage refuses a spare of another   make
+          between spares do not exist in the               master or used twice, a move on a clock,    metal-eco-selftest
+          base.                                            scan or synchronizer pin and an             refuses seven bad
+                                                           undeclared net.                             inputs
+   ME-05  Changing rtl/ and rebuilding the base  moderate  rtl/, the model, the bench and the flow     make signoff from a
+          from an older commit leaves make                 scripts stay at release 1.2. eco/ holds     clean checkout, with
+          unable to build release 1.2 and ties             the patches, applied to a copy, and the     the base's digest
+          the build to git history.                        base is matched to run R56 by digest.       checked by the stage
+   ME-06  No repair may run, each cluster has    moderate  Setup at SS and hold at FF were estimated   make metal-estimate;
+          one hold delay cell, and new short               on the patched netlist before routing.      sign-off setup and
+          paths appear.                                    None missed, so no delay cell was used.     hold in both modes
+   ME-07  The 1.3 top has no global route, so    moderate  The estimates come from a global route of   Correlation record of
+          its paths through the new gates                  a copy of the 1.3 database with the flow's  the 1.3 top, 500 of
+          would have no estimate.                          settings.                                   500 paths matched
+   ME-08  A bound that counts only nets with     minor     The bound is the number of nets that the    The nets_rerouted goal
+          new pins fails a correct ECO.                    patch names, those that lose a pin          of the ECO level (26)
+                                                           included.
+   =====  =====================================  ========  ==========================================  ======================

@@ -39,6 +39,13 @@ every later block inherits with the set-up, and its records are those of
 release 1.2's layouts, which carry spare cells. ``flow-1.2`` is commit
 5004e2e, whose release run R56 collected it with 0 files changed.
 
+Flow release 1.3 keeps the set-up of flow release 1.2 and adds the metal-only
+ECO to the flow's steps (tools description, section 2): the patch table, the
+stage that applies it on the routed top and routes its branches on M2 to M4
+only, and the mask list of the GDS files. Its correlation record adds the
+release 1.3 top, and its stage-margin record states the databases that it
+compares.
+
 2 Contents
 ==========
 

@@ -421,3 +421,36 @@ the clusters with their counts. The spare flops shift with their chains, so
 chip test patterns and the chain description must be taken from the release
 1.2 scan view.
 
+
+12 Changes in release 1.3
+=========================
+
+Release 1.3 changes the top by a metal-only ECO on release 1.2's spares
+(specification, section 12). Only the masks V1, M2, V2, M3, V3 and M4 of the
+top differ from release 1.2 (build/rlp_top/mask_list.txt, written by make
+mask-list), and the slice is release 1.2's, byte for byte. Software sees the
+new STATUS.ROW_ERROR bit and ID 0x524C_5002 (interface description, section
+6.2). The following table lists what changed for integration.
+
+.. table:: Table 11. Changes of the hand-off views in release 1.3
+
+   ===================  ========================================================
+   View                 Change
+   ===================  ========================================================
+   GDS, DEF, netlists   The top's metal ECO: twelve spares connected, three pins
+                        of existing cells moved, 26 nets touched. No cell is
+                        added, removed, moved or resized
+   SPEF, Liberty, SDC   Written again from the ECO top. The ports, pins, port
+                        budgets and outline are those of release 1.2
+   LEF                  Unchanged, since the ECO touches no pin and no layer
+                        above M4
+   Scan view            Unchanged. The spare flop that holds ROW_ERROR stays
+                        in its chain in its place, so chain lengths, order and
+                        inversion are those of release 1.2
+   ===================  ========================================================
+
+The used spares are listed in eco/metal_patch.txt and in the ECO's spare
+report (build/rlp_top/spare_report_eco.txt), which gives the used and
+remaining spares of each cluster. Chip-level test patterns of release 1.2
+remain valid for the chains, but a pattern that reads STATUS or ID must take
+the new values.

@@ -301,11 +301,11 @@ is in reset.
 =======  =====================  ======  ======  ===============  =============================
 Address  Name                   Domain  Access  Reset            Description
 =======  =====================  ======  ======  ===============  =============================
-0x00     ID                     reg     RO      0x524C_5001      Block identifier
+0x00     ID                     reg     RO      0x524C_5002      Section 6.2
 0x01     SCRATCH                reg     RW      0x0000_0000      Free for software
 0x10     STATUS                 core    RO      0x0000_0001      Section 6.2
-0x11     CLEAR                  core    WO      --               Any write clears 0x20 to 0x27
-                                                                 and STATUS.BATCH_ERROR
+0x11     CLEAR                  core    WO      --               Any write clears 0x20 to 0x27,
+                                                                 BATCH_ERROR and ROW_ERROR
 0x12     LUT_INDEX              core    RW      0x0000_0000      Table word index [9:0]
 0x13     LUT_CMD                core    WO      --               Bit 0 writes, bit 1 reads
                                                                  the word at LUT_INDEX
@@ -350,10 +350,14 @@ ROWS_LEFTOVER_KEY. BATCH_ERROR is set only when a batch end leaves at least one
 row over. Zero-length runs left over set no error flag and are counted in
 ZERO_RUNS like any other zero-length run.
 
-6.2 STATUS
-----------
+6.2 ID and STATUS
+-----------------
 
-STATUS holds two bits, listed in the following table. The other bits read as
+ID reads 0x524C_5002 from release 1.3. Its upper 24 bits name the block, and
+its low byte is the layout revision, which was 0x01 in releases 1.0 to 1.2 and
+is raised by each later change of the masks.
+
+STATUS holds three bits, listed in the following table. The other bits read as
 zero.
 
 ====  ===========  ========================================================
@@ -361,7 +365,15 @@ Bit   Name         Description
 ====  ===========  ========================================================
 0     LOOKUP_IDLE  No accepted key run is waiting for its table read
 1     BATCH_ERROR  Rows were left over at a batch end; cleared by CLEAR
+2     ROW_ERROR    Rows were counted in ROWS_CODE_ERROR or
+                   ROWS_PARTITION_ERROR; cleared by CLEAR (release 1.3)
 ====  ===========  ========================================================
+
+ROW_ERROR is set at the clk_core edge at which ROWS_CODE_ERROR or
+ROWS_PARTITION_ERROR counts rows, so that software can poll one register for
+both row errors. Leftover rows do not set it. Like BATCH_ERROR, it is cleared
+by a write of CLEAR and by the core reset, and a CLEAR at the edge of such an
+event clears it while the event does not set it.
 
 6.3 Lookup table access
 -----------------------

@@ -847,3 +847,94 @@ at the top (run R55). The top's share is above the 1 to 3% first estimated,
 because its 30 um reach must also cover rows in strips that hold few cells,
 such as the east column and the channels between the lookup SRAMs. Hold delay cells are counted without the
 spare HB1xp67 cells.
+
+12 Metal-only ECO (release 1.3)
+===============================
+
+Release 1.3 adds STATUS.ROW_ERROR and raises the layout revision in ID to
+0x02 (interface description, section 6.2). Both changes are made at the top
+with release 1.2's spare cells and new wiring alone, so that only the masks
+V1, M2, V2, M3, V3 and M4 change. No cell is added, removed, moved or resized,
+every wire from V4 up stays as it was, and the slice is release 1.2's, byte
+for byte. The change proves the path that the spares were put in for: a fix
+that needs new masks for V1 to M4 only.
+
+The frozen design's RTL, model, testbench and scripts stay as release 1.2
+has them, so that make still lays out release 1.2's layouts. The RTL change
+and its model and testbench changes are patches in eco/, which make applies to
+a copy under build/eco/src. The ECO level synthesizes and simulates that copy,
+and its own sign-off configuration (signoff/rlp_top_eco.toml) keeps the top's
+limits, compares the layout with release 1.2's top in its [frozen] table and
+bounds the number of nets that the ECO may touch. The patch is folded into the
+RTL at the next full-layer respin.
+
+12.1 Logic
+----------
+
+ROW_ERROR is held by a spare SDFHx1 of the cluster beside the core registers.
+It stays in its scan chain, on clk_core's root, so the chain record, the chain
+lengths and the clock tree do not change. Only its D changes, and its QN, which
+still drives the next flop's scan input, gains functional loads. The flop has
+no reset pin, so the register takes the core reset at the clock edge, like
+every register of the block, together with the CLEAR write.
+
+No tool computes a functional patch, so the patch was derived by hand from the
+patched RTL and from nets that exist in the base netlist: the aligner's flops'
+inverted outputs give the two row events, the term that clears BATCH_ERROR
+gives the reset or CLEAR, and BATCH_ERROR's read path gives the decode of
+0x10. The patch is the table eco/metal_patch.txt. Its rows are of three kinds:
+a new net, a spare's pin onto a net, and a pin of an existing cell moved from
+its old net to a new one. Each group of rows states the logic that it
+implements. The following table gives the spares that it uses, all from the
+two clusters beside the core registers and the register block, against each
+cluster's mix.
+
+.. table:: Table 15. Spares used by release 1.3
+
+   ==========  ===============================================  ========================
+   Cluster     Used                                             Left of the mix
+   ==========  ===============================================  ========================
+   coreregs    AND2x2 x2, AOI22x1, NAND2x1, NOR2x1, SDFHx1      24 of 30 (no AND2x2)
+   regblock    AND2x2, INVx1, NAND2x1 x2, NOR2x1, OR2x2         24 of 30
+   ==========  ===============================================  ========================
+
+ROW_ERROR's next state is ~((~row_error & ~count_code_error &
+~count_partition_error) | reset_or_clear), one AND2 and one AOI22 ahead of the
+flop. STATUS bit 2 adds the term ~(read & address 0x10 & row_error) to the
+product from which the bridge loads the inverse of read data bit 2 (a NOR2, a
+NAND2 and an AND2, and one moved pin). ID's bit 0 loses the local read of
+address 0 and bit 1 gains it (two NAND2, a NOR2, an INV, an AND2 and an OR2,
+and two moved pins). The decodes of address 0 or 1 that other bits of ID and
+SCRATCH share are left as they are.
+
+12.2 Layout
+-----------
+
+The stage starts from the top that make lays out from the tree, whose final
+DEF must have release 1.2's digest (run R56), and stops otherwise. It refuses a
+spare of another master than its row names, a spare pin that is patched twice,
+a pin move on a clock, scan enable or scan input pin or on a synchronizer
+stage, and a net that is neither in the base nor declared.
+
+Every existing net keeps its old wires, the tapped nets and the clock nets
+included. A pin that leaves a net loses only the cut of its via, whose upper
+pad stays as a patch of the old net, so that no new line end appears beside a
+neighbour. The old wires of the net may therefore end without a pin, and the
+stage's own check accepts such ends on those nets only. The new branches are
+routed in a scratch layout read from the DEF, in which every old wire is held
+as a special wire and only the patch's nets are routed, on M2 to M4. A tapped
+net's new pins are routed to the M2 to M4 segment of its own wiring nearest to
+them, taken from its wires in the base DEF. The branches are then spliced into
+the patched DEF, which the flow streams to GDS in its own folder.
+
+No repair command runs, since each adds or resizes cells. Setup at SS and hold
+at FF on the patch's endpoints were estimated on the patched netlist with
+wires estimated from placement before any branch was routed (make
+metal-estimate). None missed, so no buffer or hold delay cell was added to the
+patch.
+
+The hand-off's list of changed masks comes from a comparison of the merged
+shapes of release 1.2's and release 1.3's GDS files, layer by layer (make
+mask-list). The sign-off's frozen check keeps the layers V4 to M9 and not M1,
+because a via onto a cell pin draws an M1 pad that it counts as a change,
+although the pad lies within the pin's own M1 shape.
