@@ -143,3 +143,13 @@ metal-timing: $(ECO_DIR)/7_metal.odb
 	@$(call metal_estimate,$(ECO_DIR)/7_metal.odb,$(ECO_DIR)/7_metal_timing.rpt,$(ECO_DIR)/7_metal.spef) \
 	  > $(ECO_DIR)/7_metal_timing.log 2>&1 || { tail -n 20 $(ECO_DIR)/7_metal_timing.log; exit 1; }
 	@paste $(ECO_DIR)/7_metal_timing_base.rpt $(ECO_DIR)/7_metal_timing.rpt
+
+# The area of both used clusters, with the used spares boxed and the new
+# branches drawn over the dimmed M2 to M4.
+ECO_PICTURE_AREA := 15 101 37 175
+
+doc/images/rlp_top_eco_patch.png: $(ECO_DIR)/7_metal.odb flow/check/metal_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/check/metal_picture.py --gds $(ECO_DIR)/7_metal.gds --def $(ECO_DIR)/7_metal.def \
+	  --patch $(ECO_PATCH) --branches $(ECO_DIR)/7_1_branches.def --lefs $(shell cat $(TECH_DIR)/lefs.txt) \
+	  --area $(ECO_PICTURE_AREA) --width 300 --out $@

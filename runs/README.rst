@@ -91,6 +91,7 @@ The runs up to release 1.1 are told in order in the run history (``history.rst``
    "R56", "5004e2e", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.2", "+46.5", "0", "+6.0", "0", "0", "4,868", "spares.rst, excerpts/rlp_slice_R56.txt"
    "R56", "5004e2e", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.2", "+72.3", "0", "+5.8", "0", "0", "4,238", "spares.rst, excerpts/rlp_top_R56.txt"
    "R57", "b4c017d", "both", "layouts and records in the working build after dead lines left the spare stage: DEF, GDS, netlists and SPEF equal R56's", "--", "--", "--", "--", "--", "--", "correlation.rst, stage_margins.rst"
+   "R58", "b199e67", "rlp_top_eco", "metal ECO, then signoff --record on the ECO level and its own checks in the working build: PASS", "+72.3", "0", "+5.5", "--", "0", "4,238", "metal_eco.rst, excerpts/rlp_top_eco_R58.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -249,3 +250,11 @@ stage no longer reruns from placement when a backend setting changes. Both level
 and SPEF equal R56's byte for byte. The correlation and stage-margin records
 were written again from it, and differ from release 1.2's only in their run
 names.
+
+R58 is the working build of release 1.3's metal ECO (commit b199e67 and the
+records and documents that followed it). The ECO stage, the sign-off of the
+ECO level with --record, the mask list, the spare report, flat timing, scan
+shift, the hand-off views with their timing check and the correlation record
+of the 1.3 top ran there, with the first two versions of the patch, which
+equiv refused, run on trial sign-offs before it (Release 1.3 run record,
+section 2).
