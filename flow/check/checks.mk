@@ -337,7 +337,7 @@ spare-report-selftest:
 	$(call spare_bad_run,used_miswired,rlp_top,$(SPARE_SELFTEST)/used_miswired.def,$(SPARE_TOP_CHAINS),--patch $(SPARE_ECO_PATCH),1,^FAIL patch/gate +spare_coreregs_AOI22x1_0 +input A2 on net6601$(comma) not eco_no_row_event,$(SPARE_USED_CASE))
 	@sed -f $(SPARE_MOVE_CASE) $(SPARE_APPLIED) > $(SPARE_SELFTEST)/move_undone.def
 	@$(call spare_edited,$(SPARE_SELFTEST)/move_undone.def,$(SPARE_APPLIED),$(SPARE_MOVE_CASE))
-	$(call spare_bad_run,move_undone,rlp_top,$(SPARE_SELFTEST)/move_undone.def,$(SPARE_TOP_CHAINS),--patch $(SPARE_ECO_PATCH),1,^FAIL patch/move +_18776_ A2 +on _10767_$(comma) not _10757_,$(SPARE_MOVE_CASE))
+	$(call spare_bad_run,move_undone,rlp_top,$(SPARE_SELFTEST)/move_undone.def,$(SPARE_TOP_CHAINS),--patch $(SPARE_ECO_PATCH),1,^FAIL patch/move +_18791_ A1 +on _10784_$(comma) not eco_id_bit1,$(SPARE_MOVE_CASE))
 	@sed -f $(SPARE_ROWS_CASE) $(SPARE_ECO_PATCH) > $(SPARE_SELFTEST)/metal_patch_misnamed.txt
 	@$(call spare_edited,$(SPARE_SELFTEST)/metal_patch_misnamed.txt,$(SPARE_ECO_PATCH),$(SPARE_ROWS_CASE))
 	$(call spare_bad_run,patch_misnamed,rlp_top,$(SPARE_APPLIED),$(SPARE_TOP_CHAINS),--patch $(SPARE_SELFTEST)/metal_patch_misnamed.txt,2,metal_patch_misnamed.txt:[0-9]+: spare row names _18790_$(comma) which is not a spare,$(SPARE_ROWS_CASE))

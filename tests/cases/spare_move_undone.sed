@@ -2,8 +2,8 @@
 # spare_move_undone.sed: a moved pin left on its old net
 # ============================================================================
 
-# A2 of _18776_ stays on _10767_, where its move row takes it to _10757_.
-# Edits a DEF with the patch applied, whose changed nets are written on
-# one line each.
-s/ ( _18776_ A2 )//
-/^    - _10767_ /s/ + USE / ( _18776_ A2 ) + USE /
+# A1 of _18791_ stays on _10784_, where its move row takes it to
+# eco_id_bit1. Edits a DEF with the patch applied, whose changed nets are
+# written on one line each.
+s/ ( _18791_ A1 )//
+/^    - _10784_ /s/ + USE / ( _18791_ A1 ) + USE /
