@@ -92,6 +92,9 @@ The runs up to release 1.1 are told in order in the run history (``history.rst``
    "R56", "5004e2e", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.2", "+72.3", "0", "+5.8", "0", "0", "4,238", "spares.rst, excerpts/rlp_top_R56.txt"
    "R57", "b4c017d", "both", "layouts and records in the working build after dead lines left the spare stage: DEF, GDS, netlists and SPEF equal R56's", "--", "--", "--", "--", "--", "--", "correlation.rst, stage_margins.rst"
    "R58", "b199e67", "rlp_top_eco", "metal ECO, then signoff --record on the ECO level and its own checks in the working build: PASS", "+72.3", "0", "+5.5", "--", "0", "4,238", "metal_eco.rst, excerpts/rlp_top_eco_R58.txt"
+   "R59", "1d15f44", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.3", "+46.5", "0", "+6.0", "0", "0", "4,868", "excerpts/rlp_slice_R59.txt"
+   "R59", "1d15f44", "rlp_top", "the same: PASS, release 1.2's top rebuilt as the ECO's base", "+72.3", "0", "+5.8", "0", "0", "4,238", "excerpts/rlp_top_R59.txt"
+   "R59", "1d15f44", "rlp_top_eco", "the same: PASS under the release bars; the spare report's self-test failed on a stale case", "+72.3", "0", "+5.5", "--", "0", "4,238", "metal_eco.rst, excerpts/rlp_top_eco_R59.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -258,3 +261,14 @@ shift, the hand-off views with their timing check and the correlation record
 of the 1.3 top ran there, with the first two versions of the patch, which
 equiv refused, run on trial sign-offs before it (Release 1.3 run record,
 section 2).
+
+R59 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit
+1d15f44, release 1.3, with an empty build folder and the specification's lock
+beside it. The slice, release 1.2's top and the ECO level each gave SIGNOFF
+PASS under the release bars with the lock and record checks, and the base
+top's final DEF matched R56's digest, so the ECO stage ran. Every own check
+passed, and every self-test but one: the spare report's bad input of an undone
+pin move still named _18776_, which the patch's last revision no longer moves,
+and the report passed it. Commit 93e6d3e mends that case and the misnamed-row
+case, after which make spare-report-selftest failed every bad input in the
+working build.
