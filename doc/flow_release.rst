@@ -44,7 +44,8 @@ ECO to the flow's steps (tools description, section 2): the patch table, the
 stage that applies it on the routed top and routes its branches on M2 to M4
 only, and the mask list of the GDS files. Its correlation record adds the
 release 1.3 top, and its stage-margin record states the databases that it
-compares.
+compares. ``flow-1.3`` is commit 1d15f44, whose release run R59 collected it
+with 0 files changed.
 
 2 Contents
 ==========

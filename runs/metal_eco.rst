@@ -173,8 +173,18 @@ scratch script, not committed, took each window's extent from its V1 and V2
 shapes and found every routed branch within or across at least one window, so
 no further seed was run.
 
+Release run R59, from a clean checkout of commit 1d15f44, gave SIGNOFF PASS
+under the release bars for the slice, release 1.2's top and the ECO level
+(31 passed, frozen and record included), with the same figures as R58.
+
 7 What failed or went unchecked
 ===============================
+
+* In R59 the spare report's self-test passed one bad input, an undone pin
+  move that still named _18776_, which the patch's last revision no longer
+  moves. Commit 93e6d3e mends it and the misnamed-row case; the self-test then
+  failed every bad input in the working build, but no release run has been
+  made of that commit.
 
 * The two first versions of the patch were wrong and were found only by
   sign-off's equiv check, not by the bench, which had not yet been run on
