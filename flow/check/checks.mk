@@ -286,6 +286,7 @@ SPARE_DONT_TOUCH_CASE := tests/cases/spare_dont_touch_dropped.sed
 SPARE_PATCH_APPLY     := tests/cases/spare_patch_applied.py
 SPARE_USED_CASE       := tests/cases/spare_used_miswired.sed
 SPARE_MOVE_CASE       := tests/cases/spare_move_undone.sed
+SPARE_MOVE_ROW        := $(shell awk '$$1 == "move" {row = $$2 " " $$3 " " $$4 " " $$5} END {print row}' $(SPARE_ECO_PATCH))
 SPARE_ROWS_CASE       := tests/cases/spare_patch_misnamed.sed
 
 # $(call spare_edited,EDITED,UNEDITED,CASE) stops when CASE left its input
@@ -335,9 +336,11 @@ spare-report-selftest:
 	@sed -f $(SPARE_USED_CASE) $(SPARE_APPLIED) > $(SPARE_SELFTEST)/used_miswired.def
 	@$(call spare_edited,$(SPARE_SELFTEST)/used_miswired.def,$(SPARE_APPLIED),$(SPARE_USED_CASE))
 	$(call spare_bad_run,used_miswired,rlp_top,$(SPARE_SELFTEST)/used_miswired.def,$(SPARE_TOP_CHAINS),--patch $(SPARE_ECO_PATCH),1,^FAIL patch/gate +spare_coreregs_AOI22x1_0 +input A2 on net6601$(comma) not eco_no_row_event,$(SPARE_USED_CASE))
-	@sed -f $(SPARE_MOVE_CASE) $(SPARE_APPLIED) > $(SPARE_SELFTEST)/move_undone.def
+	@sed -e 's/@INSTANCE@/$(word 1,$(SPARE_MOVE_ROW))/g; s/@PIN@/$(word 2,$(SPARE_MOVE_ROW))/g; s/@OLD@/$(word 3,$(SPARE_MOVE_ROW))/g' \
+	  $(SPARE_MOVE_CASE) > $(SPARE_SELFTEST)/move_undone.sed
+	@sed -f $(SPARE_SELFTEST)/move_undone.sed $(SPARE_APPLIED) > $(SPARE_SELFTEST)/move_undone.def
 	@$(call spare_edited,$(SPARE_SELFTEST)/move_undone.def,$(SPARE_APPLIED),$(SPARE_MOVE_CASE))
-	$(call spare_bad_run,move_undone,rlp_top,$(SPARE_SELFTEST)/move_undone.def,$(SPARE_TOP_CHAINS),--patch $(SPARE_ECO_PATCH),1,^FAIL patch/move +_18791_ A1 +on _10784_$(comma) not eco_id_bit1,$(SPARE_MOVE_CASE))
+	$(call spare_bad_run,move_undone,rlp_top,$(SPARE_SELFTEST)/move_undone.def,$(SPARE_TOP_CHAINS),--patch $(SPARE_ECO_PATCH),1,^FAIL patch/move +$(word 1,$(SPARE_MOVE_ROW)) $(word 2,$(SPARE_MOVE_ROW)) +on $(word 3,$(SPARE_MOVE_ROW))$(comma) not $(word 4,$(SPARE_MOVE_ROW)),$(SPARE_MOVE_CASE))
 	@sed -f $(SPARE_ROWS_CASE) $(SPARE_ECO_PATCH) > $(SPARE_SELFTEST)/metal_patch_misnamed.txt
 	@$(call spare_edited,$(SPARE_SELFTEST)/metal_patch_misnamed.txt,$(SPARE_ECO_PATCH),$(SPARE_ROWS_CASE))
 	$(call spare_bad_run,patch_misnamed,rlp_top,$(SPARE_APPLIED),$(SPARE_TOP_CHAINS),--patch $(SPARE_SELFTEST)/metal_patch_misnamed.txt,2,metal_patch_misnamed.txt:[0-9]+: spare row names _18790_$(comma) which is not a spare,$(SPARE_ROWS_CASE))

@@ -2,8 +2,9 @@
 # spare_move_undone.sed: a moved pin left on its old net
 # ============================================================================
 
-# A1 of _18791_ stays on _10784_, where its move row takes it to
-# eco_id_bit1. Edits a DEF with the patch applied, whose changed nets are
-# written on one line each.
-s/ ( _18791_ A1 )//
-/^    - _10784_ /s/ + USE / ( _18791_ A1 ) + USE /
+# The pin of the patch's last move row stays on its old net. The self-test
+# fills in the row's instance, pin and old net, so that the case follows the
+# patch. Edits a DEF with the patch applied, whose changed nets are written
+# on one line each.
+s/ ( @INSTANCE@ @PIN@ )//
+/^    - @OLD@ /s/ + USE / ( @INSTANCE@ @PIN@ ) + USE /
