@@ -13,12 +13,12 @@ only the top's masks V1, M2, V2, M3, V3 and M4 change, and the slice is
 release 1.2's. Release 1.3 is the current release: commit 1d15f44, release run
 R59.
 
-<img src="doc/images/rlp_top.png" alt="rlp_top, routed" width="400">
+<img src="doc/images/rlp_top.png" alt="rlp_top of release 1.3, routed" width="400">
 
-The picture shows the routed top of release 1.2 (run R55, built again byte
-for byte by R56), with the lookup SRAMs and register block in the west
-column, the four partitions around the central channel and the page port on
-the east. Release 1.3 changes only its wiring on M2 to M4 beside the core
+The picture shows the routed top of release 1.3 (run R58, whose DEF and GDS
+R59 rebuilt byte for byte), with the lookup SRAMs and register block in the west column, the four
+partitions around the central channel and the page port on the east. It
+differs from release 1.2's only in wiring on M2 to M4 beside the core
 registers and the register block, which
 [doc/images/rlp_top_eco_patch.png](doc/images/rlp_top_eco_patch.png) shows
 with the used spares boxed.
