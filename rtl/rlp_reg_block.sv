@@ -28,7 +28,7 @@ module rlp_reg_block (
 
   localparam logic [7:0]  ADDRESS_ID      = 8'h00;
   localparam logic [7:0]  ADDRESS_SCRATCH = 8'h01;
-  localparam logic [31:0] ID_VALUE        = 32'h524C_5001;
+  localparam logic [31:0] ID_VALUE        = 32'h524C_5003;
 
   typedef enum logic [1:0] {
     IDLE,

@@ -63,6 +63,20 @@ module rlp_tb;
   localparam int     SETTLED_END       = RING_SLOTS * WRITERS;
 
   localparam string  CASE_FILE         = "tests/cases/model_case.hex";
+  // STATUS.ROW_ERROR against a CLEAR: the payload row of a one-row batch
+  // follows a falling clk_reg edge, one clk_reg cycle before the CLEAR's
+  // request, by RACE_FIRST to RACE_FIRST + RACE_OFFSETS - 1 clk_core edges,
+  // for a code error and for a partition error, with up to RACE_EXTRA more
+  // trials where the probes show an order missing.
+  localparam int     RACE_FIRST        = 3;
+  localparam int     RACE_OFFSETS      = 8;
+  localparam int     RACE_EXTRA        = 6;
+
+  // The counter wrap run reads a counter at most WRAP_READS times for an
+  // event of it at the edge before the read.
+  localparam int     WRAP_READS        = 100;
+  localparam int     ALL_COUNTERS      = 8;
+
 
   // ==========================================================================
   // Ports
@@ -225,6 +239,35 @@ module rlp_tb;
   longint            clear_probe_first = -1;
   longint            clear_probe_last = -1;
   int                clear_probe_edges = 0;
+
+  // written by the row probe, in the builds that carry it: the edges at
+  // which the core registers take rows of a code or partition error, and
+  // batch ends, while row_probe_on is set
+  bit                row_probe_present = 1'b0;
+  bit                row_probe_on = 1'b0;
+  longint            row_probe_error_edges [$];
+  longint            row_probe_batch_edges [$];
+
+  // armed by the counter wrap run and written by the counter access, in the
+  // builds that carry it
+  bit                counter_access_present = 1'b0;
+  int                wrap_counter = -1;
+  logic [15:0]       wrap_high = '0;
+  bit                wrap_set = 1'b0;
+  bit                wrap_done = 1'b0;
+  bit                wrap_carry_met = 1'b0;
+  logic [31:0]       wrap_value = '0;
+  logic [31:0]       wrap_before = '0;
+  longint            wrap_edge = -1;
+
+  // STATUS error bits that a check has read set since the last CLEAR or
+  // core reset
+  bit                seen_batch_error = 1'b0;
+  bit                seen_row_error = 1'b0;
+
+  // what state set through the simulator added to each counter, in
+  // register order from 0x20; zero outside the counter wrap run
+  logic [31:0]       counter_offset [ALL_COUNTERS] = '{default: '0};
 
   // reset windows in which the ports must be quiet
   longint            core_quiet_from = 0;
@@ -723,24 +766,69 @@ module rlp_tb;
     end
   endtask
 
+  // Any read of STATUS. An error bit may be set only where the reference
+  // sets it for the runs queued so far, and must stay set once a check has
+  // read it set, until a CLEAR or a core reset.
+  function automatic void check_status_bits(logic [31:0] status, string where);
+    if ($isunknown(status) || status[31:3] !== '0) begin
+      fail($sformatf("%s: STATUS reads %h, bits 31 to 3 not zero", where, status));
+      return;
+    end
+    if (status[STATUS_ROW_ERROR] && !reference.row_error) begin
+      fail($sformatf("%s: STATUS reads %h: ROW_ERROR set with no code or partition error rows since the last CLEAR",
+                     where, status));
+    end
+    if (!status[STATUS_ROW_ERROR] && seen_row_error) begin
+      fail($sformatf("%s: STATUS reads %h: ROW_ERROR fell with no CLEAR or core reset", where, status));
+    end
+    if (status[STATUS_BATCH_ERROR] && !reference.batch_error) begin
+      fail($sformatf("%s: STATUS reads %h: BATCH_ERROR set with no rows left over since the last CLEAR", where,
+                     status));
+    end
+    if (!status[STATUS_BATCH_ERROR] && seen_batch_error) begin
+      fail($sformatf("%s: STATUS reads %h: BATCH_ERROR fell with no CLEAR or core reset", where, status));
+    end
+  endfunction
+
+  function automatic string status_difference(logic [31:0] status, logic [31:0] expected);
+    if (status[STATUS_ROW_ERROR] !== expected[STATUS_ROW_ERROR]) begin
+      return $sformatf(" (ROW_ERROR reads %b, expected %b)", status[STATUS_ROW_ERROR], expected[STATUS_ROW_ERROR]);
+    end
+    return "";
+  endfunction
+
+  // after a CLEAR or a core reset
+  function automatic void forget_counts();
+    seen_batch_error = 1'b0;
+    seen_row_error = 1'b0;
+    counter_offset = '{default: '0};
+  endfunction
+
   task automatic check_counters(string where);
     logic [31:0] data;
     logic [31:0] status;
+    logic [31:0] expected;
     int waited;
     waited = 0;
     repeat (20) @(negedge clk_core);
     reg_read(ADDR_STATUS, status);
     while (status[0] !== 1'b1 && waited < 20) begin
+      check_status_bits(status, where);
       reg_read(ADDR_STATUS, status);
       waited++;
     end
-    if (status !== {30'h0, reference.batch_error, 1'b1}) begin
-      fail($sformatf("%s: STATUS reads %h, expected %h", where, status, {30'h0, reference.batch_error, 1'b1}));
+    expected = reference.status();
+    if (status !== expected) begin
+      fail($sformatf("%s: STATUS reads %h, expected %h%s", where, status, expected, status_difference(status, expected)));
+    end else begin
+      seen_batch_error = status[STATUS_BATCH_ERROR];
+      seen_row_error = status[STATUS_ROW_ERROR];
     end
     for (int slot = 0; slot < COUNTERS; slot++) begin
       reg_read(ADDR_ROWS_CODE_ERROR + 8'(slot), data);
-      if (data !== reference.counters[slot]) begin
-        fail($sformatf("%s: %s reads %0d, expected %0d", where, counter_names[slot], data, reference.counters[slot]));
+      expected = reference.counters[slot] + counter_offset[slot];
+      if (data !== expected) begin
+        fail($sformatf("%s: %s reads %0d, expected %0d", where, counter_names[slot], data, expected));
       end
     end
     check_page_counters(where);
@@ -768,6 +856,7 @@ module rlp_tb;
     clear_probe_edges = 0;
     reg_write(ADDR_CLEAR, data);
     reference.clear_counters();
+    forget_counts();
     clear_window_open = 1'b1;
     clear_window_first = access_request_cycle;
     clear_window_last = access_ack_cycle;
@@ -833,10 +922,11 @@ module rlp_tb;
       page_count_base = found;
     end
 
-    if (words !== 32'(port_events_after(1'b0, page_count_base))
-        || stalls !== 32'(port_events_after(1'b1, page_count_base))) begin
+    if (words !== 32'(port_events_after(1'b0, page_count_base)) + counter_offset[6]
+        || stalls !== 32'(port_events_after(1'b1, page_count_base)) + counter_offset[7]) begin
       fail($sformatf("%s: PAGE_WORDS and PAGE_STALLS read %0d and %0d, expected %0d and %0d", where, words, stalls,
-                     32'(port_events_after(1'b0, page_count_base)), 32'(port_events_after(1'b1, page_count_base))));
+                     32'(port_events_after(1'b0, page_count_base)) + counter_offset[6],
+                     32'(port_events_after(1'b1, page_count_base)) + counter_offset[7]));
     end
   endtask
 
@@ -916,6 +1006,7 @@ module rlp_tb;
     core_reset_assert_time = $realtime;
     rst_core_n = 1'b0;
     stability_on = 1'b0;
+    forget_counts();
     if (restart_model) begin
       key_abort = 1'b1;
       payload_abort = 1'b1;
@@ -1498,6 +1589,224 @@ module rlp_tb;
     stimulus.send_batch('{key_run(code_a, 2), key_run(CODE_LIMIT + 1, 1), key_run(code_b, 0), key_run(code_c, 7, 1'b1)},
                         '{payload_run(value, 3), payload_run(value, 4, 1'b1)});
     correct_batch_after("errors after CLEAR");
+
+    // STATUS.ROW_ERROR, alone and against a CLEAR
+    row_error_cases(code_a, code_c, value);
+    row_error_clear_race(value);
+  endtask
+
+  // ==========================================================================
+  // Test: errors, STATUS.ROW_ERROR
+  // ==========================================================================
+
+  // a loaded code whose table entry is a partition past the writer count
+  function automatic int partition_error_code();
+    foreach (stimulus.active_codes[slot]) begin
+      if (reference.target_of(stimulus.active_codes[slot]) == TARGET_PARTITION_ERROR) begin
+        return stimulus.active_codes[slot];
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic row_error_batch(key_transfer_t keys [$], payload_transfer_t payloads [$], string what);
+    stimulus.send_batch(keys, payloads);
+    wait_drained(20000, what);
+    check_counters(what);
+  endtask
+
+  // Rows counted as code or partition errors set ROW_ERROR. Leftover rows
+  // do not, even those of a key run with a code or partition error, and
+  // neither does a zero-length key run with one. A CLEAR clears it.
+  task automatic row_error_cases(int code, int other, logic [63:0] value);
+    int wrong;
+    wrong = partition_error_code();
+    if (wrong < 0) begin
+      fail("row error: bench: no loaded code gives a partition error");
+      return;
+    end
+    write_clear(32'h0);
+    check_counters("row error, CLEAR");
+
+    // leftover rows alone
+    row_error_batch('{key_run(code, 3), key_run(other, 4, 1'b1)}, '{payload_run(value, 2, 1'b1)},
+                    "row error, key rows left over");
+    row_error_batch('{key_run(other, 2, 1'b1)}, '{payload_run(value, 2), payload_run(value + 1, 6, 1'b1)},
+                    "row error, payload rows left over");
+    row_error_batch('{key_run(code, 2), key_run(CODE_LIMIT + 5, 4), key_run(wrong, 3, 1'b1)},
+                    '{payload_run(value, 2, 1'b1)}, "row error, key runs with errors left over whole");
+    row_error_batch('{key_run(CODE_LIMIT + 9, 0), key_run(wrong, 0), key_run(code, 2, 1'b1)},
+                    '{payload_run(value, 2, 1'b1)}, "row error, zero-length key runs with errors");
+    write_clear(32'h0);
+    check_counters("row error, after a CLEAR of leftover rows");
+
+    // code error rows, then partition error rows
+    row_error_batch('{key_run(code, 2), key_run(CODE_LIMIT + 3, 1), key_run(other, 1, 1'b1)},
+                    '{payload_run(value, 4, 1'b1)}, "row error, code error rows");
+    write_clear(32'h0);
+    check_counters("row error, after a CLEAR of code errors");
+    row_error_batch('{key_run(code, 1), key_run(wrong, 2), key_run(other, 1, 1'b1)},
+                    '{payload_run(value, 4, 1'b1)}, "row error, partition error rows");
+    write_clear(32'h0);
+    check_counters("row error, after a CLEAR of partition errors");
+
+    // both error bits, cleared together
+    row_error_batch('{key_run(CODE_LIMIT + 4, 2), key_run(code, 5, 1'b1)}, '{payload_run(value, 3, 1'b1)},
+                    "row error, code error rows with key rows left over");
+    write_clear(32'h0);
+    check_counters("row error, after a CLEAR of both");
+  endtask
+
+  // One row of a code or partition error against a CLEAR. The row's key run
+  // waits at the aligner, and its payload row follows a falling clk_reg
+  // edge, one clk_reg cycle before the CLEAR's request, by delay clk_core
+  // edges, so that the core registers take the row before, at or after the
+  // CLEAR's edge. A CLEAR wins at its own edge: the row then counts nowhere
+  // and leaves ROW_ERROR clear. At the ports alone, an outcome passes when
+  // one of the orders explains it. With the probes, the bench expects the
+  // exact outcome, and order gives the row's edge less the CLEAR's.
+  task automatic row_error_race_trial(int kind, int code, int delay, logic [63:0] value, output bit known,
+                                      output longint order);
+    string kinds [2] = '{"code error", "partition error"};
+    logic [31:0] status;
+    logic [31:0] rows;
+    logic [31:0] other_rows;
+    logic [31:0] batches;
+    int slot;
+    int other;
+    bit counted;
+    string what;
+    slot = (kind == 0) ? CODE_ERRORS : PARTITION_ERRORS;
+    other = (kind == 0) ? PARTITION_ERRORS : CODE_ERRORS;
+    what = $sformatf("row error race, %s, payload row %0d edges after the clk_reg edge", kinds[kind], delay);
+    known = 1'b0;
+    order = 0;
+
+    // the key run waits at the aligner for its payload row
+    stimulus.key_queue.push_back(key_run(code, 1, 1'b1));
+    repeat (30) @(negedge clk_core);
+    row_probe_error_edges.delete();
+    row_probe_batch_edges.delete();
+    row_probe_on = 1'b1;
+    @(negedge clk_reg);
+    fork
+      write_clear(32'(delay));
+      begin
+        repeat (delay) @(negedge clk_core);
+        stimulus.payload_queue.push_back(payload_run(value + 64'(delay), 1, 1'b1));
+      end
+    join
+    wait_drained(2000, what);
+    repeat (20) @(negedge clk_core);
+    row_probe_on = 1'b0;
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_ROWS_CODE_ERROR + 8'(slot), rows);
+    reg_read(ADDR_ROWS_CODE_ERROR + 8'(other), other_rows);
+    reg_read(ADDR_BATCHES, batches);
+
+    // outcomes that some order explains: the batch end follows the row
+    counted = rows === 32'd1;
+    if (!(rows === 32'd0 || counted) || other_rows !== 32'd0 || !(batches === 32'd0 || batches === 32'd1)
+        || (counted && batches !== 32'd1)) begin
+      fail($sformatf("%s: %s reads %0d, %s %0d and BATCHES %0d, which no order of the row, its batch end and the CLEAR explains",
+                     what, counter_names[slot], rows, counter_names[other], other_rows, batches));
+    end
+    if (status !== {29'h0, counted, 1'b0, 1'b1}) begin
+      fail($sformatf("%s: STATUS reads %h with %s at %0d, expected %h: ROW_ERROR is set exactly when the row counts",
+                     what, status, counter_names[slot], rows, {29'h0, counted, 1'b0, 1'b1}));
+    end
+
+    // the exact edges
+    if (row_probe_present && clear_probe_present) begin
+      if (row_probe_error_edges.size() != 1 || row_probe_batch_edges.size() != 1) begin
+        fail($sformatf("%s: bench: the probe saw %0d rows and %0d batch ends, expected one of each", what,
+                       row_probe_error_edges.size(), row_probe_batch_edges.size()));
+      end else begin
+        bit row_after;
+        bit batch_after;
+        known = 1'b1;
+        order = row_probe_error_edges[0] - clear_probe_last;
+        row_after = order > 0;
+        batch_after = row_probe_batch_edges[0] > clear_probe_last;
+        if (rows !== 32'(row_after) || batches !== 32'(batch_after) || status[STATUS_ROW_ERROR] !== row_after) begin
+          fail($sformatf("%s: row at edge %0d, batch end at edge %0d, CLEAR at edge %0d: %s reads %0d, BATCHES %0d and STATUS %h, expected %0d, %0d and %h",
+                         what, row_probe_error_edges[0], row_probe_batch_edges[0], clear_probe_last, counter_names[slot],
+                         rows, batches, status, row_after, batch_after, {29'h0, row_after, 1'b0, 1'b1}));
+        end
+        $display("INFO %s: row at edge %0d, CLEAR at edge %0d, row %0d edges after the CLEAR, counted %0d", what,
+                 row_probe_error_edges[0], clear_probe_last, order, rows);
+      end
+    end else begin
+      $display("INFO %s: counted %0d, STATUS %h", what, rows, status);
+    end
+
+    // The reference takes the outcome, and the next trial's CLEAR clears it.
+    reference.counters[slot] = rows;
+    reference.counters[BATCHES] = batches;
+    reference.row_error = counted;
+  endtask
+
+  // Rows of each kind against a CLEAR at a range of delays. With the probes,
+  // further trials aim at any of the three orders (the row one edge before,
+  // at, and one edge after the CLEAR's edge) that the range missed, and the
+  // run fails if one is still missing.
+  task automatic row_error_clear_race(logic [63:0] value);
+    string orders [3] = '{"one edge before", "at", "one edge after"};
+    string kinds [2] = '{"code error", "partition error"};
+    int wrong;
+    wrong = partition_error_code();
+    if (wrong < 0) begin
+      fail("row error race: bench: no loaded code gives a partition error");
+      return;
+    end
+    key_gap_percent = 0;
+    payload_gap_percent = 0;
+    ready_percent = 100;
+    for (int kind = 0; kind < 2; kind++) begin
+      int delays [$];
+      longint found [$];
+      int seen [3];
+      bit known;
+      longint order;
+      seen = '{0, 0, 0};
+      for (int step = 0; step < RACE_OFFSETS + RACE_EXTRA; step++) begin
+        int delay;
+        int target;
+        int nearest;
+        if (step < RACE_OFFSETS) begin
+          delay = RACE_FIRST + step;
+        end else begin
+          // aim at the first order missing, from the trial nearest to it
+          target = (seen[0] == 0) ? -1 : (seen[1] == 0) ? 0 : (seen[2] == 0) ? 1 : 2;
+          if (target == 2 || found.size() == 0) break;
+          nearest = 0;
+          foreach (found[position]) begin
+            if ((found[position] - target) ** 2 < (found[nearest] - target) ** 2) nearest = position;
+          end
+          delay = delays[nearest] + int'(target - found[nearest]);
+          if (delay < 0) delay = 0;
+        end
+        row_error_race_trial(kind, (kind == 0) ? CODE_LIMIT + 11 * step : wrong, delay, value, known, order);
+        if (known) begin
+          delays.push_back(delay);
+          found.push_back(order);
+          if (order >= -1 && order <= 1) seen[order + 1]++;
+        end
+      end
+      if (row_probe_present && clear_probe_present) begin
+        foreach (seen[position]) begin
+          if (seen[position] == 0) begin
+            fail($sformatf("row error race: no trial took a %s row %s the CLEAR's edge", kinds[kind], orders[position]));
+          end
+        end
+        $display("INFO row error race: %s rows one edge before, at and one edge after the CLEAR's edge in %0d, %0d and %0d trials",
+                 kinds[kind], seen[0], seen[1], seen[2]);
+      end
+    end
+    if (!(row_probe_present && clear_probe_present)) begin
+      $display("INFO row error race: this build has no probes, so each outcome was checked only against the orders that could explain it");
+    end
+    check_counters("row error race");
   endtask
 
   // Entries for writers 15 down to 10 of every slice. Those at WRITERS and
@@ -1610,8 +1919,10 @@ module rlp_tb;
     end
     polls = 0;
     reg_read(ADDR_STATUS, status);
+    check_status_bits(status, "scan mode");
     while (status[0] !== 1'b1) begin
       reg_read(ADDR_STATUS, status);
+      check_status_bits(status, "scan mode");
       polls++;
       if (polls > 50) begin
         fail("scan mode: STATUS.LOOKUP_IDLE never rose");
@@ -1658,6 +1969,18 @@ module rlp_tb;
     stimulus.random_batch(20, 6, 6, 4, stimulus.active_codes);
     wait_drained(20000, "core reset, set-up");
     check_counters("core reset, before");
+
+    // A core reset alone clears both error bits of STATUS with the counters.
+    if (!reference.row_error || !reference.batch_error) begin
+      fail("core reset: bench: the set-up left ROW_ERROR or BATCH_ERROR clear");
+    end
+    core_reset_pulse(8, 1'b1);
+    repeat (10) @(negedge clk_core);
+    check_counters("core reset, with ROW_ERROR and BATCH_ERROR set before it");
+    stimulus.send_batch('{key_run(stimulus.code_for(1), 2), key_run(CODE_LIMIT, 3), key_run(stimulus.code_for(9), 4, 1'b1)},
+                        '{payload_run(64'h13, 9, 1'b1)});
+    wait_drained(20000, "core reset, errors again");
+    check_counters("core reset, code error rows after it");
 
     for (int pulse = 0; pulse < 3; pulse++) begin
       // mid-traffic, and at the last with words held by the port
@@ -2172,10 +2495,12 @@ module rlp_tb;
       ready_hold_low = 1'b1;
       polls = 0;
       reg_read(ADDR_STATUS, status);
+      check_status_bits(status, "table stall");
       while (status[0] !== 1'b1) begin
         busy_polls++;
         if (busy_polls == 3) ready_hold_low = 1'b0;
         reg_read(ADDR_STATUS, status);
+        check_status_bits(status, "table stall");
         polls++;
         if (polls > 500) begin
           fail("table stall: STATUS.LOOKUP_IDLE never rose");
@@ -2437,6 +2762,172 @@ module rlp_tb;
   endtask
 
   // ==========================================================================
+  // Test: counters across their carries, from a set state
+  // ==========================================================================
+
+  function automatic string counter_name(int slot);
+    if (slot < COUNTERS) begin
+      return counter_names[slot];
+    end
+    return (slot == 6) ? "PAGE_WORDS" : "PAGE_STALLS";
+  endfunction
+
+  // the count of the reference, or of the port, without the set state
+  function automatic logic [31:0] counted_by_bench(int slot);
+    if (slot < COUNTERS) begin
+      return reference.counters[slot];
+    end
+    return 32'(port_events_after(slot == 7, page_count_base));
+  endfunction
+
+  // One batch that makes events of one counter on most edges.
+  function automatic void wrap_traffic(int slot, int code, int wrong);
+    key_transfer_t keys [$];
+    payload_transfer_t payloads [$];
+    int rows;
+    case (slot)
+      CODE_ERRORS, PARTITION_ERRORS: begin
+        rows = 48;
+        keys.push_back(key_run((slot == CODE_ERRORS) ? CODE_LIMIT + 17 : wrong, rows, 1'b1));
+        stimulus.fill_payload(rows, 3, 4, payloads);
+        stimulus.send_batch(keys, payloads);
+      end
+      LEFTOVER_KEY: begin
+        keys.push_back(key_run(code, 1));
+        for (int run = 0; run < 40; run++) begin
+          keys.push_back(key_run(code, rng_test.range(1, 3), run == 39));
+        end
+        payloads.push_back(payload_run(rng_test.next(), 1, 1'b1));
+        stimulus.send_batch(keys, payloads);
+      end
+      LEFTOVER_PAYLOAD: begin
+        keys.push_back(key_run(code, 1, 1'b1));
+        payloads.push_back(payload_run(rng_test.next(), 1));
+        for (int run = 0; run < 40; run++) begin
+          payloads.push_back(payload_run(rng_test.next(), rng_test.range(1, 3), run == 39));
+        end
+        stimulus.send_batch(keys, payloads);
+      end
+      ZERO_RUNS: begin
+        for (int run = 0; run < 40; run++) begin
+          keys.push_back(key_run(code, 0));
+          payloads.push_back(payload_run(rng_test.next(), 0));
+        end
+        keys.push_back(key_run(code, 1, 1'b1));
+        payloads.push_back(payload_run(rng_test.next(), 1, 1'b1));
+        stimulus.send_batch(keys, payloads);
+      end
+      BATCHES: begin
+        for (int batch = 0; batch < 24; batch++) begin
+          stimulus.send_batch('{key_run(code, 0, 1'b1)}, '{payload_run(rng_test.next(), 0, 1'b1)});
+        end
+      end
+      default: begin
+        // page words, or page stalls while the port is held
+        stimulus.distinct_rows_batch(stimulus.valid_partitions, 1, stimulus.valid_partitions.size());
+      end
+    endcase
+  endfunction
+
+  // The counter access sets the counter's upper half to high, and its lower
+  // half to a value that the next event fills, just before the edge at which
+  // the counter takes that event, one edge before a read of it at the core
+  // side. The read then meets the carry into the upper half still pending.
+  // The counter then keeps counting, and the bench expects its value from
+  // its own count and the value set.
+  task automatic wrap_phase(int slot, int carry_bit, int code, int wrong);
+    logic [15:0] high;
+    logic [31:0] data;
+    logic [31:0] from_bench;
+    logic [31:0] expected;
+    string what;
+    int reads;
+    case (carry_bit)
+      16:      high = 16'h0000;
+      24:      high = 16'h00FF;
+      31:      high = 16'h7FFF;
+      default: high = 16'hFFFF;
+    endcase
+    what = (carry_bit == 32) ? $sformatf("counter wrap, %s through the wrap to 0", counter_name(slot))
+                             : $sformatf("counter wrap, %s past bit %0d", counter_name(slot), carry_bit);
+    set_port_pattern((slot == 7) ? PORT_HELD : PORT_OPEN);
+    from_bench = counted_by_bench(slot);
+    wrap_set = 1'b0;
+    wrap_done = 1'b0;
+    wrap_carry_met = 1'b0;
+    wrap_before = '0;
+    wrap_edge = -1;
+    wrap_high = high;
+    wrap_counter = slot;
+    reads = 0;
+    while (!wrap_done && reads < WRAP_READS) begin
+      if (stimulus.key_queue.size() < 8 && stimulus.payload_queue.size() < 8) begin
+        wrap_traffic(slot, code, wrong);
+      end
+      reg_read(ADDR_ROWS_CODE_ERROR + 8'(slot), data);
+      reads++;
+    end
+    wrap_counter = -1;
+    if (!wrap_done) begin
+      fail($sformatf("%s: none of %0d reads met an event of the counter at the edge before it", what, reads));
+    end else begin
+      expected = {high + 16'd1, 16'h0000};
+      if (!wrap_carry_met) begin
+        fail($sformatf("%s: bench: the read after the set state did not meet the carry pending", what));
+      end
+      if (data !== expected) begin
+        fail($sformatf("%s: the read at the edge after the carry gives %h, expected %h", what, data, expected));
+      end
+      counter_offset[slot] = wrap_value - (from_bench + wrap_before);
+      $display("INFO %s: set to %h before edge %0d, after %0d counted since the last check; read %h at the edge after the carry, at read %0d",
+               what, wrap_value, wrap_edge, wrap_before, data, reads);
+    end
+    set_port_pattern(PORT_OPEN);
+    wait_drained(20000, what);
+    check_counters(what);
+  endtask
+
+  // Each counter, from a state set through the simulator's state access,
+  // counts across the carries into bits 16, 24 and 31 and through the wrap
+  // to 0, and is read at the edge after each carry and once it has settled.
+  task automatic test_counter_wrap();
+    int carry_bits [4] = '{16, 24, 31, 32};
+    logic [127:0] word;
+    int code;
+    int wrong;
+    if (!counter_access_present) begin
+      fail("counter wrap: this build has no state access to the counters, so the run cannot start from a set state");
+      end_run();
+    end
+    $display("INFO counter wrap: the counters start from states set through the simulator's state access, near each carry, not from a count from zero");
+    load_table(8);
+    word = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      word[6 * entry +: 6] = 6'(((entry % 4) * 16) + 15 - (entry / 4));
+    end
+    write_table_word(912, word);
+    stimulus.loaded_indices.push_back(912);
+    stimulus.note_codes();
+    code = stimulus.valid_codes[0];
+    wrong = partition_error_code();
+    if (wrong < 0) begin
+      fail("counter wrap: bench: no loaded code gives a partition error");
+      end_run();
+    end
+    key_gap_percent = 0;
+    payload_gap_percent = 0;
+    set_port_pattern(PORT_OPEN);
+    check_counters("counter wrap, start");
+    for (int slot = 0; slot < ALL_COUNTERS; slot++) begin
+      foreach (carry_bits[position]) begin
+        wrap_phase(slot, carry_bits[position], code, wrong);
+      end
+    end
+    write_clear(32'h0);
+    check_counters("counter wrap, CLEAR after the carries");
+  endtask
+
+  // ==========================================================================
   // Test: the reference model's case
   // ==========================================================================
 
@@ -2528,6 +3019,21 @@ module rlp_tb;
     if (shadow.pieces != file_pieces) begin
       fail($sformatf("model case: the bench's model issues %0d pieces, the file %0d", shadow.pieces, file_pieces));
     end
+    foreach (registers[slot]) begin
+      logic [31:0] value;
+      logic [7:0] address;
+      address = register_addresses[slot];
+      value = registers[slot];
+      if (address == ADDR_STATUS) begin
+        value = shadow.status();
+      end else if (address >= ADDR_ROWS_CODE_ERROR && address < ADDR_ROWS_CODE_ERROR + COUNTERS) begin
+        value = shadow.counters[address - ADDR_ROWS_CODE_ERROR];
+      end
+      if (value !== registers[slot]) begin
+        fail($sformatf("model case: the bench's model and the file disagree on register %h: %h and %h", address, value,
+                       registers[slot]));
+      end
+    end
 
     // stimulus from the file, results against the file
     key_gap_percent = 25;
@@ -2618,6 +3124,7 @@ module rlp_tb;
       "one_partition":      test_one_partition();
       "page_counters":      test_page_counters();
       "page_counters_long": test_page_counters_long();
+      "counter_wrap":       test_counter_wrap();
       "model_case":         test_model_case();
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -27,8 +27,14 @@ package rlp_tb_pkg;
   localparam logic [7:0] ADDR_PAGE_WORDS            = 8'h26;
   localparam logic [7:0] ADDR_PAGE_STALLS           = 8'h27;
 
-  localparam logic [31:0] ID_VALUE     = 32'h524C_5001;
+  // the low byte of ID is the layout revision
+  localparam logic [31:0] ID_VALUE     = 32'h524C_5003;
   localparam logic [31:0] STATUS_RESET = 32'h0000_0001;
+
+  // STATUS bits
+  localparam int STATUS_LOOKUP_IDLE = 0;
+  localparam int STATUS_BATCH_ERROR = 1;
+  localparam int STATUS_ROW_ERROR   = 2;
 
   localparam int PARTITIONS = 64;
   localparam int COUNTERS   = 6;
@@ -141,6 +147,7 @@ package rlp_tb_pkg;
 
     int unsigned counters [COUNTERS];
     bit          batch_error;
+    bit          row_error;
     longint      pieces;
     int          unknown_codes;
 
@@ -171,6 +178,7 @@ package rlp_tb_pkg;
         counters[slot] = 0;
       end
       batch_error = 1'b0;
+      row_error = 1'b0;
     endfunction
 
     function void clear_counters();
@@ -178,6 +186,17 @@ package rlp_tb_pkg;
         counters[slot] = 0;
       end
       batch_error = 1'b0;
+      row_error = 1'b0;
+    endfunction
+
+    // STATUS once every queued run has been counted
+    function logic [31:0] status();
+      logic [31:0] value;
+      value = '0;
+      value[STATUS_LOOKUP_IDLE] = 1'b1;
+      value[STATUS_BATCH_ERROR] = batch_error;
+      value[STATUS_ROW_ERROR] = row_error;
+      return value;
     endfunction
 
     // table
@@ -353,8 +372,10 @@ package rlp_tb_pkg;
           length = (key_left < payload_left) ? key_left : payload_left;
           if (target == TARGET_CODE_ERROR) begin
             counters[CODE_ERRORS] += length;
+            row_error = 1'b1;
           end else if (target == TARGET_PARTITION_ERROR) begin
             counters[PARTITION_ERRORS] += length;
+            row_error = 1'b1;
           end else if (target >= 0) begin
             issue(target, value, length);
           end

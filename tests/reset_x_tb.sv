@@ -363,7 +363,7 @@ module reset_x_tb;
 
     // table load and register traffic
     phase = "register traffic";
-    expect_register(ADDRESS_ID, 32'h524C_5001);
+    expect_register(ADDRESS_ID, 32'h524C_5003);
     write_register(ADDRESS_SCRATCH, 32'hC0DE_0001);
     expect_register(ADDRESS_SCRATCH, 32'hC0DE_0001);
     table_word = '0;

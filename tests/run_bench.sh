@@ -23,6 +23,7 @@ runs=(
   "+test=one_partition +seed=9"
   "+test=page_counters +seed=10"
   "+test=page_counters_long +seed=11"
+  "+test=counter_wrap +seed=12"
   "+test=model_case"
 )
 
@@ -50,9 +51,22 @@ fi
 
 # The CLEAR probe reads the bridge's core-side command, which gives the
 # exact edge of each CLEAR. Without it, as in the sign-off bench, the bench
-# accepts any edge of the access that explains both page counters.
+# accepts any edge of the access that explains both page counters. The row
+# probe, which comes with it, gives the edges of the row error events, so
+# that the bench knows whether each came before, at or after a CLEAR.
 if [[ ${BENCH_CLEAR_PROBE:-1} != 0 ]]; then
-  bench+=(tb/rlp_clear_probe.sv)
+  bench+=(tb/rlp_clear_probe.sv tb/rlp_row_probe.sv)
+fi
+
+# The counter access sets the counters' state in the counter wrap run, which
+# the sign-off bench does not run. BENCH_STATE_ACCESS=0 leaves both out.
+if [[ ${BENCH_STATE_ACCESS:-1} != 0 ]]; then
+  bench+=(tb/rlp_counter_access.sv)
+else
+  for index in "${!runs[@]}"; do
+    [[ ${runs[$index]} != "+test=counter_wrap "* ]] || unset 'runs[index]'
+  done
+  echo "run_bench: BENCH_STATE_ACCESS=0 leaves the counter wrap run out"
 fi
 
 for file in "${design[@]}" "${bench[@]}"; do
@@ -61,6 +75,10 @@ for file in "${design[@]}" "${bench[@]}"; do
     exit 1
   fi
 done
+
+# The model case, which the sign-off bench reads too, must hold the records
+# that the reference model writes.
+python3 model/make_cases.py --check
 
 # ----------------------------------------------------------------------------
 # Build
@@ -109,7 +127,7 @@ for arguments in "${runs[@]}"; do
     printf 'PASS  %-32s %6.1f s  %s\n' "$name" "$seconds" "$figures"
   else
     failed=$((failed + 1))
-    reason=$(grep -m 1 'ERROR\|BENCH FAIL\|%Error' "$log" || echo "$last")
+    reason=$(grep -m 1 '^ERROR\|BENCH FAIL\|%Error' "$log" || echo "$last")
     printf 'FAIL  %-32s %6.1f s  %s\n' "$name" "$seconds" "$reason"
   fi
 done

@@ -237,7 +237,7 @@ def test_counters_wrap():
 
 def test_register_reset_values():
     device = model.Partitioner()
-    expected = {model.ID: 0x524C_5001, model.SCRATCH: 0, model.STATUS: 1, model.LUT_INDEX: 0}
+    expected = {model.ID: 0x524C_5003, model.SCRATCH: 0, model.STATUS: 1, model.LUT_INDEX: 0}
     for address in range(256):
         assert device.read_register(address) == expected.get(address, 0)
 
