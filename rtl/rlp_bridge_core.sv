@@ -60,9 +60,8 @@ module rlp_bridge_core (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state          <= SETTLE;
-      acknowledge    <= 1'b0;
-      response_error <= 1'b0;
+      state       <= SETTLE;
+      acknowledge <= 1'b0;
     end else begin
       case (state)
         SETTLE: begin
@@ -72,18 +71,16 @@ module rlp_bridge_core (
         end
         IDLE: begin
           if (request_synced && !core_rst_n) begin
-            state          <= ACKNOWLEDGED;
-            acknowledge    <= 1'b1;
-            response_error <= 1'b1;
+            state       <= ACKNOWLEDGED;
+            acknowledge <= 1'b1;
           end else if (request_synced) begin
             state <= BUSY;
           end
         end
         BUSY: begin
           if (!core_rst_n || command_done) begin
-            state          <= ACKNOWLEDGED;
-            acknowledge    <= 1'b1;
-            response_error <= ~core_rst_n;
+            state       <= ACKNOWLEDGED;
+            acknowledge <= 1'b1;
           end
         end
         ACKNOWLEDGED: begin
@@ -99,14 +96,25 @@ module rlp_bridge_core (
     end
   end
 
-  // read data, zero on a refused access and after a write
+  // ==========================================================================
+  // Response
+  // ==========================================================================
+
+  // These flops have no reset and load only outside reset. The register
+  // side takes its reset some clk_reg cycles after this side, and until then
+  // it can still copy the response on an acknowledge that it has already
+  // synchronized, so the response must outlast the reset here.
+  logic refuse;
+
+  assign refuse = rst_n & (state == IDLE) & request_synced & ~core_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (refuse) begin
       response_rdata <= '0;
-    end else if (state == IDLE && request_synced && !core_rst_n) begin
-      response_rdata <= '0;
-    end else if (state == BUSY) begin
+      response_error <= 1'b1;
+    end else if (rst_n && state == BUSY) begin
       response_rdata <= core_rst_n ? command_rdata : '0;
+      response_error <= ~core_rst_n;
     end
   end
 
