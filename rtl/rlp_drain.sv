@@ -31,11 +31,13 @@ module rlp_drain
   // A credit is taken when the read is issued, so every word read is sent
   // on arrival and the read path needs no queue. A returned credit can be
   // spent in the cycle after its pulse.
-  logic       credit_return;
-  logic [2:0] credits;
-  logic       credit_available;
+  localparam int CREDIT_BITS = $clog2(MERGE_BUFFER + 1);
 
-  assign credit_available = (credits != 3'd0) | credit_return;
+  logic                   credit_return;
+  logic [CREDIT_BITS-1:0] credits;
+  logic                   credit_available;
+
+  assign credit_available = (credits != '0) | credit_return;
 
   // oldest word of one ring per SRAM, rings in turn
   logic [1:0][WIDTH-1:0] pick;
@@ -78,13 +80,13 @@ module rlp_drain
     if (!rst_n) begin
       turn          <= 1'b0;
       credit_return <= 1'b0;
-      credits       <= 3'(MERGE_BUFFER);
+      credits       <= CREDIT_BITS'(MERGE_BUFFER);
     end else begin
       if (read != 2'b00) begin
         turn <= read[0];
       end
       credit_return <= word_credit;
-      credits       <= credits - 3'(read != 2'b00) + 3'(credit_return);
+      credits       <= credits - CREDIT_BITS'(read != 2'b00) + CREDIT_BITS'(credit_return);
     end
   end
 

@@ -9,7 +9,7 @@ package rlp_pkg;
   localparam int SLICES         = 4;
   localparam int RING_SLOTS     = 8;
   localparam int SLICE_FIFO     = 8;
-  localparam int MERGE_BUFFER   = 4;
+  localparam int MERGE_BUFFER   = 8;
 
   // formats
   localparam int VALUE_BITS     = 64;
