@@ -45,17 +45,8 @@ PNR_VERSION   = $(shell $(PNR) -version)
 SIM_VERSION   = $(shell $(SIM) --version)
 EQUIV_VERSION = $(shell $(EQUIV) --version)
 
-# The release 1.3 top is synthesized from the patched copy of the RTL.
-SYNTH_TOP_rlp_top_eco     := rlp_top
-SYNTH_SOURCES_rlp_top_eco  = $(ECO_RTL_FILES)
-BLACKBOX_rlp_top_eco      := rlp_slice
-BLOCK_LIBS_rlp_top_eco     = $(BLOCK_LIBS_rlp_top)
-
-synth_top     = $(or $(SYNTH_TOP_$(1)),$(1))
-synth_sources = $(or $(SYNTH_SOURCES_$(1)),$(RTL_FILES))
-
-synth_inputs = $(call synth_sources,$(1)) tools/synth.tcl $(TECH_DIR)/tech.tcl \
-               flow/constraints/$(call synth_top,$(1)).func.sdc flow/constraints/$(call synth_top,$(1)).common.sdc \
+synth_inputs = $(RTL_FILES) tools/synth.tcl $(TECH_DIR)/tech.tcl \
+               flow/constraints/$(1).func.sdc flow/constraints/$(1).common.sdc \
                $(SIGNOFF_SDC) $(MACRO_LIBS) $(MACRO_LEFS) $(BLOCK_LIBS_$(1))
 
 .PRECIOUS: $(BUILD)/%/synth.stamp
@@ -64,18 +55,17 @@ $(BUILD)/%/synth.stamp: $(TECH_DIR)/tech.tcl FORCE
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@rm -rf $(@D)/stages
-	$(SYNTH) tools/synth.tcl top=$(call synth_top,$*) out=$(@D) tech=$(TECH_DIR) threads=$(THREADS) \
-	  sdc=flow/constraints/$(call synth_top,$*).func.sdc blackbox=$(BLACKBOX_$*) \
+	$(SYNTH) tools/synth.tcl top=$* out=$(@D) tech=$(TECH_DIR) threads=$(THREADS) \
+	  sdc=flow/constraints/$*.func.sdc blackbox=$(BLACKBOX_$*) \
 	  macro_libs="$(MACRO_LIBS)" macro_lefs="$(MACRO_LEFS)" block_libs="$(BLOCK_LIBS_$*)" \
-	  sources="$(call synth_sources,$*)" > $(@D)/synth.log 2>&1 \
+	  sources="$(RTL_FILES)" > $(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@grep -h "\[FLOW-040\]\|\[FLOW-046\]" $(@D)/synth.log || true
 
-.PHONY: synth synth-rlp_slice synth-rlp_top synth-rlp_top_eco
+.PHONY: synth synth-rlp_slice synth-rlp_top
 synth: synth-rlp_slice synth-rlp_top
 synth-rlp_slice: $(BUILD)/rlp_slice/synth.v
 synth-rlp_top: $(BUILD)/rlp_top/synth.v
-synth-rlp_top_eco: $(BUILD)/rlp_top_eco/synth.v
 
 # ----------------------------------------------------------------------------
 # Equivalence
