@@ -14,7 +14,6 @@ include flow/layout.mk
 include flow/backend.mk
 include flow/check/checks.mk
 include flow/handoff.mk
-include flow/eco.mk
 include tests/checks.mk
 include tools/checks.mk
 
@@ -49,10 +48,9 @@ ci: model-test tech-check ci-function ci-flow ci-early
 
 SIGNOFF_JOBS ?= 8
 
-ci-function: eco-copy
+ci-function:
 	$(SIGNOFF) run signoff/rlp_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rlp_slice_function
 	$(SIGNOFF) run signoff/rlp_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rlp_top_function
-	$(SIGNOFF) run signoff/rlp_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rlp_top_eco_function
 
 ci-flow: ci-place-rlp_slice check-layout-selftest check-stages-selftest final-targets-selftest
 	$(MAKE) equiv-rlp_slice NETLIST=$(BUILD)/rlp_slice/3_2_stitch.v
@@ -85,14 +83,13 @@ pictures: doc/images/rlp_top.png doc/images/rlp_slice.png
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from the RTL to GDS, release 1.2's top and its release 1.3
-# metal ECO included, the sign-off command on each, the project's own
-# checks with the spare report and the mask list, the hand-off views with
-# their timing check and the flow release. Each step runs even when an
-# earlier one failed, and the target fails if any did. SIGNOFF_FLAGS goes
-# to the sign-off command: --record writes the main figures to
-# runs/signoff.csv, to be committed, after a change that moves them, and
-# --release applies the release bars.
+# Both levels from the RTL to GDS, the sign-off command on each, the
+# project's own checks with the spare report, the hand-off views with their
+# timing check and the flow release. Each step runs even when an earlier
+# one failed, and the target fails if any did. SIGNOFF_FLAGS goes to the
+# sign-off command: --record writes the main figures to runs/signoff.csv,
+# to be committed, after a change that moves them, and --release applies
+# the release bars.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
@@ -102,12 +99,9 @@ signoff:
 	$(SIGNOFF) run signoff/rlp_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rlp_slice || status=1; \
 	$(MAKE) gds-rlp_top || status=1; \
 	$(SIGNOFF) run signoff/rlp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rlp_top || status=1; \
-	$(MAKE) eco-rlp_top synth-rlp_top_eco || status=1; \
-	$(SIGNOFF) run signoff/rlp_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rlp_top_eco || status=1; \
-	$(MAKE) -k reset-x scan-shift-rlp_slice scan-shift-rlp_top routed-checks spare-report mask-list bench-eco || status=1; \
-	$(MAKE) -k checks-selftest routed-checks-selftest check-layout-selftest \
-	  spare-report-selftest mask-list-selftest metal-eco-selftest || status=1; \
-	$(MAKE) -k -j 3 bench-selftest bench-eco-selftest || status=1; \
+	$(MAKE) -k reset-x scan-shift-rlp_slice scan-shift-rlp_top routed-checks spare-report || status=1; \
+	$(MAKE) -k checks-selftest routed-checks-selftest check-layout-selftest spare-report-selftest || status=1; \
+	$(MAKE) -k -j 3 bench-selftest || status=1; \
 	$(MAKE) handoff && $(MAKE) -k handoff-timing handoff-timing-selftest || status=1; \
 	$(MAKE) flow-release || status=1; \
 	exit $$status

@@ -11,10 +11,9 @@ OPENROAD ?= openroad
 
 LAYOUT_LEVELS  := rlp_slice rlp_top
 
-# the stage that each level hands on, and its chain record; the top hands
-# on release 1.3's metal-only ECO of its release 1.2 layout
+# the stage that each level hands on, and its chain record
 FINAL_rlp_slice  := 6_final
-FINAL_rlp_top    := 7_metal
+FINAL_rlp_top    := 6_final
 CHAINS_rlp_slice := scan_chains.json
 CHAINS_rlp_top   := scan_chains.json
 LAYOUT_SCRIPTS := flow/scripts

@@ -99,27 +99,6 @@ $(addprefix stage-tables-,$(ROUTED_LEVELS)): stage-tables-%:
 	  echo "stage timing: the tables of $* could not be made, or its databases changed meanwhile, see $$work"; \
 	fi
 
-# The release 1.3 top is timed from its metal ECO, with the estimates of a
-# global route of a copy of it.
-ECO_TABLES := $(TABLES_OUT)/rlp_top_eco
-eco_table   = $(call stage_table,rlp_top,$(1),$(ECO_TABLES)/work,$(2) FINAL_STAGE=7_metal GRT_STAGE=7_metal_grt)
-
-.PHONY: stage-tables-rlp_top_eco
-stage-tables-rlp_top_eco:
-	@rm -rf $(ECO_TABLES) && mkdir -p $(ECO_TABLES)/work
-	@cp $(BUILD)/rlp_top/7_metal.stamp $(ECO_TABLES)/work/final.stamp
-	@work=$(ECO_TABLES)/work; \
-	if $(call layout_env,rlp_top,$(BUILD)/rlp_top) OUT=$$work $(PNR) -exit -no_splash flow/check/metal_grt.tcl \
-	     > $$work/7_metal_grt.log 2>&1 \
-	   && $(call eco_table,final,PATHS=$(CORRELATION_PATHS)) \
-	   && $(call eco_table,grt,PATHS=$$work/paths.tsv); then \
-	  mv $$work/* $(ECO_TABLES)/ && rmdir $$work; \
-	  grep -h "endpoints, setup WNS" $(ECO_TABLES)/*.log; \
-	else \
-	  grep -h "^Error" $$work/*.log || true; \
-	  echo "stage timing: the tables of the release 1.3 top could not be made, see $$work"; \
-	fi
-
 # ----------------------------------------------------------------------------
 # Correlation and stage-margin records
 # ----------------------------------------------------------------------------
@@ -128,8 +107,8 @@ level_tables = $(foreach level,$(ROUTED_LEVELS),--level $(level):$(TABLES_OUT)/$
 
 .PHONY: correlation stage-margins correlation-selftest stage-margins-selftest
 
-correlation: $(addprefix stage-tables-,$(ROUTED_LEVELS)) stage-tables-rlp_top_eco
-	python3 flow/check/correlation.py --paths $(CORRELATION_PATHS) $(level_tables) --level rlp_top_eco:$(ECO_TABLES) \
+correlation: $(addprefix stage-tables-,$(ROUTED_LEVELS))
+	python3 flow/check/correlation.py --paths $(CORRELATION_PATHS) $(level_tables) \
 	  --csv $(CORRELATION_OUT) --record runs/correlation.rst
 
 stage-margins: $(addprefix stage-tables-,$(ROUTED_LEVELS))
@@ -240,54 +219,29 @@ dont_touch_list = rm -f $(2).txt; DATABASE=$(1) OUT=$(2).txt THREADS=$(THREADS) 
   $(PNR) -exit -no_splash flow/check/dont_touch.tcl > $(2).log 2>&1 \
   || { grep -h "^Error" $(2).log || tail -n 20 $(2).log; exit 1; }
 
-.PHONY: spare-report $(addprefix spare-report-,$(ROUTED_LEVELS)) spare-report-rlp_top_eco spare-report-selftest
+.PHONY: spare-report $(addprefix spare-report-,$(ROUTED_LEVELS)) spare-report-selftest
 
-spare-report: $(addprefix spare-report-,$(ROUTED_LEVELS)) spare-report-rlp_top_eco
+spare-report: $(addprefix spare-report-,$(ROUTED_LEVELS))
 
-# release 1.2's layouts of both levels, with their spares all unused
+# final layouts of both levels, every spare unused
 $(addprefix spare-report-,$(ROUTED_LEVELS)): spare-report-%:
 	@mkdir -p $(SPARES_OUT)/$*
 	@$(call dont_touch_list,$(BUILD)/$*/6_final.odb,$(SPARES_OUT)/$*/dont_touch)
 	@$(call spare_report,$*,$(BUILD)/$*/6_final.def,$(BUILD)/$*/$(CHAINS_$*),$(BUILD)/$*/spare_report.txt) \
 	  --dont-touch $(SPARES_OUT)/$*/dont_touch.txt
 
-# The metal ECO of the top keeps the top's chain record. Its DEF and
-# database are read as they stand and never made here, so a missing one
-# fails the target.
-SPARE_ECO_DEF      := $(BUILD)/rlp_top/7_metal.def
-SPARE_ECO_DATABASE := $(BUILD)/rlp_top/7_metal.odb
-SPARE_ECO_PATCH    := eco/metal_patch.txt
-SPARE_ECO_OUT      := $(SPARES_OUT)/rlp_top_eco
-
-spare-report-rlp_top_eco:
-	@mkdir -p $(SPARE_ECO_OUT)
-	@test -f $(SPARE_ECO_DEF) || { echo "spare report: $(SPARE_ECO_DEF) is missing"; exit 1; }
-	@$(call dont_touch_list,$(SPARE_ECO_DATABASE),$(SPARE_ECO_OUT)/dont_touch)
-	@$(call spare_report,rlp_top,$(SPARE_ECO_DEF),$(BUILD)/rlp_top/$(CHAINS_rlp_top),$(BUILD)/rlp_top/spare_report_eco.txt) \
-	  --patch $(SPARE_ECO_PATCH) --dont-touch $(SPARE_ECO_OUT)/dont_touch.txt
-
-# Each bad input is an edit of a copy of a final DEF, chain record, patch
+# Each bad input is an edit of a copy of the slice's final DEF, chain record
 # or dont_touch list, and must fail with its own line. The unedited copies
 # must pass first, or a report that always fails would pass the self-test.
-# The top's cases start from its release DEF with the patch applied.
 SPARE_SELFTEST     := $(SPARES_OUT)/selftest
 SPARE_DEF          := $(BUILD)/rlp_slice/$(FINAL_rlp_slice).def
 SPARE_DATABASE     := $(BUILD)/rlp_slice/$(FINAL_rlp_slice).odb
 SPARE_CHAINS       := $(BUILD)/rlp_slice/$(CHAINS_rlp_slice)
-SPARE_TOP_DEF      := $(BUILD)/rlp_top/6_final.def
-SPARE_TOP_DATABASE := $(BUILD)/rlp_top/6_final.odb
-SPARE_TOP_CHAINS   := $(BUILD)/rlp_top/$(CHAINS_rlp_top)
-SPARE_APPLIED      := $(SPARE_SELFTEST)/eco_applied.def
 
 SPARE_GATE_CASE       := tests/cases/spare_gate_off_tie.py
 SPARE_FLOP_CASE       := tests/cases/spare_flop_unchained.sed
 SPARE_CLUSTER_CASE    := tests/cases/spare_cluster_moved.py
 SPARE_DONT_TOUCH_CASE := tests/cases/spare_dont_touch_dropped.sed
-SPARE_PATCH_APPLY     := tests/cases/spare_patch_applied.py
-SPARE_USED_CASE       := tests/cases/spare_used_miswired.sed
-SPARE_MOVE_CASE       := tests/cases/spare_move_undone.sed
-SPARE_MOVE_ROW        := $(shell awk '$$1 == "move" {row = $$2 " " $$3 " " $$4 " " $$5} END {print row}' $(SPARE_ECO_PATCH))
-SPARE_ROWS_CASE       := tests/cases/spare_patch_misnamed.sed
 
 # $(call spare_edited,EDITED,UNEDITED,CASE) stops when CASE left its input
 # as it was.
@@ -328,28 +282,6 @@ spare-report-selftest:
 	@grep -E "^FAIL dont_touch +spare_g01_tie +tie net without dont_touch" $(SPARE_SELFTEST)/dont_touch_dropped.log \
 	  || { echo "spare report: $(SPARE_DONT_TOUCH_CASE) passed a tie net without dont_touch"; exit 1; }
 
-	@python3 $(SPARE_PATCH_APPLY) $(SPARE_TOP_DEF) $(SPARE_ECO_PATCH) $(SPARE_APPLIED)
-	@$(call spare_report,rlp_top,$(SPARE_APPLIED),$(SPARE_TOP_CHAINS),$(SPARE_SELFTEST)/eco_applied.txt) \
-	  --patch $(SPARE_ECO_PATCH) > $(SPARE_SELFTEST)/eco_applied.log 2>&1 \
-	  || { cat $(SPARE_SELFTEST)/eco_applied.log; echo "spare report: the top with the patch applied fails"; exit 1; }
-	@echo "spare report: the top with the patch applied passes"
-	@sed -f $(SPARE_USED_CASE) $(SPARE_APPLIED) > $(SPARE_SELFTEST)/used_miswired.def
-	@$(call spare_edited,$(SPARE_SELFTEST)/used_miswired.def,$(SPARE_APPLIED),$(SPARE_USED_CASE))
-	$(call spare_bad_run,used_miswired,rlp_top,$(SPARE_SELFTEST)/used_miswired.def,$(SPARE_TOP_CHAINS),--patch $(SPARE_ECO_PATCH),1,^FAIL patch/gate +spare_coreregs_AOI22x1_0 +input A2 on net6601$(comma) not eco_no_row_event,$(SPARE_USED_CASE))
-	@sed -e 's/@INSTANCE@/$(word 1,$(SPARE_MOVE_ROW))/g; s/@PIN@/$(word 2,$(SPARE_MOVE_ROW))/g; s/@OLD@/$(word 3,$(SPARE_MOVE_ROW))/g' \
-	  $(SPARE_MOVE_CASE) > $(SPARE_SELFTEST)/move_undone.sed
-	@sed -f $(SPARE_SELFTEST)/move_undone.sed $(SPARE_APPLIED) > $(SPARE_SELFTEST)/move_undone.def
-	@$(call spare_edited,$(SPARE_SELFTEST)/move_undone.def,$(SPARE_APPLIED),$(SPARE_MOVE_CASE))
-	$(call spare_bad_run,move_undone,rlp_top,$(SPARE_SELFTEST)/move_undone.def,$(SPARE_TOP_CHAINS),--patch $(SPARE_ECO_PATCH),1,^FAIL patch/move +$(word 1,$(SPARE_MOVE_ROW)) $(word 2,$(SPARE_MOVE_ROW)) +on $(word 3,$(SPARE_MOVE_ROW))$(comma) not $(word 4,$(SPARE_MOVE_ROW)),$(SPARE_MOVE_CASE))
-	@sed -f $(SPARE_ROWS_CASE) $(SPARE_ECO_PATCH) > $(SPARE_SELFTEST)/metal_patch_misnamed.txt
-	@$(call spare_edited,$(SPARE_SELFTEST)/metal_patch_misnamed.txt,$(SPARE_ECO_PATCH),$(SPARE_ROWS_CASE))
-	$(call spare_bad_run,patch_misnamed,rlp_top,$(SPARE_APPLIED),$(SPARE_TOP_CHAINS),--patch $(SPARE_SELFTEST)/metal_patch_misnamed.txt,2,metal_patch_misnamed.txt:[0-9]+: spare row names _18790_$(comma) which is not a spare,$(SPARE_ROWS_CASE))
-	@grep -E "metal_patch_misnamed.txt:[0-9]+: move row names spare_regblock_NAND2x1_1, which is a spare" $(SPARE_SELFTEST)/patch_misnamed.log \
-	  || { echo "spare report: $(SPARE_ROWS_CASE) passed a spare in a move row"; exit 1; }
-
-	@$(call dont_touch_list,$(SPARE_TOP_DATABASE),$(SPARE_SELFTEST)/top_dont_touch)
-	$(call spare_bad_run,eco_base_database,rlp_top,$(SPARE_APPLIED),$(SPARE_TOP_CHAINS),--patch $(SPARE_ECO_PATCH) --dont-touch $(SPARE_SELFTEST)/top_dont_touch.txt,1,^FAIL dont_touch +database +[^ ]+ holds rlp_top with [0-9]+ instances and [0-9]+ nets$(comma) the DEF,the top's release database beside the patched DEF)
-
 # ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
@@ -359,76 +291,3 @@ spare-report-selftest:
 routed-checks: flat-timing correlation stage-margins final-targets
 
 routed-checks-selftest: flat-timing-selftest correlation-selftest stage-margins-selftest final-targets-selftest
-
-# ----------------------------------------------------------------------------
-# Mask list
-# ----------------------------------------------------------------------------
-
-MASK_PYTHON    ?= $(or $(PYTHON_EXE),python3)
-MASK_TECH      := $(PLATFORM_DIR)/KLayout/asap7.lyt
-MASK_BASE      := $(BUILD)/rlp_top/6_final.gds
-MASK_ECO       := $(BUILD)/rlp_top/7_metal.gds
-MASK_ALLOWED   := V1,M2,V2,M3,V3,M4
-MASK_KEPT      := M1
-MASK_OUT       := $(ROUTED_OUT)/mask_list
-
-# $(call mask_list,BASE,NEW,TABLE) compares two GDS files mask by mask. It
-# exits with 1 when a kept mask or one outside the allowed list changes,
-# and with 2 when it cannot compare, so that a missing file fails the rule.
-mask_list = $(MASK_PYTHON) flow/check/mask_list.py --tech $(MASK_TECH) --threads $(THREADS) \
-  --allow $(MASK_ALLOWED) --unchanged $(MASK_KEPT) --out $(3) $(1) $(2)
-
-.PHONY: mask-list mask-list-selftest
-
-mask-list:
-	@$(call mask_list,$(MASK_BASE),$(MASK_ECO),$(BUILD)/rlp_top/mask_list.txt)
-
-# The bad inputs are edits of a copy of the slice's GDS, which is quicker
-# to compare than the top's. The unedited slice must pass first with every
-# layer unchanged, or a list that always fails would pass the self-test.
-# A V1 cut on a cell pin, drawn as the ECO draws it, must pass with V1
-# alone changed.
-MASK_SELFTEST := $(MASK_OUT)/selftest
-MASK_SLICE    := $(BUILD)/rlp_slice/6_final.gds
-
-MASK_M5_CASE       := tests/cases/mask_extra_m5.py
-MASK_M1_CASE       := tests/cases/mask_extra_m1.py
-MASK_LABEL_CASE    := tests/cases/mask_renamed_label.py
-MASK_UNMAPPED_CASE := tests/cases/mask_unmapped_layer.py
-MASK_VIA_CASE      := tests/cases/mask_via_on_pin.py
-
-# $(call mask_case_run,NAME,CASE,STATUS,PATTERN) compares the slice with its
-# copy edited by CASE, which must exit with STATUS and print a line that
-# matches PATTERN.
-define mask_case_run
-	@$(MASK_PYTHON) $(2) $(MASK_SLICE) $(MASK_SELFTEST)/$(1).gds > $(MASK_SELFTEST)/$(1).edit.log 2>&1 \
-	  || { cat $(MASK_SELFTEST)/$(1).edit.log; echo "mask list: $(2) could not edit the slice"; exit 1; }
-	@status=0; \
-	$(call mask_list,$(MASK_SLICE),$(MASK_SELFTEST)/$(1).gds,$(MASK_SELFTEST)/$(1).txt) > $(MASK_SELFTEST)/$(1).log 2>&1 || status=$$?; \
-	if [ $$status -ne $(3) ]; then cat $(MASK_SELFTEST)/$(1).log; echo "mask list: $(2) gave exit status $$status, not $(3)"; exit 1; fi; \
-	grep -E "$(4)" $(MASK_SELFTEST)/$(1).log \
-	  || { cat $(MASK_SELFTEST)/$(1).log; echo "mask list: $(2) gave another result"; exit 1; }; \
-	echo "mask list: $(2) gives exit status $(3) as expected"
-endef
-
-mask-list-selftest:
-	@rm -rf $(MASK_SELFTEST) && mkdir -p $(MASK_SELFTEST)
-	@$(call mask_list,$(MASK_SLICE),$(MASK_SLICE),$(MASK_SELFTEST)/unedited.txt) > $(MASK_SELFTEST)/unedited.log 2>&1 \
-	  || { cat $(MASK_SELFTEST)/unedited.log; echo "mask list: the unedited slice fails"; exit 1; }
-	@layers=$$(sed -n 's/^mask list: \([0-9]*\) layers compared.*/\1/p' $(MASK_SELFTEST)/unedited.log); \
-	unchanged=$$(grep -c '  unchanged$$' $(MASK_SELFTEST)/unedited.txt); \
-	if [ -z "$$layers" ] || [ "$$layers" -eq 0 ] || [ "$$unchanged" -ne "$$layers" ] \
-	   || ! grep -q "^Changed masks: none$$" $(MASK_SELFTEST)/unedited.txt; then \
-	  cat $(MASK_SELFTEST)/unedited.log; echo "mask list: the unedited slice is not listed unchanged"; exit 1; \
-	fi; \
-	echo "mask list: the unedited slice passes with all $$layers layers unchanged"
-	$(call mask_case_run,extra_m5,$(MASK_M5_CASE),1,^FAIL mask list: M5 \(50/0\) changed$(comma) and M5 is not an allowed mask)
-	$(call mask_case_run,extra_m1,$(MASK_M1_CASE),1,^FAIL mask list: M1 \(19/0\) changed$(comma) and M1 must be kept)
-	$(call mask_case_run,renamed_label,$(MASK_LABEL_CASE),1,^FAIL mask list: M5.LABEL \(50/2\) changed$(comma) and M5 is not an allowed mask)
-	$(call mask_case_run,unmapped_layer,$(MASK_UNMAPPED_CASE),2,^ERROR mask list: no name for GDS layer 250/0)
-	$(call mask_case_run,via_on_pin,$(MASK_VIA_CASE),0,^Changed masks: V1$$)
-	@status=0; \
-	$(call mask_list,$(MASK_SLICE),$(MASK_SELFTEST)/missing.gds,$(MASK_SELFTEST)/missing.txt) > $(MASK_SELFTEST)/missing.log 2>&1 || status=$$?; \
-	if [ $$status -ne 2 ] || [ -e $(MASK_SELFTEST)/missing.txt ]; then cat $(MASK_SELFTEST)/missing.log; echo "mask list: a missing GDS gave exit status $$status, not 2"; exit 1; fi; \
-	grep "^ERROR mask list: cannot read" $(MASK_SELFTEST)/missing.log; \
-	echo "mask list: a missing GDS fails as expected"
