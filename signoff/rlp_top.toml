@@ -56,7 +56,7 @@ reason = "asynchronous reset pin, sampled in clk_reg and, for the bridge's core 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bridge_core.response_rdata", "u_bridge_core.response_error"]
-reason = "response held from the acknowledge until the request falls, captured on the synchronized acknowledge"
+reason = "response loaded only outside the core side's reset and held from the acknowledge until the next request, a register reset included, captured on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
@@ -88,3 +88,10 @@ name       = ["*"]
 modes      = ["shift"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# scan chain ports, half the shift period outside the block
+[[timing.port]]
+name       = ["scan_top_in", "scan_top_out", "scan_s?_in", "scan_s?_out"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]

@@ -105,3 +105,10 @@ name       = ["*"]
 modes      = ["shift"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# scan chain ports, half the shift period outside the block
+[[timing.port]]
+name       = ["scan_top_in", "scan_top_out", "scan_s?_in", "scan_s?_out"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
