@@ -215,8 +215,6 @@ module rlp_core_regs
     end
   end
 
-  // Held by a spare scan flop since release 1.3, which has no reset pin, so
-  // the core reset acts at the clock edge like the clear.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       row_error <= 1'b0;
