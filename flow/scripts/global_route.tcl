@@ -16,8 +16,8 @@ set_dont_use [slvt_cells]
 # ----------------------------------------------------------------------------
 
 block_edge_strips [um $edge_pin_access]
-foreach adjustment $layer_adjustments {
-  set_global_routing_layer_adjustment {*}$adjustment
+foreach adjustment [lsearch -all -inline -index 0 $layer_adjustments $level] {
+  set_global_routing_layer_adjustment {*}[lrange $adjustment 1 end]
 }
 file delete $results/5_1_grt_congestion.rpt
 global_route -congestion_report_file $results/5_1_grt_congestion.rpt
