@@ -240,7 +240,8 @@ its fix.
 Release 1.3 adds STATUS.ROW_ERROR and the new ID by a metal-only ECO on
 release 1.2's spares (specification, section 12). Its plan was read by two
 readings that hunted failures across the ECO. The findings are numbered ME-01
-to ME-08, each with the test or run that shows its fix.
+to ME-08, each with the test or run that shows its fix. The ECO's stage,
+checks and make targets named below run at commit 1d15f44.
 
 .. table:: Table 4. Findings of the release 1.3 plan
 
@@ -271,10 +272,11 @@ to ME-08, each with the test or run that shows its fix.
           between spares do not exist in the               master or used twice, a move on a clock,    metal-eco-selftest
           base.                                            scan or synchronizer pin and an             refuses seven bad
                                                            undeclared net.                             inputs
-   ME-05  Changing rtl/ and rebuilding the base  moderate  rtl/, the model, the bench and the flow     make signoff from a
-          from an older commit leaves make                 scripts stay at release 1.2. eco/ holds     clean checkout, with
-          unable to build release 1.2 and ties             the patches, applied to a copy, and the     the base's digest
-          the build to git history.                        base is matched to run R56 by digest.       checked by the stage
+   ME-05  Changing rtl/ and rebuilding the base  moderate  In release 1.3 rtl/, the model, the bench   make signoff from a
+          from an older commit leaves make                 and the flow scripts stayed at release      clean checkout, with
+          unable to build release 1.2 and ties             1.2. eco/ held the patches, applied to a    the base's digest
+          the build to git history.                        copy, and the base was matched to run R56   checked by the stage
+                                                           by digest.
    ME-06  No repair may run, each cluster has    moderate  Setup at SS and hold at FF were estimated   make metal-estimate;
           one hold delay cell, and new short               on the patched netlist before routing.      sign-off setup and
           paths appear.                                    None missed, so no delay cell was used.     hold in both modes

@@ -207,8 +207,10 @@ description, sections 2.1, 2.2 and 6.5.
 
 Two rules bind the chip. A core reset abandons the current batch on both
 streams, so the column decoder must restart both streams at a batch boundary
-together with the block. key_tready, pay_tready and page_valid stay low during
-a core reset and for at least four clk_core cycles after its release.
+together with the block. The sources must offer no run while rst_core_n is
+low. A run accepted before the core enters reset belongs to the abandoned
+batch. key_tready, pay_tready and page_valid stay low during a core reset and
+until four to five clk_core edges after rst_core_n is released.
 
 5 Port budgets
 ==============
@@ -422,35 +424,38 @@ chip test patterns and the chain description must be taken from the release
 1.2 scan view.
 
 
-12 Changes in release 1.3
-=========================
+12 Changes in releases 1.3 and 1.4
+==================================
 
-Release 1.3 changes the top by a metal-only ECO on release 1.2's spares
-(specification, section 12). Only the masks V1, M2, V2, M3, V3 and M4 of the
-top differ from release 1.2 (build/rlp_top/mask_list.txt, written by make
-mask-list), and the slice is release 1.2's, byte for byte. Software sees the
-new STATUS.ROW_ERROR bit and ID 0x524C_5002 (interface description, section
-6.2). The following table lists what changed for integration.
+Release 1.3 added STATUS.ROW_ERROR and raised ID to 0x524C_5002 by a
+metal-only ECO on release 1.2's spares in the top (specification, section
+12). Twelve spares were connected and three pins of existing cells moved,
+only the top's masks V1 to M4 changed, and the LEF, the scan view and the
+slice stayed those of release 1.2.
 
-.. table:: Table 11. Changes of the hand-off views in release 1.3
+Release 1.4 lays out both levels again from RTL that holds ROW_ERROR, and ID
+reads 0x524C_5003 (interface description, section 6.2). The merger holds
+eight words for each slice against eight word credits, and the core side of
+the register bridge keeps its response through a register reset (interface
+description, sections 2.2 and 8). The ports, the registers and the port
+budgets are those of release 1.3, apart from the value of ID. The following
+table lists what changed for integration.
+
+.. table:: Table 11. Changes of the hand-off views in release 1.4
 
    ===================  ========================================================
    View                 Change
    ===================  ========================================================
-   GDS, DEF, netlists   The top's metal ECO: twelve spares connected, three pins
-                        of existing cells moved, 26 nets touched. No cell is
-                        added, removed, moved or resized
-   SPEF, Liberty, SDC   Written again from the ECO top. The ports, pins, port
-                        budgets and outline are those of release 1.2
-   LEF                  Unchanged, since the ECO touches no pin and no layer
-                        above M4
-   Scan view            Unchanged. The spare flop that holds ROW_ERROR stays
-                        in its chain in its place, so chain lengths, order and
-                        inversion are those of release 1.2
+   GDS, DEF, netlists   New layouts of both levels, with spare clusters as the
+                        specification, section 11, gives, and none of the
+                        spares used
+   LEF                  Written again from the new layouts
+   SPEF, Liberty, SDC   Written again from the new layouts
+   Scan view            Written again from the new layouts, whose chains are
+                        stitched anew in both levels
+   Register map         ID 0x524C_5003
    ===================  ========================================================
 
-The used spares are listed in eco/metal_patch.txt and in the ECO's spare
-report (build/rlp_top/spare_report_eco.txt), which gives the used and
-remaining spares of each cluster. Chip-level test patterns of release 1.2
-remain valid for the chains, but a pattern that reads STATUS or ID must take
-the new values.
+Chip test patterns and the chain description must be taken from the release
+1.4 scan view. The ECO's patch table and scripts stay in the tree for
+reference and run at commit 1d15f44.

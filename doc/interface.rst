@@ -11,9 +11,10 @@ Ampthill-RLP interface description
 
 rlp_top receives the key column and the payload column of a table as two
 AXI4-Stream run streams and writes each row's payload, still as runs, into
-one of 64 partitions chosen by a table lookup on the row's key code. The
-result leaves as 256-bit page words on one valid/ready port. A register port
-on its own clock loads and reads the lookup table and reports errors.
+one of 4 x WRITERS partitions (48 in this release) chosen by a table lookup
+on the row's key code. The result leaves as 256-bit page words on one
+valid/ready port. A register port on its own clock loads and reads the lookup
+table and reports errors.
 
 Every row of a batch reaches exactly one partition, or is counted as an
 error. Within one partition, rows keep their input order. No run is expanded
@@ -34,6 +35,9 @@ rst_core_n     input      Core reset, active low
 rst_reg_n      input      Register reset, active low
 =============  =========  ===========================================================
 
+Apart from the resets, clk_reg may stop while no register access is in
+progress, and clk_core while no core-domain access is in progress.
+
 Each reset is sampled by a two-flop synchronizer in its own domain and is
 distributed through registers of equal depth, so that a whole domain enters
 and leaves reset on one clock edge. A reset pulse must last at least four
@@ -50,28 +54,42 @@ The core-domain registers of section 6 (LUT_INDEX, LUT_WDATA, LUT_RDATA, the
 error counters and STATUS) return to their reset values. The contents of the
 lookup table are kept.
 
-While the core is in reset, key_tready, pay_tready and page_valid are low.
-They fall four to five clk_core edges after rst_core_n falls, and stay low
-for at least four cycles after rst_core_n is released, while each edge of the
-reset travels through the synchronizer and the distribution registers.
+The core domain enters and leaves reset four to five clk_core edges after
+rst_core_n falls or rises, while each edge of the reset travels through the
+synchronizer and the distribution registers. key_tready, pay_tready and
+page_valid fall at the next edge, and stay low until four to five clk_core
+edges after rst_core_n is released.
 
 A core reset abandons the current batch on both streams. The first run
 accepted on each stream after the reset begins a new batch. The stream
 sources must therefore be restarted at a batch boundary together with the
-block. Rows of a batch that was cut by the reset and that are sent again
-after it are taken as a new batch.
+block. The sources must offer no run while rst_core_n is low. A run accepted
+before the core enters reset belongs to the abandoned batch. Rows of a batch
+that was cut by the reset and that are sent again after it are taken as a new
+batch.
 
 Register accesses that reach the core side while the core is in reset are
-refused, as section 6.3 describes. The register domain keeps running.
+refused, as section 5.3 describes. The register domain keeps running.
 
 2.2 Register reset alone
 ------------------------
 
 A register reset returns the register-domain registers (ID and SCRATCH) to
-their reset values and abandons a register access in progress: reg_ack falls
-and stays low until the reset ends. An abandoned access to a core-domain
-register is either completed exactly as requested or not performed at all.
-The host cannot tell which, so it must repeat the access.
+their reset values and abandons a register access in progress. The register
+domain enters and leaves reset four to five clk_reg edges after rst_reg_n
+falls or rises. reg_ack falls at the next clk_reg edge, so it can stay high
+for up to five clk_reg edges after rst_reg_n falls, and it stays low until
+the domain has left reset.
+
+An access whose reg_ack was seen high has the outcome that its reg_error and
+reg_rdata report, also when rst_reg_n had already fallen. An abandoned
+access to a core-domain register that was not acknowledged is either
+completed exactly as requested or not performed at all. The host cannot tell
+which, so it must repeat the access.
+
+The host may keep reg_req high through the reset or lower it. A request that
+is high when the reset ends is carried out as a new access. An access raised
+before the register domain has left reset is answered after that.
 
 The streams and the page-write port keep running, and the lookup table,
 LUT_INDEX, LUT_WDATA, LUT_RDATA, STATUS and the error counters keep their
@@ -191,8 +209,9 @@ Bits         Field    Description
 Runs fill a word in order, run 0 first. A word is closed when it holds three
 runs, or at the end of a batch with the runs it holds. A page is eight
 consecutive words of one partition. The index counts the words of a page from
-0, and the word after a flush word starts a new page at index 0. page_last is
-high exactly when index is 7 or flush is 1.
+0, and the word after a flush word, or the first word of a partition after a
+core reset, starts a new page at index 0. page_last is high exactly when
+index is 7 or flush is 1.
 
 4.3 Run writing
 ---------------
@@ -233,10 +252,10 @@ words waiting, the slice's words alternate between the partitions of writers
 of these two groups come in one fixed cyclic order. Each partition then gets
 exactly one of any WRITERS consecutive words of its slice. The count starts
 with the first word that was still in the slice's staging when it settled,
-and at most seven words of the slice, which had already left its staging, come
-before that word. How long a closed word can wait inside its slice for its
-staging write is bounded in the Ampthill-RLP specification, section 3.8. The
-ports do not show that wait, and the testbench checks it inside the slice.
+and at most eleven words of the slice, which had already left its staging,
+come before that word. How long a closed word can wait inside its slice for
+its staging write is bounded in the Ampthill-RLP specification, section 3.8.
+The ports do not show that wait, and the testbench checks it inside the slice.
 
 page_ready may stay low for any length of time. The block then holds its words
 and stops taking runs once its buffers are full. No word is lost or repeated.
@@ -294,14 +313,14 @@ domain accesses never set reg_error.
 
 The following table lists every register. Addresses 0x00 to 0x0F belong to
 the register domain and 0x10 to 0xFF to the core domain. Addresses not listed
-read as zero and ignore writes. They are acknowledged without error, except
-that an unlisted core-domain address is refused like any other while the core
-is in reset.
+read as zero. Writes to them and to read-only registers are ignored. They are
+acknowledged without error, except that an unlisted core-domain address is
+refused like any other while the core is in reset.
 
 =======  =====================  ======  ======  ===============  =============================
 Address  Name                   Domain  Access  Reset            Description
 =======  =====================  ======  ======  ===============  =============================
-0x00     ID                     reg     RO      0x524C_5002      Section 6.2
+0x00     ID                     reg     RO      0x524C_5003      Section 6.2
 0x01     SCRATCH                reg     RW      0x0000_0000      Free for software
 0x10     STATUS                 core    RO      0x0000_0001      Section 6.2
 0x11     CLEAR                  core    WO      --               Any write clears 0x20 to 0x27,
@@ -353,9 +372,9 @@ ZERO_RUNS like any other zero-length run.
 6.2 ID and STATUS
 -----------------
 
-ID reads 0x524C_5002 from release 1.3. Its upper 24 bits name the block, and
+ID reads 0x524C_5003 from release 1.4. Its upper 24 bits name the block, and
 its low byte is the layout revision, which was 0x01 in releases 1.0 to 1.2 and
-is raised by each later change of the masks.
+0x02 in release 1.3, and is raised by each change of the masks.
 
 STATUS holds three bits, listed in the following table. The other bits read as
 zero.
@@ -366,14 +385,16 @@ Bit   Name         Description
 0     LOOKUP_IDLE  No accepted key run is waiting for its table read
 1     BATCH_ERROR  Rows were left over at a batch end; cleared by CLEAR
 2     ROW_ERROR    Rows were counted in ROWS_CODE_ERROR or
-                   ROWS_PARTITION_ERROR; cleared by CLEAR (release 1.3)
+                   ROWS_PARTITION_ERROR; cleared by CLEAR
 ====  ===========  ========================================================
 
-ROW_ERROR is set at the clk_core edge at which ROWS_CODE_ERROR or
-ROWS_PARTITION_ERROR counts rows, so that software can poll one register for
-both row errors. Leftover rows do not set it. Like BATCH_ERROR, it is cleared
-by a write of CLEAR and by the core reset, and a CLEAR at the edge of such an
-event clears it while the event does not set it.
+BATCH_ERROR is set at the clk_core edge at which ROWS_LEFTOVER_KEY or
+ROWS_LEFTOVER_PAYLOAD counts rows. ROW_ERROR is set at the clk_core edge at
+which ROWS_CODE_ERROR or ROWS_PARTITION_ERROR counts rows, so that software
+can poll one register for both row errors, and leftover rows do not set it.
+Both bits are cleared by a write of CLEAR and by the core reset, and a CLEAR
+at the edge of an event that sets a bit clears that bit while the event does
+not set it.
 
 6.3 Lookup table access
 -----------------------
@@ -415,8 +436,21 @@ Core in reset when a core-domain access arrives     Acknowledged at once with re
 Core reset begins after the access was carried out  Acknowledged normally with the access's result
 Register reset during an access                     reg_ack low until the reset ends; a core-domain write
                                                     is completed as requested or not at all
-Access in the first cycle after either reset ends   Carried out normally
+Access in the first cycle after either reset ends   Carried out normally with clk_core at least twice
+                                                    as fast as clk_reg. With a slower clk_core, a
+                                                    core-domain access raised in the first clk_reg cycle
+                                                    after rst_core_n rises can be refused with reg_error
 ==================================================  =====================================================
+
+The bound follows from the stages on the two paths to the core side of the
+bridge. rst_core_n passes two synchronizer and two distribution stages on
+clk_core, and a request passes the register side's request flop and two
+synchronizer stages on clk_core. A request therefore finds the core out of
+reset when the clk_reg edge that samples reg_req comes at least two clk_core
+periods after rst_core_n rises. An access raised in the first clk_reg cycle
+after rst_core_n rises is sampled one clk_reg period after it at the
+earliest, which is two clk_core periods when the clk_core period is at most
+half the clk_reg period (2.0 ns with clk_reg at 4.0 ns).
 
 7 Throughput and latency
 ========================
@@ -427,7 +461,9 @@ for a long sequence of pieces of different values to one partition, once a
 batch's first piece has issued; the lookup of a batch's first key run delays
 its first pieces by about two cycles. A key run whose rows are discarded as
 errors takes the same aligner cycles as the pieces it would have made, without
-issuing them.
+issuing them. Each zero-length run takes one aligner cycle without a piece,
+and a zero-length key run and payload run at the heads of both streams take
+one together.
 
 A key run accepted at clock edge 0, with the block otherwise empty, enters the
 input FIFO of its slice at edge 5. The requirement allows at most 7.
@@ -477,8 +513,8 @@ a flush marker. The slice registers rst_core_n once more before use, so the top
 gives its own flops one distribution stage more than it gives the slice pin.
 
 The input FIFO holds 8 entries, and the top starts with 8 piece credits for
-each slice. The merger's input buffer holds 4 words for each slice, and each
-slice starts with 4 word credits. Both counts are restored by a core reset.
+each slice. The merger's input buffer holds 8 words for each slice, and each
+slice starts with 8 word credits. Both counts are restored by a core reset.
 
 9 Scan
 ======

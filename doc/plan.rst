@@ -102,7 +102,7 @@ The top contains these units, in data-flow order:
   which are at most about 180 um away. A piece is sent only against a credit
   of its slice. The flush marker waits for a credit from all four slices and
   takes one from each.
-- Page merger. Each slice has a four-word input buffer in the top, filled
+- Page merger. Each slice has an eight-word input buffer in the top, filled
   against word credits. The west merge, beside the west slices' word pins,
   takes u_slice0 and u_slice1 in turn onto one 256-bit trunk. The east merge,
   at the east edge, serves the trunk twice for each east slice once. Each
@@ -202,33 +202,38 @@ a flush, lowers ready and holds the input FIFO, which is correct.
 ---------------------------
 
 Each credit or admission loop is counted from the edge that spends an entry to
-the first edge that can spend the freed entry again. At full rate each loop
-in the block is four cycles long, and four entries sustain one transfer a cycle.
-Table 3 lists the loops and the depths chosen.
+the first edge that can spend the freed entry again. A loop of n cycles needs
+n entries to sustain one transfer a cycle. Table 3 lists the loops, their
+lengths at full rate and the entries built.
 
 .. table:: Table 3. Credit loops and buffer depths
 
-   ======================  ================================================  =======
-   Buffer                  Loop, edge by edge                                Entries
-   ======================  ================================================  =======
-   Post-lookup queue       admission (0), queue write (2), pop (3), free           4
-                           count seen by the next admission (4)
-   Slice input FIFO        piece register (0), FIFO write (1), pop and             8
+   ======================  ================================================  ======  =======
+   Buffer                  Loop, edge by edge                                Cycles  Entries
+   ======================  ================================================  ======  =======
+   Post-lookup queue       admission (0), SRAM read (1), queue write (2),         4        4
+                           pop by the aligner (3), free count seen by the
+                           next admission (4)
+   Slice input FIFO        piece register (0), FIFO write (1), pop and            4        8
                            credit flop (2), top credit counter (3), next
                            piece (4)
-   Merger input buffer     slice output register (0), buffer write (1),            4
-                           merge read and credit flop (2), slice credit
-                           flop (3), next word (4)
-   Output FIFO             one word on the pins while the next is written          2
-                           against a registered full flag
-   ======================  ================================================  =======
+   Merger input buffer     staging read into the SRAM port register (0),          7        8
+                           SRAM access (1), held-data register (2), slice
+                           output register (3), buffer write (4), pop and
+                           credit flop (5), drain's credit flop (6), next
+                           read (7)
+   Output FIFO             write (0), pop at the pins (1), next write             2        2
+                           against the full flag (2)
+   ======================  ================================================  ======  =======
 
-The slice input FIFO has twice the entries that its loop needs. The four more
+The post-lookup queue is the head register and three waiting entries. The
+slice input FIFO has twice the entries that its loop needs. The four more
 entries keep the rate if placed timing adds registers to the piece or credit
 paths across the spine, and they let a slice keep taking pieces while a writer
 holds the head entry for a few cycles. The top starts with eight piece credits
-for each slice, and each slice with four word credits. Four word credits let
-one slice use the whole port while the others are idle.
+for each slice, and each slice with eight word credits. A word credit is taken
+when the staging read is issued, and the eight credits cover the seven-cycle
+loop, so one slice can use the whole port while the others are idle.
 
 3.6 Lookup arithmetic
 ---------------------
@@ -240,13 +245,13 @@ and above, and entries with p[3:0] >= WRITERS, are errors whose rows are counted
 and discarded. Such a code is detected by a comparison on the code and reads no
 word.
 
-The division uses m = ceil(2^20 / 21) = 49,933, so q = (code x 49,933) >> 20
-and r = code - 21q. Because 21 x 49,933 = 2^20 + 17, the product exceeds
-code / 21 by code x 17 / (21 x 2^20). The quotient stays exact while
-code x 17 < (21 - r) x 2^20 for the largest remainder r = 20, which holds for
-all codes below 61,681. The table's 21,504 codes are well inside that range.
-The product of a 16-bit code and a 16-bit constant is 32 bits wide, q is 10 bits
-for a valid code, and r is 5 bits.
+The division splits a valid code, which has 15 bits, into chunks c2, c1 and
+c0 of bits 14 to 12, 11 to 6 and 5 to 0. Because 4,096 and 64 are both 1
+modulo 21, the code equals 21 x (195 x c2 + 3 x c1) + (c2 + c1 + c0). The
+chunk sum s is at most 7 + 63 + 63 = 133, and six comparisons give its
+quotient by 21 (0 to 6) and its remainder. Then q = 195 x c2 + 3 x c1 +
+s / 21 and r = s mod 21, so q is 10 bits for a valid code and r is 5 bits,
+and the stage holds no wide product.
 
 The SRAM read stage fits as follows. The abstract model of fakeram_256x128
 gives 218 ps from clock to output, so 909 - 27 - 218 = 664 ps remain for the
@@ -471,11 +476,16 @@ clocked together when, for each slice and each direction, the mean clock
 arrival at the clock pins of the registers on the slice's side differs from
 that on the top's side by at most 40 ps, the skew bound of the top's tree.
 
-The lookup SRAMs' clock pins are taken off clk_core before tree synthesis and
-connected afterwards to leaves of the clk_core tree beside their address
-registers. Left on the net, they would be put on a separate macro branch that
-is clocked early, and their address and data paths would need heavy hold
-repair.
+The clock pins of every SRAM, the lookup SRAMs of the top and the staging
+SRAMs of each slice, are taken off clk_core before tree synthesis. Left on the
+net, they would be put on a macro branch of their own, clocked well ahead of
+the registers around them. After tree synthesis each SRAM is driven by a
+BUFx8_ASAP7_75t_L of its own from the net of the ungated tree that brings its
+clock pin nearest to 60 ps ahead of the mean clock arrival, at SS, of the
+registers that drive its inputs. The advance covers the SRAM's 50 ps hold time
+on every input, which would otherwise take several hold delay cells a pin,
+while the write paths have setup to spare. Gated nets are never used, because
+the SRAM must see every edge.
 
 The slices' clock pins are taken off clk_core before tree synthesis too. Each
 is connected afterwards, straight or through a buffer of its own, to the net of
@@ -516,7 +526,8 @@ is specified in the interface description, sections 2.1, 2.2 and 6.5.
                rings, drain, merger, core-domain registers
    rst_reg_n   ID, SCRATCH, handshake flops of both sides    Streams, page-write port, lookup table,
                of the bridge                                 core-domain registers, the bridge's
-                                                             launched request flops
+                                                             launched request flops and response
+                                                             flops
    ==========  ============================================  ========================================
 
 A core reset abandons the current batch on both streams. The first run
@@ -530,7 +541,11 @@ always waits for the acknowledge to fall before the next request. The launched
 request flops (address, write enable and write data) have no reset and stay
 unchanged through a register reset. A write that the core side completes after
 a register reset therefore uses the original request and cannot corrupt another
-table word (DR-17).
+table word (DR-17). The core side's response flops (read data and error) have
+no reset either and load only outside its reset. The register side enters
+reset up to five clk_reg edges after rst_reg_n falls, later than the core side,
+and an acknowledge that it has synchronized by then still copies the response
+of the access as it was carried out.
 
 5.4 Scan
 --------
@@ -851,43 +866,29 @@ spare HB1xp67 cells.
 12 Metal-only ECO (release 1.3)
 ===============================
 
-Release 1.3 adds STATUS.ROW_ERROR and raises the layout revision in ID to
-0x02 (interface description, section 6.2). Both changes are made at the top
-with release 1.2's spare cells and new wiring alone, so that only the masks
-V1, M2, V2, M3, V3 and M4 change. No cell is added, removed, moved or resized,
-every wire from V4 up stays as it was, and the slice is release 1.2's, byte
-for byte. The change proves the path that the spares were put in for: a fix
-that needs new masks for V1 to M4 only.
+Release 1.3 added STATUS.ROW_ERROR and raised the layout revision in ID to
+0x02 (interface description, section 6.2) with release 1.2's spare cells and
+new wiring alone. Only the top's masks V1, M2, V2, M3, V3 and M4 changed, and
+the slice stayed release 1.2's. Release 1.4 carries both changes in its RTL,
+from which both levels are laid out again, and ID reads 0x524C_5003. None of
+its spares is used.
 
-The frozen design's RTL, model, testbench and scripts stay as release 1.2
-has them, so that make still lays out release 1.2's layouts. The RTL change
-and its model and testbench changes are patches in eco/, which make applies to
-a copy under build/eco/src. The ECO level synthesizes and simulates that copy,
-and its own sign-off configuration (signoff/rlp_top_eco.toml) keeps the top's
-limits, compares the layout with release 1.2's top in its [frozen] table and
-bounds the number of nets that the ECO may touch. The patch is folded into the
-RTL at the next full-layer respin.
+The ECO's patches (eco/), its patch table (eco/metal_patch.txt), its scripts
+and its sign-off configuration (signoff/rlp_top_eco.toml) stay in the tree as
+the reference for a later metal-only fix. make does not run them, and they
+run at commit 1d15f44. The figures of this section belong to release 1.3.
 
 12.1 Logic
 ----------
 
-ROW_ERROR is held by a spare SDFHx1 of the cluster beside the core registers.
-It stays in its scan chain, on clk_core's root, so the chain record, the chain
-lengths and the clock tree do not change. Only its D changes, and its QN, which
-still drives the next flop's scan input, gains functional loads. The flop has
-no reset pin, so the register takes the core reset at the clock edge, like
-every register of the block, together with the CLEAR write.
-
-No tool computes a functional patch, so the patch was derived by hand from the
-patched RTL and from nets that exist in the base netlist: the aligner's flops'
-inverted outputs give the two row events, the term that clears BATCH_ERROR
-gives the reset or CLEAR, and BATCH_ERROR's read path gives the decode of
-0x10. The patch is the table eco/metal_patch.txt. Its rows are of three kinds:
-a new net, a spare's pin onto a net, and a pin of an existing cell moved from
-its old net to a new one. Each group of rows states the logic that it
-implements. The following table gives the spares that it uses, all from the
-two clusters beside the core registers and the register block, against each
-cluster's mix.
+ROW_ERROR was held by a spare SDFHx1 of the cluster beside the core registers.
+The flop stayed in its scan chain on clk_core's root, so the chain record, the
+chain lengths and the clock tree did not change. No tool computes a functional
+patch, so the patch was derived by hand from the patched RTL and from nets of
+the base netlist. Its rows are of three kinds: a new net, a spare's pin onto a
+net, and a pin of an existing cell moved from its old net to a new one. The
+following table gives the spares that it used, all from the two clusters
+beside the core registers and the register block, against each cluster's mix.
 
 .. table:: Table 15. Spares used by release 1.3
 
@@ -898,43 +899,22 @@ cluster's mix.
    regblock    AND2x2, INVx1, NAND2x1 x2, NOR2x1, OR2x2         24 of 30
    ==========  ===============================================  ========================
 
-ROW_ERROR's next state is ~((~row_error & ~count_code_error &
-~count_partition_error) | reset_or_clear), one AND2 and one AOI22 ahead of the
-flop. STATUS bit 2 adds the term ~(read & address 0x10 & row_error) to the
-product from which the bridge loads the inverse of read data bit 2 (a NOR2, a
-NAND2 and an AND2, and one moved pin). ID's bit 0 loses the local read of
-address 0 and bit 1 gains it (two NAND2, a NOR2, an INV, an AND2 and an OR2,
-and two moved pins). The decodes of address 0 or 1 that other bits of ID and
-SCRATCH share are left as they are.
-
 12.2 Layout
 -----------
 
-The stage starts from the top that make lays out from the tree, whose final
-DEF must have release 1.2's digest (run R56), and stops otherwise. It refuses a
-spare of another master than its row names, a spare pin that is patched twice,
-a pin move on a clock, scan enable or scan input pin or on a synchronizer
-stage, and a net that is neither in the base nor declared.
+The stage started from release 1.2's top, matched by the digest of its final
+DEF (run R56), and refused a spare of another master than its row names, a
+spare pin patched twice, a pin move on a clock, scan enable, scan input or
+synchronizer pin, and a net that is neither in the base nor declared. Every
+existing net kept its old wires, and a pin that left a net lost only the cut
+of its via. The new branches were routed on M2 to M4 in a scratch layout that
+held every old wire as special wiring, and then spliced into the patched DEF.
+No repair command ran, since each adds or resizes cells. Setup at SS and hold
+at FF on the patch's endpoints were estimated before any branch was routed,
+and none missed.
 
-Every existing net keeps its old wires, the tapped nets and the clock nets
-included. A pin that leaves a net loses only the cut of its via, whose upper
-pad stays as a patch of the old net, so that no new line end appears beside a
-neighbour. The old wires of the net may therefore end without a pin, and the
-stage's own check accepts such ends on those nets only. The new branches are
-routed in a scratch layout read from the DEF, in which every old wire is held
-as a special wire and only the patch's nets are routed, on M2 to M4. A tapped
-net's new pins are routed to the M2 to M4 segment of its own wiring nearest to
-them, taken from its wires in the base DEF. The branches are then spliced into
-the patched DEF, which the flow streams to GDS in its own folder.
-
-No repair command runs, since each adds or resizes cells. Setup at SS and hold
-at FF on the patch's endpoints were estimated on the patched netlist with
-wires estimated from placement before any branch was routed (make
-metal-estimate). None missed, so no buffer or hold delay cell was added to the
-patch.
-
-The hand-off's list of changed masks comes from a comparison of the merged
-shapes of release 1.2's and release 1.3's GDS files, layer by layer (make
-mask-list). The sign-off's frozen check keeps the layers V4 to M9 and not M1,
-because a via onto a cell pin draws an M1 pad that it counts as a change,
-although the pad lies within the pin's own M1 shape.
+The list of changed masks came from a comparison of the merged shapes of
+release 1.2's and release 1.3's GDS files, layer by layer. The sign-off's
+frozen check kept the layers V4 to M9 and not M1, because a via onto a cell
+pin draws an M1 pad that it counts as a change, although the pad lies within
+the pin's own M1 shape.
