@@ -17,8 +17,8 @@ file mkdir $out
 # Each stage is timed at SS as the flow timed it there: the tree's stage
 # and global routing on the set-up's RC estimates, the routed stage on
 # extraction, and the final stage on its own SPEF.
-# The release 1.3 top is timed from its metal ECO and from a global route of
-# a copy of it.
+# FINAL_STAGE and GRT_STAGE name other databases, such as those of a metal
+# ECO and of a global route of a copy of it.
 set final_stage 6_final
 set grt_stage   5_1_grt
 if {[info exists ::env(FINAL_STAGE)]} {

@@ -34,7 +34,7 @@ report_to 5_1_grt_before.rpt {
 
 global_route -start_incremental
 release_scan_controls
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 hold_scan_controls
 repair_setup_and_hold $tech(margin,grt) $hold_margin
 detailed_placement
