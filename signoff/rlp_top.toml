@@ -91,7 +91,8 @@ output_pct = [0.0, 40.0]
 
 # scan chain ports, half the shift period outside the block
 [[timing.port]]
-name       = ["scan_top_in", "scan_top_out", "scan_s?_in", "scan_s?_out"]
+name       = ["scan_top_in", "scan_top_out", "scan_s0_in", "scan_s1_in", "scan_s2_in", "scan_s3_in",
+              "scan_s0_out", "scan_s1_out", "scan_s2_out", "scan_s3_out"]
 modes      = ["shift"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
