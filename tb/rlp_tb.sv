@@ -17,10 +17,14 @@ module rlp_tb;
   localparam real    REG_PHASE_NS      = 1.337;
   localparam real    DEFAULT_PERIOD_NS = 0.909;
 
-  // Edges from a reset pin falling to the ports being held low. No figure
-  // is given for the register domain, so reg_ack is judged from the eighth.
+  // Edges from a reset pin falling to the ports being held low. The
+  // register domain enters reset four to five clk_reg edges after rst_reg_n
+  // falls and lowers reg_ack at the next edge, so reg_ack is judged low
+  // from the sixth edge. It leaves reset four to five edges after the rise,
+  // so reg_ack stays low through the fourth.
   localparam int     CORE_RESET_ACT    = 5;
-  localparam int     REG_RESET_ACT     = 8;
+  localparam int     REG_RESET_ACT     = 6;
+  localparam int     REG_RESET_EXIT    = 4;
 
   // Cycles from a one-row batch's piece entering its slice input FIFO to
   // page_valid rising with the batch's word, with page_ready high and the
@@ -62,6 +66,23 @@ module rlp_tb;
   localparam int     SETTLED_SKIP      = MERGE_BUFFER + 3;
   localparam int     SETTLED_END       = RING_SLOTS * WRITERS;
 
+  // Each partition of a slice gets ALONE_PIECES one-row pieces of distinct
+  // values, which close seven words. The drain's word-credit loop (drain
+  // read to the next read on the returned credit) is seven cycles long, so
+  // a slice alone drains min(1, MERGE_BUFFER / 7) words per cycle: 1 with
+  // eight credits, 4/7 = 0.571 with four. ALONE_WORD_RATE lies between and
+  // allows two idle edges in the 73 words measured.
+  localparam int     ALONE_PIECES      = 21;
+  localparam real    ALONE_WORD_RATE   = 0.97;
+
+  // A short batch of one one-row piece for each of WRITERS partitions takes
+  // WRITERS + 1 aligner cycles with its flush marker, so 12/13 = 0.923
+  // pieces per cycle at best. Its twelve words close together. A slice with
+  // four word credits needs 21 cycles for them, which holds batches to one
+  // slice near 12/21 = 0.571. SHORT_BATCH_RATE lies between.
+  localparam int     SHORT_BATCHES     = 150;
+  localparam real    SHORT_BATCH_RATE  = 0.75;
+
   localparam string  CASE_FILE         = "tests/cases/model_case.hex";
   // STATUS.ROW_ERROR against a CLEAR: the payload row of a one-row batch
   // follows a falling clk_reg edge, one clk_reg cycle before the CLEAR's
@@ -76,6 +97,19 @@ module rlp_tb;
   // event of it at the edge before the read.
   localparam int     WRAP_READS        = 100;
   localparam int     ALL_COUNTERS      = 8;
+
+  // The register reset sweep moves the fall of rst_reg_n from SWEEP_FIRST_NS
+  // to SWEEP_LAST_NS against the rise of reg_req, in steps finer than either
+  // clock. The odd start keeps the fall off the clock edges. The request
+  // rises SWEEP_LEAD clk_reg cycles into each trial. Half the reads keep
+  // reg_req high SWEEP_LINGER cycles after reg_ack, so that later falls find
+  // reg_ack high. Table word SWEEP_SPARE takes the table writes.
+  localparam real    SWEEP_FIRST_NS    = -20.013;
+  localparam real    SWEEP_LAST_NS     = 40.0;
+  localparam real    SWEEP_STEP_NS     = 0.25;
+  localparam int     SWEEP_LEAD        = 6;
+  localparam int     SWEEP_LINGER      = 4;
+  localparam int     SWEEP_SPARE       = 611;
 
 
   // ==========================================================================
@@ -208,6 +242,8 @@ module rlp_tb;
   int                share_sequence [$];
   bit                turns_record = 1'b0;
   int                slice_sequence [4][$];
+  bit                alone_record = 1'b0;
+  longint            alone_cycles [$];
   bit                words_corrupt = 1'b0;
   int                words_intact = 0;
   bit                latency_armed = 1'b0;
@@ -462,6 +498,9 @@ module rlp_tb;
     end
     if (turns_record) begin
       slice_sequence[partition / 16].push_back(partition % 16);
+    end
+    if (alone_record) begin
+      alone_cycles.push_back(core_cycle);
     end
     if ($isunknown(page_partition) || $isunknown(page_data) || $isunknown(page_last)) begin
       fail("page word, partition or page_last is unknown");
@@ -983,7 +1022,7 @@ module rlp_tb;
       end
     join
     @(negedge clk_reg);
-    reg_quiet_until = reg_cycle + 1;
+    reg_quiet_until = reg_cycle + REG_RESET_EXIT;
     reg_reset_release_cycle = reg_cycle;
     rst_reg_n = 1'b1;
     repeat (24) @(negedge clk_core);
@@ -2106,7 +2145,7 @@ module rlp_tb;
     reg_quiet_from = asserted + REG_RESET_ACT;
     reg_quiet_until = 64'h7FFF_FFFF_FFFF;
     repeat (cycles) @(negedge clk_reg);
-    reg_quiet_until = reg_cycle + 1;
+    reg_quiet_until = reg_cycle + REG_RESET_EXIT;
     released = reg_cycle;
     reg_reset_release_cycle = reg_cycle;
   endtask
@@ -2212,6 +2251,361 @@ module rlp_tb;
       check_table_word(stimulus.loaded_indices[slot]);
     end
     check_counters("register reset");
+  endtask
+
+  // ==========================================================================
+  // Test: register reset swept across core-domain accesses
+  // ==========================================================================
+
+  typedef struct {
+    bit          acknowledged;
+    logic [31:0] rdata;
+    bit          error;
+    real         request_time;
+    real         ack_time;
+  } sweep_access_t;
+
+  // the last reset, and the port as the edge before saw it
+  real          sweep_fall_time = 0.0;
+  real          sweep_release_time = 0.0;
+  longint       sweep_fall_cycle = -1;
+  bit           sweep_watch = 1'b0;
+  logic         sweep_previous_ack = 1'b0;
+  logic         sweep_previous_req = 1'b0;
+
+  // LUT_INDEX and LUT_WDATA0 to LUT_WDATA3, and table word SWEEP_SPARE
+  logic [31:0]  sweep_values [5];
+  logic [127:0] sweep_word = '0;
+
+  // outcomes, indexed as sweep_phase gives, then writes not acknowledged
+  // and found done or not done
+  int           sweep_reads [3] = '{0, 0, 0};
+  int           sweep_writes [5] = '{0, 0, 0, 0, 0};
+  int           sweep_wrong = 0;
+  int           sweep_ack_at_fall = 0;
+
+  // from the fall of the sweep's last reset until reg_ack must be low
+  function automatic bit in_sweep_reset(longint cycle);
+    return cycle >= sweep_fall_cycle && cycle <= sweep_fall_cycle + REG_RESET_ACT;
+  endfunction
+
+  // Each edge sees the reg_ack of the edge before, which the block set from
+  // the reg_req sampled then. An access that the host dropped at a reset may
+  // still be acknowledged until the register domain enters reset, so only a
+  // rise outside that stretch needs a request.
+  always @(posedge clk_reg) begin
+    if (sweep_watch) begin
+      if (reg_ack === 1'b1 && sweep_previous_ack !== 1'b1 && sweep_previous_req !== 1'b1
+          && !(reg_cycle >= sweep_fall_cycle && reg_cycle < sweep_fall_cycle + REG_RESET_ACT)) begin
+        fail("register reset sweep: reg_ack rose with reg_req low");
+      end
+      if (reg_ack !== 1'b1 && sweep_previous_ack === 1'b1 && sweep_previous_req === 1'b1
+          && !in_sweep_reset(reg_cycle)) begin
+        fail("register reset sweep: reg_ack fell while reg_req was high, outside a register reset");
+      end
+    end
+    sweep_previous_ack = reg_ack;
+    sweep_previous_req = reg_req;
+  end
+
+  // The pin falls delay_ns after the call, off the clock edges, and rises
+  // cycles clk_reg periods later.
+  task automatic sweep_reset(real delay_ns, int cycles);
+    #(delay_ns);
+    sweep_fall_time = $realtime;
+    sweep_fall_cycle = reg_cycle;
+    if (reg_ack === 1'b1) begin
+      sweep_ack_at_fall++;
+    end
+    reg_quiet_from = reg_cycle + REG_RESET_ACT;
+    reg_quiet_until = 64'h7FFF_FFFF_FFFF;
+    rst_reg_n = 1'b0;
+    #(real'(cycles) * REG_PERIOD_NS);
+    reg_quiet_until = reg_cycle + REG_RESET_EXIT;
+    reg_reset_release_cycle = reg_cycle;
+    sweep_release_time = $realtime;
+    rst_reg_n = 1'b1;
+  endtask
+
+  // One access driven here rather than by the host process, so that a reset
+  // can meet it anywhere. A held access keeps reg_req high until reg_ack, as
+  // the handshake asks, and so spans the reset. Otherwise the host drops the
+  // request at the first edge that shows the reset without reg_ack. A slow
+  // host keeps reg_req high for linger more cycles after reg_ack.
+  task automatic sweep_access(bit write, logic [7:0] address, logic [31:0] data, bit hold, int linger,
+                              output sweep_access_t access);
+    int waited;
+    access.acknowledged = 1'b0;
+    access.rdata = '0;
+    access.error = 1'b0;
+    access.request_time = $realtime;
+    access.ack_time = 0.0;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : 32'h0;
+
+    // request
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      waited++;
+      if (reg_ack === 1'b1) begin
+        access.acknowledged = 1'b1;
+        access.rdata = reg_rdata;
+        access.error = reg_error;
+        access.ack_time = $realtime;
+        break;
+      end
+      if (!hold && rst_reg_n !== 1'b1) begin
+        break;
+      end
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("register reset sweep: no reg_ack for address %h", address));
+        break;
+      end
+    end
+    if (!access.acknowledged) begin
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+      return;
+    end
+
+    // release
+    fork
+      begin
+        repeat (linger + 1) @(negedge clk_reg);
+        reg_req = 1'b0;
+      end
+      begin
+        waited = 0;
+        forever begin
+          @(posedge clk_reg);
+          waited++;
+          if (reg_ack !== 1'b1) begin
+            break;
+          end
+          if (reg_rdata !== access.rdata || reg_error !== access.error) begin
+            fail($sformatf("register reset sweep: reg_rdata or reg_error changed while reg_ack was high, address %h",
+                           address));
+            break;
+          end
+          if (waited > REG_TIMEOUT) begin
+            fail($sformatf("register reset sweep: reg_ack stuck high for address %h", address));
+            break;
+          end
+        end
+      end
+    join
+  endtask
+
+  // where the host saw reg_ack against the reset: 0 before the fall, 1 with
+  // the pin low, 2 after the release
+  function automatic int sweep_phase(sweep_access_t access);
+    if (access.ack_time < sweep_fall_time) return 0;
+    if (access.ack_time <= sweep_release_time) return 1;
+    return 2;
+  endfunction
+
+  function automatic string sweep_name(logic [7:0] address);
+    if (address == ADDR_LUT_INDEX) return "LUT_INDEX";
+    if (address == ADDR_LUT_CMD) return "LUT_CMD";
+    return $sformatf("LUT_WDATA%0d", address - ADDR_LUT_WDATA0);
+  endfunction
+
+  // A read of LUT_INDEX or LUT_WDATA, held across the reset, after a write
+  // of a fresh value. Every acknowledge with reg_error low must carry that
+  // value, and so must the host's repeat of the read.
+  task automatic sweep_read(int trial, real offset_ns, int pulse, int linger);
+    sweep_access_t access;
+    logic [7:0] address;
+    logic [31:0] expected;
+    logic [31:0] data;
+    int slot;
+    string what;
+    string pin;
+    slot = trial % 5;
+    address = (slot == 0) ? ADDR_LUT_INDEX : ADDR_LUT_WDATA0 + 8'(slot - 1);
+    if (slot == 0) begin
+      expected = 32'(rng_test.range(1, 1023));
+    end else begin
+      expected = 32'(rng_test.next()) | 32'h0000_0100;
+    end
+    reg_write(address, expected);
+    sweep_values[slot] = expected;
+    what = $sformatf("register reset sweep, read %0d of %s (%h), reset fall %0.3f ns after the request", trial,
+                     sweep_name(address), address, offset_ns);
+    if (linger > 0) begin
+      what = $sformatf("%s, reg_req held %0d cycles after reg_ack", what, linger);
+    end
+
+    @(negedge clk_reg);
+    sweep_watch = 1'b1;
+    fork
+      begin
+        repeat (SWEEP_LEAD) @(negedge clk_reg);
+        sweep_access(1'b0, address, 32'h0, 1'b1, linger, access);
+      end
+      sweep_reset(SWEEP_LEAD * REG_PERIOD_NS + offset_ns, pulse);
+    join
+    sweep_watch = 1'b0;
+
+    if (access.acknowledged) begin
+      sweep_reads[sweep_phase(access)]++;
+    end
+    if (!access.acknowledged) begin
+      fail($sformatf("%s: the held read was never acknowledged", what));
+    end else if (access.error) begin
+      fail($sformatf("%s: refused with reg_error, though the core was never in reset", what));
+    end else if (access.rdata !== expected) begin
+      sweep_wrong++;
+      pin = (sweep_phase(access) == 1) ? "low" : "high";
+      fail($sformatf("%s: acknowledged with reg_error 0 and reg_rdata %h, expected %h (reg_ack seen %0.3f ns after the request, rst_reg_n %s)",
+                     what, access.rdata, expected, access.ack_time - access.request_time, pin));
+    end
+
+    // the host's repeat
+    reg_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: the repeated read gives %h, expected %h", what, data, expected));
+    end
+  endtask
+
+  // A write of LUT_INDEX, LUT_WDATA or a table word through LUT_CMD, which
+  // the host drops at the reset. A read back must find it done exactly or not
+  // at all, and done whenever it was acknowledged with reg_error low. The
+  // host's repeat must then take effect.
+  task automatic sweep_write(int trial, real offset_ns, int pulse);
+    sweep_access_t access;
+    logic [7:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [127:0] new_word;
+    logic [127:0] found;
+    int slot;
+    bit done;
+    string what;
+    slot = trial % 6;
+    if (slot == 5) begin
+      new_word = stimulus.random_table_word();
+      reg_write(ADDR_LUT_INDEX, 32'(SWEEP_SPARE));
+      for (int part = 0; part < 4; part++) begin
+        reg_write(ADDR_LUT_WDATA0 + 8'(part), new_word[32 * part +: 32]);
+        sweep_values[part + 1] = new_word[32 * part +: 32];
+      end
+      sweep_values[0] = 32'(SWEEP_SPARE);
+      address = ADDR_LUT_CMD;
+      data = 32'h1;
+    end else begin
+      address = (slot == 0) ? ADDR_LUT_INDEX : ADDR_LUT_WDATA0 + 8'(slot - 1);
+      if (slot == 0) begin
+        data = 32'(rng_test.range(0, 1022));
+        if (data == sweep_values[0]) data = 32'd1023;
+      end else begin
+        data = 32'(rng_test.next());
+        if (data == sweep_values[slot]) data = ~data;
+      end
+    end
+    what = $sformatf("register reset sweep, write %0d of %h to %s (%h), reset fall %0.3f ns after the request", trial,
+                     data, sweep_name(address), address, offset_ns);
+
+    @(negedge clk_reg);
+    sweep_watch = 1'b1;
+    fork
+      begin
+        repeat (SWEEP_LEAD) @(negedge clk_reg);
+        sweep_access(1'b1, address, data, 1'b0, 0, access);
+      end
+      sweep_reset(SWEEP_LEAD * REG_PERIOD_NS + offset_ns, pulse);
+    join
+    sweep_watch = 1'b0;
+
+    if (access.acknowledged && access.error) begin
+      fail($sformatf("%s: refused with reg_error, though the core was never in reset", what));
+    end
+    if (access.acknowledged && access.rdata !== 32'h0) begin
+      fail($sformatf("%s: reg_rdata %h after a write", what, access.rdata));
+    end
+
+    // done exactly or not at all
+    if (slot == 5) begin
+      read_table_word(SWEEP_SPARE, found);
+      done = found === new_word;
+      if (!done && found !== sweep_word) begin
+        fail($sformatf("%s: table word %0d reads %h, neither the old %h nor the new %h", what, SWEEP_SPARE, found,
+                       sweep_word, new_word));
+      end
+    end else begin
+      reg_read(address, value);
+      done = value === data;
+      if (!done && value !== sweep_values[slot]) begin
+        fail($sformatf("%s: reads back %h, neither the old %h nor the new value", what, value, sweep_values[slot]));
+      end
+    end
+    if (access.acknowledged && !access.error && !done) begin
+      fail($sformatf("%s: acknowledged with reg_error 0 but not carried out", what));
+    end
+    if (access.acknowledged) begin
+      sweep_writes[sweep_phase(access)]++;
+    end else begin
+      sweep_writes[done ? 3 : 4]++;
+    end
+
+    // the host's repeat
+    reg_write(address, data);
+    if (slot == 5) begin
+      sweep_word = new_word;
+      check_sweep_word(what);
+    end else begin
+      sweep_values[slot] = data;
+      reg_expect(address, data, {what, ": after the repeat"});
+    end
+  endtask
+
+  task automatic check_sweep_word(string what);
+    logic [127:0] found;
+    read_table_word(SWEEP_SPARE, found);
+    if (found !== sweep_word) begin
+      fail($sformatf("%s: table word %0d reads %h after the repeat, expected %h", what, SWEEP_SPARE, found,
+                     sweep_word));
+    end
+  endtask
+
+  task automatic test_reg_reset_sweep();
+    int pulses [4] = '{4, 5, 6, 12};
+    int steps;
+    steps = int'($floor((SWEEP_LAST_NS - SWEEP_FIRST_NS) / SWEEP_STEP_NS)) + 1;
+
+    // known core registers and table word
+    sweep_word = stimulus.random_table_word();
+    write_table_registers(SWEEP_SPARE, sweep_word);
+    sweep_values[0] = 32'(SWEEP_SPARE);
+    for (int slot = 1; slot < 5; slot++) begin
+      sweep_values[slot] = sweep_word[32 * (slot - 1) +: 32];
+    end
+
+    // reads held across the reset, which must meet it before, inside and
+    // after the crossing, and with reg_ack high
+    for (int step = 0; step < steps; step++) begin
+      sweep_read(step, SWEEP_FIRST_NS + step * SWEEP_STEP_NS, pulses[step % 4], ((step / 4) % 2) * SWEEP_LINGER);
+    end
+    $display("INFO register reset sweep: %0d held reads, reg_ack seen before the fall in %0d, with rst_reg_n low in %0d, after its release in %0d; reg_ack high at the fall in %0d; %0d with wrong data",
+             steps, sweep_reads[0], sweep_reads[1], sweep_reads[2], sweep_ack_at_fall, sweep_wrong);
+    if (sweep_reads[0] == 0 || sweep_reads[1] == 0 || sweep_reads[2] == 0 || sweep_ack_at_fall == 0) begin
+      fail("register reset sweep: the held reads did not meet the reset at every stage of the crossing");
+    end
+
+    // writes dropped at the reset, found done in some trials and not in others
+    for (int step = 0; step < steps; step++) begin
+      sweep_write(step, SWEEP_FIRST_NS + step * SWEEP_STEP_NS, pulses[(step + 1) % 4]);
+    end
+    $display("INFO register reset sweep: %0d dropped writes, reg_ack seen before the fall in %0d, with rst_reg_n low in %0d, after its release in %0d; not acknowledged and done in %0d, not done in %0d",
+             steps, sweep_writes[0], sweep_writes[1], sweep_writes[2], sweep_writes[3], sweep_writes[4]);
+    if (sweep_writes[3] == 0 || sweep_writes[4] == 0) begin
+      fail("register reset sweep: the dropped writes did not show both outcomes, done and not done");
+    end
+    check_sweep_word("register reset sweep, end");
+    check_counters("register reset sweep");
   endtask
 
   // ==========================================================================
@@ -2571,6 +2965,138 @@ module rlp_tb;
     stimulus.overflow_batch(stimulus.valid_partitions);
     wait_drained(20000, "one partition, walking bits");
     check_counters("one partition");
+  endtask
+
+  // ==========================================================================
+  // Test: one slice alone
+  // ==========================================================================
+
+  function automatic void shuffle(ref int items [$]);
+    int other;
+    int swap;
+    for (int position = items.size() - 1; position > 0; position--) begin
+      other = rng_test.range(0, position);
+      swap = items[position];
+      items[position] = items[other];
+      items[other] = swap;
+    end
+  endfunction
+
+  function automatic void slice_partitions(int slice, ref int partitions [$]);
+    partitions.delete();
+    foreach (stimulus.valid_partitions[slot]) begin
+      if (stimulus.valid_partitions[slot] / 16 == slice) begin
+        partitions.push_back(stimulus.valid_partitions[slot]);
+      end
+    end
+  endfunction
+
+  // A backlog in one slice, taken whole while the port is held, then drained
+  // with page_ready high. The words already past the drain leave first, and
+  // the rate is taken from word SETTLED_SKIP to the last.
+  task automatic alone_backlog(int slice, output real rate);
+    int partitions [$];
+    int words;
+    longint cycles;
+    string what;
+    what = $sformatf("one slice, backlog of slice %0d", slice);
+    slice_partitions(slice, partitions);
+    ready_hold_low = 1'b1;
+    stimulus.distinct_rows_batch(partitions, 1, ALONE_PIECES * partitions.size());
+    wait_stalled(100, 8000);
+    if (!streams_idle()) begin
+      fail($sformatf("%s: the batch does not fit in the slice", what));
+    end
+    alone_cycles.delete();
+    alone_record = 1'b1;
+    ready_hold_low = 1'b0;
+    wait_drained(8000, what);
+    alone_record = 1'b0;
+    words = alone_cycles.size();
+    if (words <= SETTLED_SKIP + WRITERS) begin
+      fail($sformatf("%s: bench: only %0d words", what, words));
+      rate = 0.0;
+      return;
+    end
+    cycles = alone_cycles[words - 1] - alone_cycles[SETTLED_SKIP] + 1;
+    rate = real'(words - SETTLED_SKIP) / real'(cycles);
+    $display("INFO %s: %0d words, words %0d to %0d in %0d cycles, %0.4f words per cycle", what, words, SETTLED_SKIP,
+             words - 1, cycles, rate);
+    if (rate < ALONE_WORD_RATE) begin
+      fail($sformatf("%s alone: %0.4f words per cycle at the port, below %0.2f", what, rate, ALONE_WORD_RATE));
+    end
+  endtask
+
+  // SHORT_BATCHES back-to-back batches of one one-row piece for each of
+  // WRITERS partitions: those of one slice in a random order, or with
+  // slice -1 three of each slice. The rate is taken over the input, from
+  // the first run accepted to the last.
+  task automatic short_batches(int slice, output real rate);
+    int partitions [$];
+    int order [$];
+    longint pieces_before;
+    longint cycles;
+    string what;
+    what = (slice < 0) ? "one slice, short batches over four slices"
+                       : $sformatf("one slice, short batches to slice %0d", slice);
+    repeat (20) @(negedge clk_core);
+    pieces_before = reference.pieces;
+    first_accept_cycle = -1;
+    for (int batch = 0; batch < SHORT_BATCHES; batch++) begin
+      order.delete();
+      if (slice >= 0) begin
+        slice_partitions(slice, order);
+      end else begin
+        for (int other = 0; other < 4; other++) begin
+          slice_partitions(other, partitions);
+          shuffle(partitions);
+          for (int slot = 0; slot < WRITERS / 4; slot++) begin
+            order.push_back(partitions[slot]);
+          end
+        end
+      end
+      shuffle(order);
+      stimulus.distinct_rows_batch(order, 1, order.size());
+    end
+    wait_drained(40000, what);
+    cycles = last_accept_cycle - first_accept_cycle + 1;
+    rate = real'(reference.pieces - pieces_before) / real'(cycles);
+    $display("INFO %s: %0d pieces over %0d cycles of input, %0.4f pieces per cycle", what,
+             reference.pieces - pieces_before, cycles, rate);
+    if (rate < SHORT_BATCH_RATE) begin
+      fail($sformatf("%s: %0.4f pieces per cycle, below %0.2f", what, rate, SHORT_BATCH_RATE));
+    end
+  endtask
+
+  task automatic test_one_slice();
+    real rate;
+    real lowest_words;
+    real lowest_pieces;
+    real spread;
+    load_table(8);
+    ready_percent = 100;
+    key_gap_percent = 0;
+    payload_gap_percent = 0;
+
+    // each slice drains a backlog alone
+    lowest_words = 1.0;
+    for (int slice = 0; slice < 4; slice++) begin
+      alone_backlog(slice, rate);
+      if (rate < lowest_words) lowest_words = rate;
+    end
+
+    // short batches over four slices, then to each slice alone
+    short_batches(-1, spread);
+    lowest_pieces = 1.0;
+    for (int slice = 0; slice < 4; slice++) begin
+      short_batches(slice, rate);
+      if (rate < lowest_pieces) lowest_pieces = rate;
+    end
+    $display("FIGURE alone_words_per_cycle %0.4f", lowest_words);
+    $display("FIGURE short_batch_pieces_per_cycle %0.4f", lowest_pieces);
+    $display("INFO one slice: short batches reach %0.4f pieces per cycle over four slices and at least %0.4f to one",
+             spread, lowest_pieces);
+    check_counters("one slice");
   endtask
 
   // ==========================================================================
@@ -3099,6 +3625,7 @@ module rlp_tb;
       "workload":           watchdog_ns = 120000;
       "bridge_reset":       watchdog_ns = 120000;
       "reg_reset":          watchdog_ns = 100000;
+      "reg_reset_sweep":    watchdog_ns = 200000;
       "page_counters_long": watchdog_ns = 200000;
       default:              watchdog_ns = 80000;
     endcase
@@ -3120,8 +3647,10 @@ module rlp_tb;
       "core_reset":         test_core_reset();
       "reg_reset":          test_reg_reset();
       "bridge_reset":       test_bridge_reset();
+      "reg_reset_sweep":    test_reg_reset_sweep();
       "table_stall":        test_table_stall();
       "one_partition":      test_one_partition();
+      "one_slice":          test_one_slice();
       "page_counters":      test_page_counters();
       "page_counters_long": test_page_counters_long();
       "counter_wrap":       test_counter_wrap();

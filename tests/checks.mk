@@ -74,28 +74,47 @@ scan_sources = $(call scan_netlist,$(1)) $(if $(filter rlp_top,$(1)),$(call scan
 # ----------------------------------------------------------------------------
 
 # Each case patches a copy of the RTL so that a staging turn is no longer
-# round-robin, or a page counter is wrong, and the testbench must fail on it
-# with the message given. A case with checks 0 runs without the wait
-# checkers inside the slice and without the CLEAR probe, as the sign-off
-# bench does, so the checks at the ports must find it. A stuck upper bit of
-# a page counter shows only in the long page counter run, which is not part
-# of the sign-off bench.
+# round-robin, a page counter, ROW_ERROR or ID is wrong, a counter bit
+# sticks, the bridge's response is cleared by the register reset, or a slice
+# has four word credits, and the testbench must fail on it with the message
+# given. A case with checks 0 runs without the wait checkers inside the
+# slice, the probes and the counter access, as the sign-off bench does, so
+# the checks at the ports must find it. A stuck upper bit of a page counter
+# shows only in the long page counter run, and a stuck bit 24 of a counter
+# only in the counter wrap run, which starts from a state set through the
+# counter access. Neither run is part of the sign-off bench.
 BENCH_SELFTEST := $(CHECKS_BUILD)/bench_selftest
 BENCH_CASES    := round_robin_stuck drain_turn_inverted write_arbiter_fixed \
-                  page_clear_early page_stall_on_transfer page_count_stuck_high
+                  page_clear_early page_stall_on_transfer page_count_stuck_high \
+                  row_error_kept_by_clear row_error_on_leftover row_error_event_over_clear \
+                  id_unchanged count_bit24_stuck response_cleared_by_reset four_word_credits
 
-BENCH_CHECKS_round_robin_stuck      := 0
-BENCH_EXPECT_round_robin_stuck      := is not once in every
-BENCH_CHECKS_drain_turn_inverted    := 0
-BENCH_EXPECT_drain_turn_inverted    := alone: the words of slice
-BENCH_CHECKS_write_arbiter_fixed    := 1
-BENCH_EXPECT_write_arbiter_fixed    := pending word of ring
-BENCH_CHECKS_page_clear_early       := 1
-BENCH_EXPECT_page_clear_early       := PAGE_WORDS and PAGE_STALLS read
-BENCH_CHECKS_page_stall_on_transfer := 0
-BENCH_EXPECT_page_stall_on_transfer := PAGE_WORDS and PAGE_STALLS read
-BENCH_CHECKS_page_count_stuck_high  := 0
-BENCH_EXPECT_page_count_stuck_high  := carried into bit 16: PAGE_WORDS and PAGE_STALLS read
+BENCH_CHECKS_round_robin_stuck          := 0
+BENCH_EXPECT_round_robin_stuck          := is not once in every
+BENCH_CHECKS_drain_turn_inverted        := 0
+BENCH_EXPECT_drain_turn_inverted        := alone: the words of slice
+BENCH_CHECKS_write_arbiter_fixed        := 1
+BENCH_EXPECT_write_arbiter_fixed        := pending word of ring
+BENCH_CHECKS_page_clear_early           := 1
+BENCH_EXPECT_page_clear_early           := PAGE_WORDS and PAGE_STALLS read
+BENCH_CHECKS_page_stall_on_transfer     := 0
+BENCH_EXPECT_page_stall_on_transfer     := PAGE_WORDS and PAGE_STALLS read
+BENCH_CHECKS_page_count_stuck_high      := 0
+BENCH_EXPECT_page_count_stuck_high      := carried into bit 16: PAGE_WORDS and PAGE_STALLS read
+BENCH_CHECKS_row_error_kept_by_clear    := 0
+BENCH_EXPECT_row_error_kept_by_clear    := row error, after a CLEAR of code errors: STATUS reads 00000005, expected 00000001 (ROW_ERROR reads 1, expected 0)
+BENCH_CHECKS_row_error_on_leftover      := 0
+BENCH_EXPECT_row_error_on_leftover      := row error, key rows left over: STATUS reads 00000007, expected 00000003 (ROW_ERROR reads 1, expected 0)
+BENCH_CHECKS_row_error_event_over_clear := 0
+BENCH_EXPECT_row_error_event_over_clear := ROW_ERROR is set exactly when the row counts
+BENCH_CHECKS_id_unchanged               := 0
+BENCH_EXPECT_id_unchanged               := ID (00) reads 524c5002, expected 524c5003
+BENCH_CHECKS_count_bit24_stuck          := 1
+BENCH_EXPECT_count_bit24_stuck          := counter wrap, BATCHES past bit 24: BATCHES reads
+BENCH_CHECKS_response_cleared_by_reset  := 0
+BENCH_EXPECT_response_cleared_by_reset  := acknowledged with reg_error 0 and reg_rdata 00000000
+BENCH_CHECKS_four_word_credits          := 0
+BENCH_EXPECT_four_word_credits          := words per cycle at the port, below
 
 .PHONY: bench-selftest $(addprefix bench-selftest-,$(BENCH_CASES))
 
@@ -106,56 +125,11 @@ $(addprefix bench-selftest-,$(BENCH_CASES)): bench-selftest-%: tests/cases/bench
 	@cp $(RTL_FILES) $(BENCH_SELFTEST)/$*/rtl/
 	@patch -s -p1 -d $(BENCH_SELFTEST)/$* < $< || { echo "bench-selftest: $< no longer applies"; exit 1; }
 	@status=0; \
-	BENCH_WAIT_CHECKS=$(BENCH_CHECKS_$*) BENCH_CLEAR_PROBE=$(BENCH_CHECKS_$*) BENCH_BUILD=$(BENCH_SELFTEST)/$*/tb \
-	BENCH_DESIGN="$(addprefix $(BENCH_SELFTEST)/$*/,$(RTL_FILES))" \
+	BENCH_WAIT_CHECKS=$(BENCH_CHECKS_$*) BENCH_CLEAR_PROBE=$(BENCH_CHECKS_$*) BENCH_STATE_ACCESS=$(BENCH_CHECKS_$*) \
+	BENCH_BUILD=$(BENCH_SELFTEST)/$*/tb BENCH_DESIGN="$(addprefix $(BENCH_SELFTEST)/$*/,$(RTL_FILES))" \
 	  tests/run_bench.sh > $(BENCH_SELFTEST)/$*/bench.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "bench-selftest: $* passed, see $(BENCH_SELFTEST)/$*/bench.log"; exit 1; fi; \
 	grep '^FAIL' $(BENCH_SELFTEST)/$*/bench.log | cut -c 1-160 || true; \
 	grep -qF "$(BENCH_EXPECT_$*)" $(BENCH_SELFTEST)/$*/tb/logs/*.log \
 	  || { tail -n 20 $(BENCH_SELFTEST)/$*/bench.log; echo "bench-selftest: $* failed for another reason"; exit 1; }; \
 	echo "bench-selftest: $* fails as expected"
-
-# ----------------------------------------------------------------------------
-# ECO testbench self-test
-# ----------------------------------------------------------------------------
-
-# Each case patches a copy of the ECO's patched copy (make eco-copy) so that
-# ROW_ERROR or ID is wrong, or a counter's bit 24 sticks at 0, and the ECO's
-# testbench, run by the copy's own run_bench.sh, must fail on it with the
-# message given. A case with checks 0 runs without the wait checkers, the
-# probes and the counter access, as the sign-off bench does, so the checks
-# at the ports must find it. A stuck bit 24 shows only in the counter wrap
-# run, which starts from a state set through the simulator and so needs the
-# counter access.
-ECO_BENCH_SELFTEST := $(BUILD)/eco/selftest
-ECO_BENCH_CASES    := row_error_kept_by_clear row_error_on_leftover row_error_event_over_clear \
-                      id_unchanged count_bit24_stuck
-
-ECO_BENCH_CHECKS_row_error_kept_by_clear    := 0
-ECO_BENCH_EXPECT_row_error_kept_by_clear    := row error, after a CLEAR of code errors: STATUS reads 00000005, expected 00000001 (ROW_ERROR reads 1, expected 0)
-ECO_BENCH_CHECKS_row_error_on_leftover      := 0
-ECO_BENCH_EXPECT_row_error_on_leftover      := row error, key rows left over: STATUS reads 00000007, expected 00000003 (ROW_ERROR reads 1, expected 0)
-ECO_BENCH_CHECKS_row_error_event_over_clear := 0
-ECO_BENCH_EXPECT_row_error_event_over_clear := ROW_ERROR is set exactly when the row counts
-ECO_BENCH_CHECKS_id_unchanged               := 0
-ECO_BENCH_EXPECT_id_unchanged               := ID (00) reads 524c5001, expected 524c5002
-ECO_BENCH_CHECKS_count_bit24_stuck          := 1
-ECO_BENCH_EXPECT_count_bit24_stuck          := counter wrap, BATCHES past bit 24: BATCHES reads
-
-.PHONY: bench-eco-selftest $(addprefix bench-eco-selftest-,$(ECO_BENCH_CASES))
-
-bench-eco-selftest: $(addprefix bench-eco-selftest-,$(ECO_BENCH_CASES))
-
-$(addprefix bench-eco-selftest-,$(ECO_BENCH_CASES)): bench-eco-selftest-%: tests/cases/eco_bench_%.patch $(ECO_COPY)/patched.stamp
-	@rm -rf $(ECO_BENCH_SELFTEST)/$* && mkdir -p $(ECO_BENCH_SELFTEST)/$*/src
-	@cp -R $(ECO_COPY)/. $(ECO_BENCH_SELFTEST)/$*/src/
-	@patch -s -p1 -d $(ECO_BENCH_SELFTEST)/$*/src < $< || { echo "bench-eco-selftest: $< no longer applies"; exit 1; }
-	@status=0; \
-	BENCH_WAIT_CHECKS=$(ECO_BENCH_CHECKS_$*) BENCH_CLEAR_PROBE=$(ECO_BENCH_CHECKS_$*) \
-	BENCH_STATE_ACCESS=$(ECO_BENCH_CHECKS_$*) BENCH_BUILD=$(abspath $(ECO_BENCH_SELFTEST)/$*/tb) \
-	  $(ECO_BENCH_SELFTEST)/$*/src/tests/run_bench.sh > $(ECO_BENCH_SELFTEST)/$*/bench.log 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ]; then echo "bench-eco-selftest: $* passed, see $(ECO_BENCH_SELFTEST)/$*/bench.log"; exit 1; fi; \
-	grep '^FAIL' $(ECO_BENCH_SELFTEST)/$*/bench.log | cut -c 1-160 || true; \
-	grep -qF "$(ECO_BENCH_EXPECT_$*)" $(ECO_BENCH_SELFTEST)/$*/tb/logs/*.log \
-	  || { tail -n 20 $(ECO_BENCH_SELFTEST)/$*/bench.log; echo "bench-eco-selftest: $* failed for another reason"; exit 1; }; \
-	echo "bench-eco-selftest: $* fails as expected"

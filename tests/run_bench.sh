@@ -24,6 +24,8 @@ runs=(
   "+test=page_counters +seed=10"
   "+test=page_counters_long +seed=11"
   "+test=counter_wrap +seed=12"
+  "+test=reg_reset_sweep +seed=13"
+  "+test=one_slice +seed=14"
   "+test=model_case"
 )
 
