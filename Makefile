@@ -44,7 +44,10 @@ bench:
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-flow ci-early
-ci: model-test tech-check ci-function ci-flow ci-early
+# The sign-off bench holds twelve runs at most, so the simulator runs of
+# make bench, which include the register reset sweep and the one-slice
+# drain, run here too.
+ci: model-test tech-check ci-function bench ci-flow ci-early
 
 SIGNOFF_JOBS ?= 8
 
