@@ -95,6 +95,14 @@ The runs up to release 1.1 are told in order in the run history (``history.rst``
    "R59", "1d15f44", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.3", "+46.5", "0", "+6.0", "0", "0", "4,868", "excerpts/rlp_slice_R59.txt"
    "R59", "1d15f44", "rlp_top", "the same: PASS, release 1.2's top rebuilt as the ECO's base", "+72.3", "0", "+5.8", "0", "0", "4,238", "excerpts/rlp_top_R59.txt"
    "R59", "1d15f44", "rlp_top_eco", "the same: PASS under the release bars; the spare report's self-test failed on a stale case", "+72.3", "0", "+5.5", "--", "0", "4,238", "metal_eco.rst, excerpts/rlp_top_eco_R59.txt"
+   "R60", "e2a8b06", "both", "GDS of release 1.4's RTL with release 1.3's settings", "+39.6 / +33.7", "0", "+6.9 / +6.0", "0", "0 / 0", "--", "respin.rst"
+   "R61", "e2a8b06", "both", "own checks on R60: RC correlation missed at both levels; slice sign-off without function checks: 21 passed", "+40.4 / --", "0", "+6.0 / --", "--", "0", "4,883", "respin.rst"
+   "R62a-c", "--", "both", "trials of the slice's hold margin, the top's channel and track reserve on copies of the flow", "--", "--", "--", "0", "0", "--", "respin.rst"
+   "R63", "cec607e", "both", "GDS and own checks: the top's RC correlation missed (12.54%)", "+54.2 / +22.9", "0", "+6.8 / +6.1", "0", "0 / 0", "--", "respin.rst"
+   "R64a-e", "--", "rlp_top", "trials of the top's design margin and channel on copies of the flow", "--", "--", "--", "0", "0", "--", "respin.rst"
+   "R65", "6bf67ec", "both", "GDS and every own check: pass; top sign-off without function checks failed sdc on a port name pattern", "+54.2 / +35.3", "0", "+6.8 / +6.1", "0", "0 / 0", "--", "respin.rst"
+   "R66", "e99e8ae", "rlp_slice", "make signoff SIGNOFF_FLAGS=--record in the working build on R65's layouts: PASS, every own check", "+56.0", "0", "+6.2", "0", "0", "4,890", "respin.rst, excerpts/rlp_slice_R66.txt"
+   "R66", "e99e8ae", "rlp_top", "make signoff SIGNOFF_FLAGS=--record in the working build on R65's layouts: PASS, every own check", "+35.5", "0", "+5.4", "0", "0", "6,320", "respin.rst, excerpts/rlp_top_R66.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -272,3 +280,17 @@ pin move still named _18776_, which the patch's last revision no longer moves,
 and the report passed it. Commit 93e6d3e mends that case and the misnamed-row
 case, after which make spare-report-selftest failed every bad input in the
 working build.
+
+R60 to R66 are release 1.4 (``respin.rst``), the layouts of RTL with the
+bridge's response kept through a register reset, eight word credits for each
+slice and ROW_ERROR. R60 used release 1.3's flow settings, and its own checks
+in R61 found the RC correlation missed at both levels. R62a to R62c and R64a
+to R64e were layouts of one level on copies of the flow with one setting
+changed, and R63 the working build with the first two fixes, in which the
+top still missed. R65 is the working build of commit 6bf67ec, whose layouts
+passed every own check. Its sign-off of the top without the function checks
+failed on a port name pattern of the new shift-mode entry, which commit
+9bb6cab writes out. R66 is ``make signoff SIGNOFF_FLAGS=--record`` in the
+working build of commit e99e8ae on the layouts of R65, with ``make bench``
+beside it: both levels passed, every own check and self-test passed, and the
+records were written.
