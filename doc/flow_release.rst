@@ -47,6 +47,11 @@ release 1.3 top, and its stage-margin record states the databases that it
 compares. ``flow-1.3`` is commit 1d15f44, whose release run R59 collected it
 with 0 files changed.
 
+Flow release 1.4 keeps the set-up of flow release 1.3, with one reason of the
+cell list corrected, and leaves the metal-only ECO out of the flow's steps,
+since release 1.4 lays out both levels from the RTL (the ECO runs at commit
+1d15f44). Its records are those of release 1.4's layouts.
+
 2 Contents
 ==========
 
@@ -187,7 +192,8 @@ the same layouts byte for byte and the same figures, and the records were
 committed again with the run names of that build. Flow release 1.2's
 records were written by run R55, ``make signoff SIGNOFF_FLAGS=--record`` in
 the working build of commit a2d7cee, on release 1.2's layouts with spare
-cells. The following table gives the correlation of path delays between the
+cells. Flow release 1.4's records were written by run R66, the same in the
+working build of commit e99e8ae, on release 1.4's layouts. The following table gives the correlation of path delays between the
 global-route estimate and extraction, over the 500 worst setup paths of each
 level at SS.
 
@@ -196,15 +202,17 @@ level at SS.
    =========  ==========  ===========  ===================  ======
    Level      Mean error  Worst error  Limits               Run
    =========  ==========  ===========  ===================  ======
-   rlp_slice  1.58%       6.55%        5% mean, 10% worst   R55
-   rlp_top    0.86%       5.07%        5% mean, 10% worst   R55
+   rlp_slice  2.15%       7.41%        5% mean, 10% worst   R66
+   rlp_top    1.56%       8.78%        5% mean, 10% worst   R66
    =========  ==========  ===========  ===================  ======
 
 Both levels meet the limits. Release 1.0 and 1.1 met them with 8.57% and
 8.25% at worst (run R38). In release 1.2 the slice missed them once (7.10%
 and 39.64%, run R53), when the routed repair put hold cells on its input
-paths into the FIFO entries, and the slice now repairs hold to 4 ps at
-global routing (release 1.2 run record, section 3). Until run R25 the
+paths into the FIFO entries, and in release 1.4 both levels missed them
+again (25.87% and 11.26%, run R61). The slice now repairs hold to 7 ps at
+global routing, and the top keeps its own track reserve and a 20% design
+margin at global routing (release 1.4 run record, section 3). Until run R25 the
 slice missed the worst-path limit (29.05%): its short input paths had nets
 running along the die's bottom edge, in the strip between the die and the
 core, without neighbours, where the set-up's per-layer capacitance, measured
@@ -228,18 +236,18 @@ such endpoint must also meet setup in the final database at SS.
    =========  =====  ======  ==============  =======  ===========================
    Level      Stage  Margin  Meeting         Failing  Lowest final slack (ps)
    =========  =====  ======  ==============  =======  ===========================
-   rlp_slice  cts    30      19,590 of       0        43.6
-                             19,590
-   rlp_slice  grt    15      19,590 of       0        43.6
-                             19,590
-   rlp_slice  route  5       19,590 of       0        43.6
-                             19,590
-   rlp_top    cts    30      14,236 of       0        51.4
-                             14,236
-   rlp_top    grt    15      14,236 of       0        51.4
-                             14,236
-   rlp_top    route  5       14,236 of       0        51.4
-                             14,236
+   rlp_slice  cts    30      19,592 of       0        54.7
+                             19,592
+   rlp_slice  grt    15      19,592 of       0        54.7
+                             19,592
+   rlp_slice  route  5       19,592 of       0        54.7
+                             19,592
+   rlp_top    cts    30      22,620 of       0        35.3
+                             22,622
+   rlp_top    grt    15      22,622 of       0        35.3
+                             22,622
+   rlp_top    route  5       22,622 of       0        35.3
+                             22,622
    =========  =====  ======  ==============  =======  ===========================
 
 The estimates after the clock tree now take the extraction rules as well as

@@ -16,9 +16,10 @@ description and its design in the Ampthill-RLP specification. It is a hardened
 block on ASAP7 with four copies of the hardened partition rlp_slice inside, and
 it is signed off at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF.
 
-The outline is 440.3 by 212.2 um, re-derived from the first synthesis from the
-plan's 416 by 202 um (run R13). The LEF delivered at hand-off gives the final
-outline and pins. The block routes signals on M1 to M7, and M8 and M9 carry
+The outline is 440.5 by 212.2 um in release 1.4 (run R65), derived from the
+slice's synthesis, which sets the slice at 163.1 by 89.9 um. It was 440.3 by
+212.2 um in releases 1.0 to 1.3, against the plan's 416 by 202 um. The LEF
+delivered at hand-off gives the final outline and pins. The block routes signals on M1 to M7, and M8 and M9 carry
 only its power grid.
 
 Neither level runs a signal wire along its die's edge in the 1.08 um strip
@@ -116,17 +117,16 @@ case analysis and exception, are carried over in their sections, and the
 header of each file names the files it was generated from. The driving cell
 and load of section 5 are set in every SDC view. The following table gives the
 mean clock arrival at each level's registers, the clock's insertion delay, on
-the final layouts of run R48 (release 1.1) and R38 (the slice's equal to
-those of R32).
+release 1.4's layouts (run R66).
 
 .. table:: Table 2. Mean register arrival of the clocks
 
    =========  ========  ========  ========  ========
    Level      Clock     SS (ps)   TT (ps)   FF (ps)
    =========  ========  ========  ========  ========
-   rlp_top    clk_core  281.2     211.6     173.9
-   rlp_top    clk_reg   108.8     78.0      61.4
-   rlp_slice  clk_core  188.2     140.3     114.2
+   rlp_top    clk_core  309.8     234.8     193.7
+   rlp_top    clk_reg   105.8     76.2      60.0
+   rlp_slice  clk_core  190.5     141.3     114.6
    =========  ========  ========  ========  ========
 
 Timers differ in how they read an output delay with a reference pin. The
@@ -279,11 +279,9 @@ The chains are built from scan flops with only an inverted output, and a chain
 inverts its data an odd or even number of times. The scan view gives the order,
 length and inversion of each chain and which top chain is on clk_reg. Only the
 functional and shift modes are timed. Capture cycles in test mode are not timed
-as a mode of their own. Each slice has eight chains of 1,173 flops, and the
-top has three clk_core chains of 2,133 flops and a clk_reg chain of 119, the
-spare flops included (release 1.2, run R55). Release 1.1 had six slice chains
-of 1,167 flops and two of 1,168, and top chains of 2,151, 2,077, 2,077 and
-117 (run R48).
+as a mode of their own. Each slice has seven chains of 1,173 flops and one of
+1,174, and the top has clk_core chains of 3,527, 3,527 and 3,526 flops and a
+clk_reg chain of 119, the spare flops included (release 1.4, run R65).
 
 8 Power
 =======
@@ -306,8 +304,8 @@ supply always lies over one of its own straps.
 The following table gives the top's static drop at the required pitch and at
 a denser one (run R24f). At 50 um the top leaves 39% of its share free.
 The worst places are the slices, whose current the analysis draws at the
-middle of their M6 supply pins. The sign-off of the final layout (run R38)
-gives 1.48% on VDD and 1.49% on VSS at 50 um.
+middle of their M6 supply pins. The sign-off of release 1.4's layout (run
+R66) gives 1.48% on VDD and 1.50% on VSS at 50 um.
 
 .. table:: Table 7. Static drop of the top by bump pitch
 
@@ -335,22 +333,21 @@ notes were first written.
    ====================================  ==========================================
    Item                                  Status
    ====================================  ==========================================
-   Outline, pins and supply pins         Final in the delivered LEF (run R38),
+   Outline, pins and supply pins         Final in the delivered LEF (run R65),
                                          M9 supply straps of run R24f
-   WRITERS and instance counts           WRITERS is 12; 111,571 placed instances
-                                         (trial synthesis record, run R38)
-   Timing at SS and FF, both modes       Signed off, both levels in run R38,
-                                         the top of release 1.1 in run R48
-   Flat timing across the hierarchy      Met at SS, TT and FF (runs R38, R48)
-   Total power and static IR drop        Estimates; slice 19.7 mW and 0.25%,
-                                         top 112.5 mW and 1.49% (run R48)
+   WRITERS and instance counts           WRITERS is 12; 128,309 placed standard
+                                         cells with 4,080 spares (run R65)
+   Timing at SS and FF, both modes       Signed off, both levels in run R66
+   Flat timing across the hierarchy      Met at SS, TT and FF (run R65)
+   Total power and static IR drop        Estimates; slice 19.8 mW and 0.25%,
+                                         top 113.4 mW and 1.50% (run R66)
    Bump pitch and pad size               50 um per supply, 16 um pads (section 8)
    Scan chain lengths                    Section 7
-   Correlation and stage-margin records  Met on both levels (run R38)
+   Correlation and stage-margin records  Met on both levels (run R66)
    Slice-edge clocking                   Met: the registers on the two sides of
                                          each slice edge are clocked within
-                                         32.6 ps of each other at SS, TT and FF,
-                                         against 40 ps (run R48)
+                                         25.2 ps of each other at SS, TT and FF,
+                                         against 40 ps (run R65)
    ====================================  ==========================================
 
 10 Changes in release 1.1
@@ -438,7 +435,8 @@ reads 0x524C_5003 (interface description, section 6.2). The merger holds
 eight words for each slice against eight word credits, and the core side of
 the register bridge keeps its response through a register reset (interface
 description, sections 2.2 and 8). The ports, the registers and the port
-budgets are those of release 1.3, apart from the value of ID. The following
+budgets are those of release 1.3, apart from the value of ID, and the
+outlines follow the slice's synthesized area (section 1). The following
 table lists what changed for integration.
 
 .. table:: Table 11. Changes of the hand-off views in release 1.4
@@ -449,7 +447,9 @@ table lists what changed for integration.
    GDS, DEF, netlists   New layouts of both levels, with spare clusters as the
                         specification, section 11, gives, and none of the
                         spares used
-   LEF                  Written again from the new layouts
+   LEF                  Written again from the new layouts. The slice is
+                        0.1 um and the top 0.2 um wider, and the pins keep
+                        their edges, layers and order
    SPEF, Liberty, SDC   Written again from the new layouts
    Scan view            Written again from the new layouts, whose chains are
                         stitched anew in both levels

@@ -768,8 +768,11 @@ scan inputs fell away, and the routed layouts came to 22,900 placed instances
 per slice and 25,747 at the top, 117,347 in all (run R13). Hold repaired only
 where it fails once the global routes stand brought them to 22,134 per slice
 and 22,925 at the top, 111,461 in all (run R25), the layouts of run R32 had
-22,149 per slice and 23,094 at the top, 111,690 in all, and the final layouts
-have 22,149 per slice and 22,975 at the top, 111,571 in all (run R38).
+22,149 per slice and 23,094 at the top, 111,690 in all, and those of run R38
+had 22,149 per slice and 22,975 at the top, 111,571 in all. The layouts of
+release 1.4, with spare cells and the merger's eight-word buffers, have
+23,607 standard cells per slice and 33,881 at the top, 128,309 in all (run
+R65).
 
 10 Known risks
 ==============
@@ -857,11 +860,9 @@ Starting utilization keeps its definition, the synthesized standard cells with
 their scan flops and the macros over the core area, so the slice stays at
 54.00% and neither outline moves. The spares' share of each level's standard
 cell area is reported beside it by the spare report (make spare-report), which
-also checks each kind by its own rule. The share is 1.58% in a slice and 3.78%
-at the top (run R55). The top's share is above the 1 to 3% first estimated,
-because its 30 um reach must also cover rows in strips that hold few cells,
-such as the east column and the channels between the lookup SRAMs. Hold delay cells are counted without the
-spare HB1xp67 cells.
+also checks each kind by its own rule. The share is 1.57% in a slice and 2.32%
+at the top (run R65). Hold delay cells are counted without the spare HB1xp67
+cells.
 
 12 Metal-only ECO (release 1.3)
 ===============================
