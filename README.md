@@ -6,64 +6,57 @@ column and the payload column of a table as two AXI4-Stream run streams,
 looks up each key code in a 1,024-word table, and writes every row's payload,
 still as runs, into one of 48 partitions on one 256-bit page-write port. No
 run is expanded into rows. The block is one top level, `rlp_top`, with four
-copies of one hardened partition, `rlp_slice`, and twelve SRAMs. Release 1.2
-added spare cells to both levels. Release 1.3 uses twelve of the top's spares
-in a metal-only ECO that adds STATUS.ROW_ERROR and raises ID to 0x524C_5002:
-only the top's masks V1, M2, V2, M3, V3 and M4 change, and the slice is
-release 1.2's. Release 1.3 is the current release: commit 1d15f44, release run
-R59.
+copies of one hardened partition, `rlp_slice`, and twelve SRAMs. Release 1.4
+is the current release. It lays out
+both levels again from RTL that carries STATUS.ROW_ERROR and ID 0x524C_5003,
+keeps the register bridge's response through a register reset, and gives each
+slice eight word credits, so that one slice alone can use the whole page port.
 
-<img src="doc/images/rlp_top.png" alt="rlp_top of release 1.3, routed" width="400">
+<img src="doc/images/rlp_top.png" alt="rlp_top of release 1.4, routed" width="400">
 
-The picture shows the routed top of release 1.3 (run R58, whose DEF and GDS
-R59 rebuilt byte for byte), with the lookup SRAMs and register block in the west column, the four
-partitions around the central channel and the page port on the east. It
-differs from release 1.2's only in wiring on M2 to M4 beside the core
-registers and the register block, which
-[doc/images/rlp_top_eco_patch.png](doc/images/rlp_top_eco_patch.png) shows
-with the used spares boxed.
+The picture shows the routed top of release 1.4 (run R65), with the lookup
+SRAMs and register block in the west column, the four partitions around the
+central channel, which holds the merger's buffers, and the page port on the
+east.
 
 ## 1 Targets and results
 
 The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV and hold
 also at FF. The following table gives each target with its result and the run
-from the Run register. The top's column is release 1.3's top, signed off in
-the working build by run R58 (and its rows naming R55 are release 1.2's, which
-the metal ECO leaves as they were). R55 is the sign-off of release 1.2's
-layouts, which R56 and R59 rebuilt from clean checkouts. Rows naming earlier
-runs give figures that no later run measured again and that neither respin nor
-ECO changes.
+from the Run register. R65 is the layout of release 1.4 and its own checks in
+the working build, and R66 the sign-off of those layouts with `--record`,
+whose release run from a clean checkout section 2 names. Rows naming earlier runs give
+figures that no later run measured again and that the respin does not change.
 
 | Target | Specification | rlp_slice | rlp_top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R55, R58 |
-| Core clock, setup at SS | 0.909 ns, slack >= 0 | +46.5 ps | +72.3 ps | R55, R58 |
-| Hold, worst corner | slack >= 0 | +6.0 ps | +5.5 ps | R55, R58 |
-| Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R47 |
-| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +46.3 ps, hold +5.3 ps | R58 |
-| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | 19.2 ps (FF) | R58 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R66 |
+| Core clock, setup at SS | 0.909 ns, slack >= 0 | +56.0 ps | +35.5 ps | R66 |
+| Hold, worst corner | slack >= 0 | +6.2 ps | +5.4 ps | R66 |
+| Register port, shift | 250 MHz, 100 MHz | met in shift | met in func and shift | R66 |
+| Flat timing across the hierarchy | slack >= 0 at SS, TT, FF | -- | setup +35.3 ps, hold +6.1 ps | R65 |
+| Slice-edge clock offset | within 40 ps at SS, TT, FF | -- | 25.2 ps (FF) | R65 |
 | Port slack, flow against sign-off | the same reference register | inputs within 0.1 ps | inputs within 1.3 ps, outputs open (section 3) | R38 (earlier run) |
-| Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R47 |
-| Key-run latency | <= 7 cycles | -- | 5 | bench latency, R47 |
-| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.49% (VSS), 1.48% (VDD) at 50 um bumps | R55 |
-| Power, workload at SS | estimate | 19.8 mW | 112.9 mW (slices included) | R55, R58 |
-| Die area | goal 14,800 and 94,400 um2 | 14,658 um2 | 93,432 um2 | R47 |
-| Hold delay cells, spares apart | -- | 430 | 277 | R55 |
-| Router markers after routing | none | 0 | 0 | R55 |
-| SLVT share | <= 28% | 0.3% | 2.8% | R55 |
+| Throughput | >= 0.99 pieces per cycle | -- | 0.9995 | bench workload, R66 |
+| One slice alone, backlog | about one word per cycle | -- | 1.0000 words per cycle | make bench, R66 |
+| Key-run latency | <= 7 cycles | -- | 5 | bench latency, R66 |
+| Static IR drop | 0.5% slice, 2.5% top | 0.25% (VSS), 0.24% (VDD) | 1.50% (VSS), 1.48% (VDD) at 50 um bumps | R66 |
+| Power, workload at SS | estimate | 19.8 mW | 113.4 mW (slices included) | R66 |
+| Die area | goal 14,800 and 94,400 um2 | 14,667 um2 | 93,478 um2 | R66 |
+| Hold delay cells, spares apart | -- | 514 | 512 | R65 |
+| Router markers after routing | none | 0 | 0 | R65 |
+| SLVT share | <= 28% | 0.0% | 2.6% | R65 |
 | Starting utilization | 54% | 54.00% | -- | R47 |
 | Plain channel width | <= 12 um | -- | 11.93 um | R47 |
-| Top outline | about 2:1 | -- | 440.3 x 212.2 um (2.07:1) | R47 |
-| Scan chains, spare flops included | 8 per slice within 5%; 3 + 1 at the top | 8 chains of 1,173 | 3 clk_core of 2,133, 1 clk_reg of 119 | R55 |
-| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 1.58% mean, 6.55% worst | 0.74% mean, 4.61% worst | R55, R58 |
-| Stage margins | no endpoint meeting its margin fails | 0 of 19,590 fail | 0 of 14,236 fail | R55 |
-| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R55 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 19 of 20 | R55 |
-| Placed instances | about 108,000 planned | 23,256, of them 690 spares | 24,685 own, of them 1,440 spares | R55 |
-| Spare reach to a cluster | 25 um slice, 30 um top | 23.1 um | 27.3 um | R55 |
-| Spare share of cell area | about 1 to 3% | 1.58% | 3.78% | R55 |
-| Metal ECO: masks changed | V1 to M4 only, M1 unchanged | -- | V1, M2, V2, M3, V3, M4 | R58 |
-| Metal ECO: cells added, removed, resized, moved | 0 | -- | 0, 0, 0, 0; 12 spares used, 26 nets | R58 |
+| Top outline | about 2:1 | -- | 440.5 x 212.2 um (2.08:1) | R65 |
+| Scan chains, spare flops included | 8 per slice within 5%; 3 + 1 at the top | 7 of 1,173, 1 of 1,174 | 3 clk_core of 3,526 to 3,527, 1 clk_reg of 119 | R65 |
+| RC correlation, 500 worst paths | mean <= 5%, worst <= 10% | 2.15% mean, 7.41% worst | 1.56% mean, 8.78% worst | R65 |
+| Stage margins | no endpoint meeting its margin fails | 0 of 19,592 fail | 0 of 22,622 fail | R65 |
+| Coverage | 90% lines and branches | 100%, 100% | 99.7%, 99.2% | R66 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 19 of 20 | R66 |
+| Placed standard cells | about 108,000 instances planned | 23,607, of them 690 spares | 33,881 own, of them 1,320 spares | R65 |
+| Spare reach to a cluster | 25 um slice, 30 um top | 23.3 um | 27.4 um | R65 |
+| Spare share of cell area | about 1 to 3% | 1.57% | 2.32% | R65 |
 
 ## 2 Releases
 
@@ -73,7 +66,7 @@ or check depends on a tag, although tags of the same names may be set.
 
 | Release | Commit | Release run | What it holds |
 |---|---|---|---|
-| v1.3 | 1d15f44 | R59 | STATUS.ROW_ERROR and ID 0x524C_5002 by a metal-only ECO on release 1.2's spares: slice, base top and ECO level signed off under the release bars, masks V1 to M4 only; one own self-test case was stale (section 3) |
+| v1.3 | 1d15f44 | R59 | STATUS.ROW_ERROR and ID 0x524C_5002 by a metal-only ECO on release 1.2's spares: slice, base top and ECO level signed off under the release bars, masks V1 to M4 only; one own self-test case was stale, and was mended in 93e6d3e |
 | v1.2 | 5004e2e | R56 | the block with spare cells in both levels, by a full-layer respin from release 1.1's RTL: both levels signed off, spare report, hand-off views, flow release collected with 0 files changed |
 | v1.1 | fa99f8d | R49 | the block with the page-port counters, by functional ECO on release 1.0's top: both levels signed off, hand-off views, flow release collected with 0 files changed |
 | v1.0 | 782ac56 | R47 | the block: both levels signed off, hand-off views, flow release collected with 0 files changed |
@@ -84,53 +77,60 @@ or check depends on a tag, although tags of the same names may be set.
 
 Every release run was `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit with the specification's lock compared, and passed every
-level under the release bars with equal records. Up to release 1.2 every own
-check passed too. In R59 the spare report's self-test failed on one stale bad
-input (section 3), while every other own check and self-test passed. Run
-history, sections 5 and 6 tells the earlier release runs and their caveats.
-Release 1.2 differs from release 1.1 in its spare cells (23 clusters in each
-slice, 48 at the top, 4,200 cells in all), in a top laid out from the RTL
-rather than by ECO, and in the slice's hold repair at global routing. The
-function, register map, ports, pins, outlines and hand-off LEFs are those of
-release 1.1 (Release 1.2: spare cells by a full respin, sections 3 and 4).
-Release 1.3 keeps release 1.2's RTL, model, bench and flow scripts in the
-tree, so that make still lays out release 1.2, and holds its change as
-patches in eco/ that make applies to a copy, with its own sign-off
-configuration, signoff/rlp_top_eco.toml (Release 1.3: metal-only ECO on
-release 1.2's spares).
+level under the release bars with equal records. Run history, sections 5 and
+6, tells the earlier release runs and their caveats.
+
+Release 1.4 fixes two defects of the RTL, each with a testbench run that
+fails on the RTL before the fix (Release 1.4 run record, section 2). A
+core-domain read cut by a register reset could be acknowledged with
+reg_error low and reg_rdata 0, because the core side of the bridge cleared
+its response before the register side had taken its own reset. One slice
+alone moved 4 words in 7 cycles on the page port, because its word-credit
+loop is seven cycles long and it had four credits. It also folds release
+1.3's ROW_ERROR into the RTL. The ports, pins, register map apart from ID,
+and port budgets are release 1.3's. The slice's outline follows its
+synthesized area and grew by 0.1 um in width, and the top's by 0.2 um, to
+440.5 by 212.2 um. Release 1.3's metal-only ECO
+(eco/, flow/eco.mk, the metal stage scripts, the mask list and
+signoff/rlp_top_eco.toml) stays in the tree, and no make target of release
+1.4 runs it. It runs at commit 1d15f44. Release 1.1's ECO runs at fa99f8d.
 
 ## 3 Open points
 
+- The top's RC correlation rests on a design margin at global routing. The
+  routed repair still buffers 37 nets in the crowded central channel and into
+  the slices, which the global-route estimate does not foresee, and the worst
+  path reads 8.78% against the bound of 10% (Release 1.4 run record, section
+  3).
+- The block has 128,309 placed standard cells with 4,080 spares against the
+  planned 108,000 instances (run R65): the merger's buffers doubled for the
+  word credits, and the top's repair at global routing buffers the nets into
+  and over the slices.
+- The register reset sweep and the one-slice drain, which fail on release
+  1.4's two defects, the long page counter run and the counter wrap run are
+  simulator runs of `make bench`, which `make ci` runs. The sign-off bench
+  holds twelve runs at most and has no room for them (the counter wrap run
+  also sets counter state through the simulator), so the sign-off command's
+  bench, coverage, mutant and gate checks do not run them.
+- With clk_core slower than half clk_reg's rate, an access right after a core
+  reset can be refused, and at 6.5 ns and slower against clk_reg's 4 ns a
+  register reset that ends with reg_req high was seen to leave the bridge
+  waiting with no acknowledge. Neither can happen at the functional or shift
+  clocks (interface description, section 6.5).
 - Sign-off reads every output budget 28 to 37 ps more generously than the
   layout tool (run R36). Flat timing takes the cautious reading in its place
   (R17 to R38: one port reference for all timers, section 5).
-- The block has 117,709 placed instances with its 4,200 spares (run R55)
-  against the planned 108,000, with WRITERS at its lowest accepted value of
-  12 (Run history, section 1).
-- The spares take 3.78% of the top's standard-cell area, above the plan's
-  estimate of 1 to 3%, and the slice's hold delay cells rose from 107 to 430
-  with the hold margin at global routing (run R55).
-- Release run R59 of release 1.3 failed one own self-test: the spare report's
-  bad input of an undone pin move still named a pin that the patch's last
-  revision no longer moves, so it passed. Commit 93e6d3e points it and the
-  misnamed-row case at moved pins, and make spare-report-selftest then failed
-  every bad input in the working build. No release run has been made of that
-  commit.
-- The metal ECO's read path of STATUS bit 2 lost 88 ps of its 237 ps of
-  setup, and its derivation by hand was wrong twice before sign-off's
-  equivalence check passed it (Release 1.3 run record, sections 2 and 4).
+- The slice's hold delay cells rose to 514 with the hold margin of 7 ps at
+  global routing, which keeps the routed repair off the FIFO input paths.
 - Mutants that no port or stated bound can show survive at both levels, within
   the mutant bars (Run record: wait bounds of the staging turns, table 4).
 - The sign-off deck checks a draw of DRC windows in each run, and no own DRC
-  stands beside it. Extra seeds were clean on the slice (2 to 13, run R33) and
-  on release 1.0's top (2 to 5, runs R40 and R44), and Run history, section 7
-  gives the areas that the draws left unreached.
+  stands beside it. Earlier extra seeds were clean on the slice (2 to 13, run
+  R33) and on release 1.0's top (2 to 5, runs R40 and R44). No extra seed was
+  run on release 1.4's layouts.
 - Power and IR figures rest on the SRAMs' abstract models and are estimates.
 - The sign-off testbench cannot see at which clk_core edge a CLEAR takes
   effect. Only the simulator runs of `make bench` check the exact edge.
-- The counter wrap run of release 1.3, which reaches bits 16, 24 and 31,
-  starts from a state set through the simulator and runs only on the ECO's
-  copy, not in the sign-off bench.
 
 ## 4 Using the repository
 
@@ -152,11 +152,8 @@ The main make targets are listed in the following table.
 | `make handoff-timing` | both final databases timed with the hand-off SDC and SPEF against the flow's constraints, failing beyond 1 ps |
 | `make flow-release` | the technology set-up, its records and the tools' versions under `build/flow-release/` (Ampthill-RLP flow release, section 2) |
 | `make bench` | every testbench run in the simulator |
-| `make bench-selftest` | the testbench on three unfair turn-takings and three wrong page counters, which it must fail |
-| `make spare-report` | the spare cells of both final layouts by type, their share, their reach and the rule of each kind, and the ECO's used spares against the patch, into `build/<level>/spare_report*.txt` |
-| `make eco-rlp_top` | the release 1.3 metal ECO of the top, `build/rlp_top/7_metal.*` |
-| `make bench-eco`, `make bench-eco-selftest` | the release 1.3 testbench on the patched copy, and its bad copies |
-| `make mask-list` | the masks that differ between release 1.2's and 1.3's top GDS |
+| `make bench-selftest` | the testbench on thirteen bad copies of the RTL (unfair turn-takings, wrong page counters, ROW_ERROR and ID faults, a stuck counter bit, the response cleared by a register reset, four word credits), each of which it must fail |
+| `make spare-report` | the spare cells of both final layouts by type, their share, their reach and the rule of each kind, into `build/<level>/spare_report.txt` |
 | `make pictures` | the layout pictures in `doc/images/` |
 
 CI runs the test command on every landing through [`.ci/run`](.ci/run):
@@ -164,27 +161,29 @@ CI runs the test command on every landing through [`.ci/run`](.ci/run):
     make ci
 
 It runs the model's unit tests, the technology set-up check, the sign-off
-command's lock, design, bench, coverage and mutant checks at both levels and
-its lock, design and bench checks of release 1.3's top on the patched copy, the
-partition through synthesis, floorplan, scan insertion and global placement
-with its checks and an equivalence proof, and the early sign-off of both
-levels. `.ci/run` installs the apt packages it lacks, and the test packages
-into a virtual environment of its own that sees the system's packages, so
-that it also runs where the system Python is externally managed (PEP 668).
-From a clean clone of commit 1d15f44 it passed in the machine's environment
-with an empty HOME in 20 min, and from clean clones of commit 782ac56 also
-under `env -i` with an empty HOME, on the system's Python 3.13 (17 min 28 s).
+command's lock, design, bench, coverage and mutant checks at both levels, the
+simulator runs of `make bench`, the partition through synthesis, floorplan,
+scan insertion and global placement with its checks and an equivalence proof,
+and the early sign-off of both levels. `.ci/run` installs the apt packages it
+lacks, and the test packages into a virtual environment of its own that sees
+the system's packages, so that it also runs where the system Python is
+externally managed (PEP 668). From a clean clone of commit 340e353, before
+`make bench` joined it, it passed in the machine's environment with an empty
+HOME in 18 min, and from
+clean clones of commit 782ac56 also under `env -i` with an empty HOME, on the
+system's Python 3.13 (17 min 28 s).
 
 Each release is rebuilt from its own commit in a clean clone with `build/`
-empty, release 1.0 from 782ac56 and release 1.1 from fa99f8d. Release 1.2's
-layouts are also rebuilt by every later commit, as the base of release 1.3:
+empty: release 1.0 from 782ac56, release 1.1 from fa99f8d, release 1.2 from
+5004e2e and release 1.3, with its metal ECO, from 1d15f44.
 
-    git clone <repo> rlp-1.1 && cd rlp-1.1 && git checkout fa99f8d && make signoff
+    git clone <repo> rlp-1.3 && cd rlp-1.3 && git checkout 1d15f44 && make signoff
 
-Release 1.1's top was made by a functional ECO on release 1.0's routed top
-and is rebuilt from its own commit only. That build takes release 1.0's RTL
-from commit 782ac56, which the clone must hold. From release 1.2 on, both
-levels are laid out from the RTL through the whole flow again.
+Release 1.1's top was made by a functional ECO on release 1.0's routed top,
+and its build takes release 1.0's RTL from commit 782ac56, which the clone
+must hold. Release 1.3's ECO level is made from release 1.2's top, which
+that commit lays out from the tree. Releases 1.2 and 1.4 lay out both levels
+from the RTL through the whole flow.
 
 The build folder `build/` may be a link to a larger disk. A stage is redone
 only when the content stamp of its inputs changes.
