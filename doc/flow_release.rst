@@ -50,7 +50,8 @@ with 0 files changed.
 Flow release 1.4 keeps the set-up of flow release 1.3, with one reason of the
 cell list corrected, and leaves the metal-only ECO out of the flow's steps,
 since release 1.4 lays out both levels from the RTL (the ECO runs at commit
-1d15f44). Its records are those of release 1.4's layouts.
+1d15f44). Its records are those of release 1.4's layouts. ``flow-1.4`` is
+commit c7bb263, whose release run R67 collected it with 0 files changed.
 
 2 Contents
 ==========

@@ -103,6 +103,8 @@ The runs up to release 1.1 are told in order in the run history (``history.rst``
    "R65", "6bf67ec", "both", "GDS and every own check: pass; top sign-off without function checks failed sdc on a port name pattern", "+54.2 / +35.3", "0", "+6.8 / +6.1", "0", "0 / 0", "--", "respin.rst"
    "R66", "e99e8ae", "rlp_slice", "make signoff SIGNOFF_FLAGS=--record in the working build on R65's layouts: PASS, every own check", "+56.0", "0", "+6.2", "0", "0", "4,890", "respin.rst, excerpts/rlp_slice_R66.txt"
    "R66", "e99e8ae", "rlp_top", "make signoff SIGNOFF_FLAGS=--record in the working build on R65's layouts: PASS, every own check", "+35.5", "0", "+5.4", "0", "0", "6,320", "respin.rst, excerpts/rlp_top_R66.txt"
+   "R67", "c7bb263", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.4", "+56.0", "0", "+6.2", "0", "0", "4,890", "respin.rst, excerpts/rlp_slice_R67.txt"
+   "R67", "c7bb263", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.4", "+35.5", "0", "+5.4", "0", "0", "6,320", "respin.rst, excerpts/rlp_top_R67.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -294,3 +296,12 @@ failed on a port name pattern of the new shift-mode entry, which commit
 working build of commit e99e8ae on the layouts of R65, with ``make bench``
 beside it: both levels passed, every own check and self-test passed, and the
 records were written.
+
+R67 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit
+c7bb263, release 1.4, with an empty build folder and the specification's
+lock beside it: both levels passed with the release bars, the lock and the
+record check, every own check and self-test passed, the regenerated records
+equalled the committed ones, the flow release counted 0 files changed, and
+both final layouts equal R66's byte for byte (DEF and GDS). It took 67
+minutes with 12 sign-off jobs, and a CI run of the same commit passed beside
+it in 1,213 s.
