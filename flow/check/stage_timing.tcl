@@ -17,15 +17,7 @@ file mkdir $out
 # Each stage is timed at SS as the flow timed it there: the tree's stage
 # and global routing on the set-up's RC estimates, the routed stage on
 # extraction, and the final stage on its own SPEF.
-# FINAL_STAGE and GRT_STAGE name other databases, such as those of a metal
-# ECO and of a global route of a copy of it.
-set final_stage 6_final
-set grt_stage   5_1_grt
-if {[info exists ::env(FINAL_STAGE)]} {
-  set final_stage $::env(FINAL_STAGE)
-  set grt_stage   $::env(GRT_STAGE)
-}
-set databases [dict create cts 4_cts grt $grt_stage route 5_2_route final $final_stage]
+set databases [dict create cts 4_cts grt 5_1_grt route 5_2_route final 6_final]
 if {![dict exists $databases $stage]} {
   error "unknown stage $stage, expected one of [dict keys $databases]"
 }
@@ -56,10 +48,10 @@ switch $stage {
     set parasitics {read_spef $out/route.spef}
   }
   final {
-    if {![file readable $results/$final_stage.spef]} {
-      error "$results/$final_stage.spef is missing"
+    if {![file readable $results/6_final.spef]} {
+      error "$results/6_final.spef is missing"
     }
-    set parasitics [list read_spef $results/$final_stage.spef]
+    set parasitics {read_spef $results/6_final.spef}
   }
 }
 read_tree_constraints $parasitics
