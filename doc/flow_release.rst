@@ -51,7 +51,7 @@ Flow release 1.4 keeps the set-up of flow release 1.3, with one reason of the
 cell list corrected, and leaves the metal-only ECO out of the flow's steps,
 since release 1.4 lays out both levels from the RTL (the ECO runs at commit
 1d15f44). Its records are those of release 1.4's layouts. ``flow-1.4`` is
-commit c7bb263, whose release run R67 collected it with 0 files changed.
+commit edbf452, whose release run R68 collected it with 0 files changed.
 
 2 Contents
 ==========

@@ -105,6 +105,8 @@ The runs up to release 1.1 are told in order in the run history (``history.rst``
    "R66", "e99e8ae", "rlp_top", "make signoff SIGNOFF_FLAGS=--record in the working build on R65's layouts: PASS, every own check", "+35.5", "0", "+5.4", "0", "0", "6,320", "respin.rst, excerpts/rlp_top_R66.txt"
    "R67", "c7bb263", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.4", "+56.0", "0", "+6.2", "0", "0", "4,890", "respin.rst, excerpts/rlp_slice_R67.txt"
    "R67", "c7bb263", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.4", "+35.5", "0", "+5.4", "0", "0", "6,320", "respin.rst, excerpts/rlp_top_R67.txt"
+   "R68", "edbf452", "rlp_slice", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.4", "+56.0", "0", "+6.2", "0", "0", "4,890", "respin.rst, excerpts/rlp_slice_R68.txt"
+   "R68", "edbf452", "rlp_top", "make signoff SIGNOFF_FLAGS=--release from a clean checkout: PASS, release 1.4", "+35.5", "0", "+5.4", "0", "0", "6,320", "respin.rst, excerpts/rlp_top_R68.txt"
 
 The DRC column counts the router's checker at the end of routing, and the
 deck's markers for sign-off runs; R3's 31 and R6's 30 are spacing markers
@@ -305,3 +307,11 @@ equalled the committed ones, the flow release counted 0 files changed, and
 both final layouts equal R66's byte for byte (DEF and GDS). It took 67
 minutes with 12 sign-off jobs, and a CI run of the same commit passed beside
 it in 1,213 s.
+
+R68 is the same release run on commit edbf452, which takes out of the
+stage-margin record a sentence that still named release 1.2's layouts and
+release 1.3's ECO, and out of the stage timing script the ECO's final-stage
+override. Both levels passed with the release bars, every own check and
+self-test passed, the records equalled the committed ones, the flow release
+counted 0 files changed, and both final layouts equal R67's byte for byte. It
+took 56 minutes.

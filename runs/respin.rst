@@ -177,11 +177,13 @@ cells are the flow's final counts of standard cells.
    Mutants caught, top                       28 of 30, 19 of 20      28 of 30, 19 of 20
    ========================================  ======================  ======================
 
-Release run R67, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of commit c7bb263, rebuilt both layouts byte for byte equal to R66's
-and passed both levels under the release bars (slice 29 checks, top 30),
-with every own check and self-test, equal records and the flow release at 0
-files changed.
+Release runs R67 and R68, ``make signoff SIGNOFF_FLAGS=--release`` from
+clean checkouts of commits c7bb263 and edbf452, rebuilt both layouts byte for
+byte equal to R66's and passed both levels under the release bars (slice 29
+checks, top 30), with every own check and self-test, equal records and the
+flow release at 0 files changed. Commit edbf452 only takes a stale sentence
+on release 1.2's layouts out of the stage-margin record, which R67 had
+collected into the flow release.
 
 Not run on release 1.4: extra DRC seeds beyond each sign-off run's draw, and
 a comparison of the hand-off LEFs with release 1.3's, whose outlines differ

@@ -7,7 +7,7 @@ looks up each key code in a 1,024-word table, and writes every row's payload,
 still as runs, into one of 48 partitions on one 256-bit page-write port. No
 run is expanded into rows. The block is one top level, `rlp_top`, with four
 copies of one hardened partition, `rlp_slice`, and twelve SRAMs. Release 1.4
-is the current release: commit c7bb263, release run R67. It lays out
+is the current release: commit edbf452, release run R68. It lays out
 both levels again from RTL that carries STATUS.ROW_ERROR and ID 0x524C_5003,
 keeps the register bridge's response through a register reset, and gives each
 slice eight word credits, so that one slice alone can use the whole page port.
@@ -25,7 +25,7 @@ The targets are the specification's, at SS, 0.63 V, 100 C with 5% OCV and hold
 also at FF. The following table gives each target with its result and the run
 from the Run register. R65 is the layout of release 1.4 and its own checks in
 the working build, and R66 the sign-off of those layouts with `--record`.
-Release run R67 repeated both from a clean checkout of commit c7bb263 with
+Release run R68 repeated both from a clean checkout of commit edbf452 with
 the same layouts, byte for byte, and the same figures. Rows naming earlier
 runs give figures that no later run measured again and that the respin does
 not change.
@@ -68,7 +68,7 @@ or check depends on a tag, although tags of the same names may be set.
 
 | Release | Commit | Release run | What it holds |
 |---|---|---|---|
-| v1.4 | c7bb263 | R67 | both levels laid out again from RTL with ROW_ERROR and ID 0x524C_5003, the bridge's response kept through a register reset and eight word credits for each slice: both levels signed off under the release bars, every own check and self-test passed, flow release collected with 0 files changed |
+| v1.4 | edbf452 | R68 | both levels laid out again from RTL with ROW_ERROR and ID 0x524C_5003, the bridge's response kept through a register reset and eight word credits for each slice: both levels signed off under the release bars, every own check and self-test passed, flow release collected with 0 files changed; the same layouts passed as c7bb263 in R67, whose stage-margin record still named release 1.2's layouts |
 | v1.3 | 1d15f44 | R59 | STATUS.ROW_ERROR and ID 0x524C_5002 by a metal-only ECO on release 1.2's spares: slice, base top and ECO level signed off under the release bars, masks V1 to M4 only; one own self-test case was stale, and was mended in 93e6d3e |
 | v1.2 | 5004e2e | R56 | the block with spare cells in both levels, by a full-layer respin from release 1.1's RTL: both levels signed off, spare report, hand-off views, flow release collected with 0 files changed |
 | v1.1 | fa99f8d | R49 | the block with the page-port counters, by functional ECO on release 1.0's top: both levels signed off, hand-off views, flow release collected with 0 files changed |
@@ -77,7 +77,7 @@ or check depends on a tag, although tags of the same names may be set.
 | flow-1.1 | 06bcb94 | R42, R45 | the same, after the top's corner modes and the clock tree script's procedure for candidate clock nets |
 | flow-1.2 | 5004e2e | R56 | the same, with the spare cell list and the records of release 1.2's layouts |
 | flow-1.3 | 1d15f44 | R59 | the same, with the metal ECO among the flow's steps and the 1.3 top in the correlation record |
-| flow-1.4 | c7bb263 | R67 | the same, with the records of release 1.4's layouts and without the metal ECO's steps |
+| flow-1.4 | edbf452 | R68 | the same, with the records of release 1.4's layouts and without the metal ECO's steps |
 
 Every release run was `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit with the specification's lock compared, and passed every
@@ -171,8 +171,8 @@ scan insertion and global placement with its checks and an equivalence proof,
 and the early sign-off of both levels. `.ci/run` installs the apt packages it
 lacks, and the test packages into a virtual environment of its own that sees
 the system's packages, so that it also runs where the system Python is
-externally managed (PEP 668). From a clean clone of commit c7bb263 it passed
-in the machine's environment with an empty HOME in 20 min 13 s, and from
+externally managed (PEP 668). From a clean clone of commit 2dfcb0f it passed in
+the machine's environment with an empty HOME in 14 min 55 s, and from
 clean clones of commit 782ac56 also under `env -i` with an empty HOME, on the
 system's Python 3.13 (17 min 28 s).
 
