@@ -212,6 +212,11 @@ low. A run accepted before the core enters reset belongs to the abandoned
 batch. key_tready, pay_tready and page_valid stay low during a core reset and
 until four to five clk_core edges after rst_core_n is released.
 
+A clock-ratio rule binds the register host after a register reset when
+clk_core runs much slower than at the functional clocks: the interface
+description, section 2.2, gives the bound and the wait, without which a
+core-domain access can be left without reg_ack.
+
 5 Port budgets
 ==============
 

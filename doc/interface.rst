@@ -89,11 +89,19 @@ which, so it must repeat the access.
 
 The host may keep reg_req high through the reset or lower it. A request that
 is high when the reset ends is carried out as a new access. An access raised
-before the register domain has left reset is answered after that.
+before the register domain has left reset is answered after that. For a
+core-domain access, both hold only while the clk_core period is at most seven
+sixths of the clk_reg period (4.67 ns with clk_reg at 4.0 ns), as at the
+functional and the shift clocks. With a slower clk_core, the host must not
+raise a core-domain access, nor keep one high through the reset, until six
+clk_core cycles after rst_reg_n rises. An earlier one can be left without
+reg_ack until the next register reset. Accesses to ID and SCRATCH are not
+bound by this rule. Section 6.5 derives the bound.
 
 The streams and the page-write port keep running, and the lookup table,
 LUT_INDEX, LUT_WDATA, LUT_RDATA, STATUS and the error counters keep their
-values. The first access after the reset ends is carried out normally.
+values. The first access after the reset ends is carried out normally, within
+the rule above.
 
 3 Stream inputs
 ===============
@@ -436,14 +444,21 @@ Core in reset when a core-domain access arrives     Acknowledged at once with re
 Core reset begins after the access was carried out  Acknowledged normally with the access's result
 Register reset during an access                     reg_ack low until the reset ends; a core-domain write
                                                     is completed as requested or not at all
-Access in the first cycle after either reset ends   Carried out normally with clk_core at least twice
-                                                    as fast as clk_reg. With a slower clk_core, a
-                                                    core-domain access raised in the first clk_reg cycle
-                                                    after rst_core_n rises can be refused with reg_error
+Access in the first cycle after either reset ends   After rst_core_n rises: carried out normally with a
+                                                    clk_core period of at most half the clk_reg period.
+                                                    With a slower clk_core, a core-domain access raised
+                                                    in the first clk_reg cycle can be refused with
+                                                    reg_error. After rst_reg_n rises: carried out
+                                                    normally with a clk_core period of at most seven
+                                                    sixths of the clk_reg period. With a slower
+                                                    clk_core, a core-domain access raised, or kept high,
+                                                    within six clk_core cycles can be left without
+                                                    reg_ack until the next register reset, so the host
+                                                    must wait (section 2.2)
 ==================================================  =====================================================
 
-The bound follows from the stages on the two paths to the core side of the
-bridge. rst_core_n passes two synchronizer and two distribution stages on
+The bound for the core reset follows from the stages on the two paths to the
+core side of the bridge. rst_core_n passes two synchronizer and two distribution stages on
 clk_core, and a request passes the register side's request flop and two
 synchronizer stages on clk_core. A request therefore finds the core out of
 reset when the clk_reg edge that samples reg_req comes at least two clk_core
@@ -451,6 +466,27 @@ periods after rst_core_n rises. An access raised in the first clk_reg cycle
 after rst_core_n rises is sampled one clk_reg period after it at the
 earliest, which is two clk_core periods when the clk_core period is at most
 half the clk_reg period (2.0 ns with clk_reg at 4.0 ns).
+
+The bound for the register reset follows from the stages on the two sides of
+the bridge, both of which rst_reg_n resets. On clk_core, rst_reg_n passes two
+synchronizer and two distribution stages, so the core side leaves reset at
+most five clk_core edges after rst_reg_n rises. Its request synchronizer
+resets to 1, and the core side takes no request until that synchronizer has
+sampled the request low once more. Its first sample comes at the sixth
+clk_core edge at the latest. On clk_reg, the register side leaves reset four clk_reg edges
+after rst_reg_n rises at the earliest. Its acknowledge synchronizer also
+resets to 1 and shows the low acknowledge two edges later, the register side
+takes one more edge to note it, and it raises the request at the eighth
+clk_reg edge at the earliest. The sixth clk_core edge comes at most six
+clk_core periods after rst_reg_n rises, and the eighth clk_reg edge more than
+seven clk_reg periods after it, so the core side samples the request low
+whenever six clk_core periods are at most seven clk_reg periods. With a
+slower clk_core, a request raised at the eighth clk_reg edge can be high at
+every sample the core side takes, the core side then never takes it, and the
+register side waits for an acknowledge until the next register reset. A host
+that raises reg_req six clk_core cycles after rst_reg_n rises or later is
+always answered: the register side raises the request at a later clk_reg
+edge, after the core side's sixth edge has sampled it low.
 
 7 Throughput and latency
 ========================

@@ -534,18 +534,20 @@ A core reset abandons the current batch on both streams. The first run
 accepted on each stream after the reset begins a new batch, so the stream
 sources must restart at a batch boundary together with the block (DR-18).
 
-The bridge is built so that each register access ends with a known outcome.
-While the core is in reset, its side of the bridge answers each request at once
-with reg_error, and the access has no effect (DR-07, DR-16). The register side
-always waits for the acknowledge to fall before the next request. The launched
-request flops (address, write enable and write data) have no reset and stay
-unchanged through a register reset. A write that the core side completes after
-a register reset therefore uses the original request and cannot corrupt another
-table word (DR-17). The core side's response flops (read data and error) have
-no reset either and load only outside its reset. The register side enters
-reset up to five clk_reg edges after rst_reg_n falls, later than the core side,
-and an acknowledge that it has synchronized by then still copies the response
-of the access as it was carried out.
+The bridge is built so that each register access ends with a known outcome,
+within the clock ratio that the interface description, sections 2.2 and 6.5,
+sets for accesses right after a reset. While the core is in reset, its side of
+the bridge answers each request at once with reg_error, and the access has no
+effect (DR-07, DR-16). The register side always waits for the acknowledge to
+fall before the next request. The launched request flops (address, write enable
+and write data) have no reset and stay unchanged through a register reset. A
+write that the core side completes after a register reset therefore uses the
+original request and cannot corrupt another table word (DR-17). The core side's
+response flops (read data and error) have no reset either and load only outside
+its reset. The register side enters reset up to five clk_reg edges after
+rst_reg_n falls, later than the core side, and an acknowledge that it has
+synchronized by then still copies the response of the access as it was carried
+out.
 
 5.4 Scan
 --------

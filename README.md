@@ -116,11 +116,13 @@ signoff/rlp_top_eco.toml) stays in the tree, and no make target of release
   holds twelve runs at most and has no room for them (the counter wrap run
   also sets counter state through the simulator), so the sign-off command's
   bench, coverage, mutant and gate checks do not run them.
-- With clk_core slower than half clk_reg's rate, an access right after a core
-  reset can be refused, and at 6.5 ns and slower against clk_reg's 4 ns a
-  register reset that ends with reg_req high was seen to leave the bridge
-  waiting with no acknowledge. Neither can happen at the functional or shift
-  clocks (interface description, section 6.5).
+- Right after a reset, a core-domain access depends on the clock ratio: with
+  a slow clk_core, one raised right after a core reset can be refused with
+  reg_error, and one raised (or kept high) right after a register reset can
+  be left without reg_ack until the next register reset. The interface
+  description, sections 2.2 and 6.5, gives both bounds and the host's rule;
+  neither binds at the functional or the shift clocks. The bridge is not
+  changed.
 - Sign-off reads every output budget 28 to 37 ps more generously than the
   layout tool (run R36). Flat timing takes the cautious reading in its place
   (R17 to R38: one port reference for all timers, section 5).
