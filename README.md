@@ -99,6 +99,12 @@ synthesized area and grew by 0.1 um in width, and the top's by 0.2 um, to
 signoff/rlp_top_eco.toml) stays in the tree, and no make target of release
 1.4 runs it. It runs at commit 1d15f44. Release 1.1's ECO runs at fa99f8d.
 
+After release 1.4 only documents changed: the interface description
+(sections 2.2 and 6.5) states the clock-ratio rule for a core-domain access
+right after a register reset, which release 1.4's documents lacked, and the
+specification and integration notes refer to it. The RTL, the layouts and
+every figure above are release 1.4's.
+
 ## 3 Open points
 
 - The top's RC correlation rests on a design margin at global routing. The
