@@ -458,14 +458,14 @@ Access in the first cycle after either reset ends   After rst_core_n rises: carr
 ==================================================  =====================================================
 
 The bound for the core reset follows from the stages on the two paths to the
-core side of the bridge. rst_core_n passes two synchronizer and two distribution stages on
-clk_core, and a request passes the register side's request flop and two
-synchronizer stages on clk_core. A request therefore finds the core out of
-reset when the clk_reg edge that samples reg_req comes at least two clk_core
-periods after rst_core_n rises. An access raised in the first clk_reg cycle
-after rst_core_n rises is sampled one clk_reg period after it at the
-earliest, which is two clk_core periods when the clk_core period is at most
-half the clk_reg period (2.0 ns with clk_reg at 4.0 ns).
+core side of the bridge. rst_core_n passes two synchronizer and two
+distribution stages on clk_core, and a request passes the register side's
+request flop and two synchronizer stages on clk_core. A request therefore
+finds the core out of reset when the clk_reg edge that samples reg_req comes
+at least two clk_core periods after rst_core_n rises. An access raised in the
+first clk_reg cycle after rst_core_n rises is sampled one clk_reg period after
+it at the earliest, which is two clk_core periods when the clk_core period is
+at most half the clk_reg period (2.0 ns with clk_reg at 4.0 ns).
 
 The bound for the register reset follows from the stages on the two sides of
 the bridge, both of which rst_reg_n resets. On clk_core, rst_reg_n passes two
@@ -473,20 +473,21 @@ synchronizer and two distribution stages, so the core side leaves reset at
 most five clk_core edges after rst_reg_n rises. Its request synchronizer
 resets to 1, and the core side takes no request until that synchronizer has
 sampled the request low once more. Its first sample comes at the sixth
-clk_core edge at the latest. On clk_reg, the register side leaves reset four clk_reg edges
-after rst_reg_n rises at the earliest. Its acknowledge synchronizer also
-resets to 1 and shows the low acknowledge two edges later, the register side
-takes one more edge to note it, and it raises the request at the eighth
-clk_reg edge at the earliest. The sixth clk_core edge comes at most six
-clk_core periods after rst_reg_n rises, and the eighth clk_reg edge more than
-seven clk_reg periods after it, so the core side samples the request low
-whenever six clk_core periods are at most seven clk_reg periods. With a
-slower clk_core, a request raised at the eighth clk_reg edge can be high at
-every sample the core side takes, the core side then never takes it, and the
-register side waits for an acknowledge until the next register reset. A host
-that raises reg_req six clk_core cycles after rst_reg_n rises or later is
-always answered: the register side raises the request at a later clk_reg
-edge, after the core side's sixth edge has sampled it low.
+clk_core edge at the latest. On clk_reg, the register side leaves reset four
+clk_reg edges after rst_reg_n rises at the earliest. Its acknowledge
+synchronizer also resets to 1 and shows the low acknowledge two edges later,
+the register side takes one more edge to note it, and it raises the request at
+the eighth clk_reg edge at the earliest. The sixth clk_core edge comes at most
+six clk_core periods after rst_reg_n rises, and the eighth clk_reg edge more
+than seven clk_reg periods after it, so the core side's first sample finds the
+request low whenever six clk_core periods are at most seven clk_reg periods.
+With a slower clk_core, a request raised at the eighth clk_reg edge can
+already be high at the core side's first sample and stays high at every later
+one, since it falls only after an acknowledge; the core side then never takes
+it, and the register side waits for an acknowledge until the next register
+reset. A host that raises reg_req six clk_core cycles after rst_reg_n rises or
+later is always answered: the register side raises the request at a later
+clk_reg edge, after the core side's sixth edge has sampled it low.
 
 7 Throughput and latency
 ========================
