@@ -213,9 +213,9 @@ batch. key_tready, pay_tready and page_valid stay low during a core reset and
 until four to five clk_core edges after rst_core_n is released.
 
 A clock-ratio rule binds the register host after a register reset when
-clk_core runs much slower than at the functional clocks: the interface
-description, section 2.2, gives the bound and the wait, without which a
-core-domain access can be left without reg_ack.
+clk_core runs slow against clk_reg, though not at the functional or the shift
+clocks: the interface description, section 2.2, gives the bound and the wait,
+without which a core-domain access can be left without reg_ack.
 
 5 Port budgets
 ==============

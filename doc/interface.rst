@@ -449,12 +449,9 @@ Access in the first cycle after either reset ends   After rst_core_n rises: carr
                                                     With a slower clk_core, a core-domain access raised
                                                     in the first clk_reg cycle can be refused with
                                                     reg_error. After rst_reg_n rises: carried out
-                                                    normally with a clk_core period of at most seven
-                                                    sixths of the clk_reg period. With a slower
-                                                    clk_core, a core-domain access raised, or kept high,
-                                                    within six clk_core cycles can be left without
-                                                    reg_ack until the next register reset, so the host
-                                                    must wait (section 2.2)
+                                                    normally if the host keeps to the rule of section
+                                                    2.2; a core-domain access raised earlier can be left
+                                                    without reg_ack until the next register reset
 ==================================================  =====================================================
 
 The bound for the core reset follows from the stages on the two paths to the
