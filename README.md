@@ -127,8 +127,8 @@ every figure above are release 1.4's.
   reg_error, and one raised (or kept high) right after a register reset can
   be left without reg_ack until the next register reset. The interface
   description, sections 2.2 and 6.5, gives both bounds and the host's rule;
-  neither binds at the functional or the shift clocks. The bridge is not
-  changed.
+  the functional clocks meet both, and the shift clocks only the register
+  reset's. The bridge is not changed.
 - Sign-off reads every output budget 28 to 37 ps more generously than the
   layout tool (run R36). Flat timing takes the cautious reading in its place
   (R17 to R38: one port reference for all timers, section 5).
