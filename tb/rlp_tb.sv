@@ -2066,6 +2066,69 @@ module rlp_tb;
   endtask
 
   // ==========================================================================
+  // Test: core reset across the word credits
+  // ==========================================================================
+
+  // A core reset must give every slice its MERGE_BUFFER word credits back,
+  // whatever credit was on its way from the merger when the reset came. A
+  // credit kept through the reset lets a slice send one word more than its
+  // merger buffer holds once the port is held, and that word overwrites the
+  // oldest one waiting, which the scoreboard sees when the port opens.
+  //
+  // Each pulse falls while every slice has a settled backlog and the port
+  // takes a word in every cycle. The merger then pops one word a cycle, so
+  // a credit is on its way back to some slice at every edge, and the pulses
+  // fall CREDIT_STREAM to CREDIT_STREAM + CREDIT_PULSES - 1 cycles after the
+  // port opens, at successive phases of the merger's turns. After each reset
+  // the next settled backlog fills every slice's merger buffer with the port
+  // held, and its first words at the port are checked before the next pulse.
+  localparam int CREDIT_PULSES = 6;
+  localparam int CREDIT_STREAM = 64;
+  localparam int CREDIT_WINDOW = 32;
+
+  task automatic credit_backlog(string what);
+    ready_hold_low = 1'b1;
+    stimulus.distinct_rows_batch(stimulus.valid_partitions, 1, SETTLED_PIECES * stimulus.valid_partitions.size());
+    wait_stalled(100, 8000);
+    if (!streams_idle()) begin
+      fail($sformatf("credit reset, %s: bench: the batch does not fit in the slices", what));
+    end
+    ready_hold_low = 1'b0;
+  endtask
+
+  task automatic test_credit_reset();
+    longint words;
+    int errors;
+    load_table(8);
+    ready_percent = 100;
+    credit_backlog("before the first pulse");
+    for (int pulse = 0; pulse < CREDIT_PULSES; pulse++) begin
+      errors = error_count;
+      repeat (CREDIT_STREAM - CREDIT_WINDOW + pulse) @(negedge clk_core);
+      words = port_words;
+      repeat (CREDIT_WINDOW) @(negedge clk_core);
+      if (port_words - words != CREDIT_WINDOW) begin
+        fail($sformatf("credit reset: bench: %0d words in the %0d cycles before pulse %0d, not one a cycle",
+                       port_words - words, CREDIT_WINDOW, pulse));
+      end
+      if (pulse > 0 && error_count != errors) begin
+        fail($sformatf("credit reset: words after core reset %0d do not match the reference", pulse - 1));
+      end
+      core_reset_pulse(8, 1'b1);
+      repeat (10) @(negedge clk_core);
+      credit_backlog($sformatf("after pulse %0d", pulse));
+    end
+    errors = error_count;
+    wait_drained(8000, "credit reset, after the last pulse");
+    if (error_count != errors) begin
+      fail($sformatf("credit reset: words after core reset %0d do not match the reference", CREDIT_PULSES - 1));
+    end
+    $display("INFO credit reset: %0d core resets with the port at one word a cycle, each followed by a held backlog",
+             CREDIT_PULSES);
+    check_counters("credit reset");
+  endtask
+
+  // ==========================================================================
   // Test: register reset
   // ==========================================================================
 
@@ -3645,6 +3708,7 @@ module rlp_tb;
       "backpressure":       test_backpressure();
       "errors":             test_errors();
       "core_reset":         test_core_reset();
+      "credit_reset":       test_credit_reset();
       "reg_reset":          test_reg_reset();
       "bridge_reset":       test_bridge_reset();
       "reg_reset_sweep":    test_reg_reset_sweep();

@@ -75,19 +75,22 @@ scan_sources = $(call scan_netlist,$(1)) $(if $(filter rlp_top,$(1)),$(call scan
 
 # Each case patches a copy of the RTL so that a staging turn is no longer
 # round-robin, a page counter, ROW_ERROR or ID is wrong, a counter bit
-# sticks, the bridge's response is cleared by the register reset, or a slice
-# has four word credits, and the testbench must fail on it with the message
-# given. A case with checks 0 runs without the wait checkers inside the
-# slice, the probes and the counter access, as the sign-off bench does, so
-# the checks at the ports must find it. A stuck upper bit of a page counter
-# shows only in the long page counter run, and a stuck bit 24 of a counter
-# only in the counter wrap run, which starts from a state set through the
-# counter access. Neither run is part of the sign-off bench.
+# sticks, the bridge's response is cleared by the register reset, a slice
+# has four word credits, or a returned word credit is kept through a core
+# reset, and the testbench must fail on it with the message given. A case
+# with checks 0 runs without the wait checkers inside the slice, the probes
+# and the counter access, as the sign-off bench does, so the checks at the
+# ports must find it. A stuck upper bit of a page counter shows only in the
+# long page counter run, a stuck bit 24 of a counter only in the counter
+# wrap run, which starts from a state set through the counter access, and a
+# kept word credit only in the core reset run across the word credits. None
+# of these runs is part of the sign-off bench.
 BENCH_SELFTEST := $(CHECKS_BUILD)/bench_selftest
 BENCH_CASES    := round_robin_stuck drain_turn_inverted write_arbiter_fixed \
                   page_clear_early page_stall_on_transfer page_count_stuck_high \
                   row_error_kept_by_clear row_error_on_leftover row_error_event_over_clear \
-                  id_unchanged count_bit24_stuck response_cleared_by_reset four_word_credits
+                  id_unchanged count_bit24_stuck response_cleared_by_reset four_word_credits \
+                  credit_return_unreset
 
 BENCH_CHECKS_round_robin_stuck          := 0
 BENCH_EXPECT_round_robin_stuck          := is not once in every
@@ -115,6 +118,8 @@ BENCH_CHECKS_response_cleared_by_reset  := 0
 BENCH_EXPECT_response_cleared_by_reset  := acknowledged with reg_error 0 and reg_rdata 00000000
 BENCH_CHECKS_four_word_credits          := 0
 BENCH_EXPECT_four_word_credits          := words per cycle at the port, below
+BENCH_CHECKS_credit_return_unreset      := 0
+BENCH_EXPECT_credit_return_unreset      := credit reset: words after core reset
 
 .PHONY: bench-selftest $(addprefix bench-selftest-,$(BENCH_CASES))
 

@@ -17,6 +17,7 @@ runs=(
   "+test=backpressure +seed=3"
   "+test=errors +seed=4"
   "+test=core_reset +seed=5"
+  "+test=credit_reset +seed=15"
   "+test=reg_reset +seed=6"
   "+test=bridge_reset +seed=7"
   "+test=table_stall +seed=8"
