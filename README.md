@@ -99,10 +99,13 @@ synthesized area and grew by 0.1 um in width, and the top's by 0.2 um, to
 signoff/rlp_top_eco.toml) stays in the tree, and no make target of release
 1.4 runs it. It runs at commit 1d15f44. Release 1.1's ECO runs at fa99f8d.
 
-After release 1.4 only documents changed: the interface description
-(sections 2.2 and 6.5) states the clock-ratio rule for a core-domain access
-right after a register reset, which release 1.4's documents lacked, and the
-specification and integration notes refer to it. The RTL, the layouts and
+After release 1.4 only documents and the testbench changed. The interface
+description (sections 2.2 and 6.5) states the clock-ratio rule for a
+core-domain access right after a register reset, which release 1.4's
+documents lacked, and the specification and integration notes refer to it.
+The testbench's credit_reset run takes core resets while word credits are on
+their way back to the slices, and then fills every slice's merger buffer
+with the port held. The RTL, the sign-off bench's runs, the layouts and
 every figure above are release 1.4's.
 
 ## 3 Open points
@@ -117,11 +120,12 @@ every figure above are release 1.4's.
   word credits, and the top's repair at global routing buffers the nets into
   and over the slices.
 - The register reset sweep and the one-slice drain, which fail on release
-  1.4's two defects, the long page counter run and the counter wrap run are
-  simulator runs of `make bench`, which `make ci` runs. The sign-off bench
-  holds twelve runs at most and has no room for them (the counter wrap run
-  also sets counter state through the simulator), so the sign-off command's
-  bench, coverage, mutant and gate checks do not run them.
+  1.4's two defects, the long page counter run, the counter wrap run and the
+  core reset run across the word credits (credit_reset) are simulator runs
+  of `make bench`, which `make ci` runs. The sign-off bench holds twelve
+  runs at most and has no room for them (the counter wrap run also sets
+  counter state through the simulator), so the sign-off command's bench,
+  coverage, mutant and gate checks do not run them.
 - Right after a reset, a core-domain access depends on the clock ratio: with
   a slow clk_core, one raised right after a core reset can be refused with
   reg_error, and one raised (or kept high) right after a register reset can
@@ -164,7 +168,7 @@ The main make targets are listed in the following table.
 | `make handoff-timing` | both final databases timed with the hand-off SDC and SPEF against the flow's constraints, failing beyond 1 ps |
 | `make flow-release` | the technology set-up, its records and the tools' versions under `build/flow-release/` (Ampthill-RLP flow release, section 2) |
 | `make bench` | every testbench run in the simulator |
-| `make bench-selftest` | the testbench on thirteen bad copies of the RTL (unfair turn-takings, wrong page counters, ROW_ERROR and ID faults, a stuck counter bit, the response cleared by a register reset, four word credits), each of which it must fail |
+| `make bench-selftest` | the testbench on fourteen bad copies of the RTL (unfair turn-takings, wrong page counters, ROW_ERROR and ID faults, a stuck counter bit, the response cleared by a register reset, four word credits, a returned word credit kept through a core reset), each of which it must fail |
 | `make spare-report` | the spare cells of both final layouts by type, their share, their reach and the rule of each kind, into `build/<level>/spare_report.txt` |
 | `make pictures` | the layout pictures in `doc/images/` |
 
